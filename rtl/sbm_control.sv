@@ -23,6 +23,7 @@ module sbm_control
   input  logic [2:0]                         lookup_valid,
   input  logic [2:0][CTX_BITS-1:0]           lookup_ctx,
   input  logic [2:0][PLANE_BITS-1:0]         lookup_plane,
+  input  logic                               lookup_ingress_xor,
   output logic [2:0]                         lookup_grant,
   output logic [2:0]                         lookup_done,
   output logic [2:0]                         lookup_open,
