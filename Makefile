@@ -1,0 +1,119 @@
+# Qualicum-SBM build: synthesis, the bank's layout stages, and the checks that CI runs
+
+include tools/tools.mk
+-include model/model.mk
+
+BUILD := build
+BANK := $(BUILD)/sbm_bank
+TOP := $(BUILD)/sbm_top
+
+.PHONY: synth-bank synth-top floorplan-bank macros-bank pins-bank power-bank scan-swap-bank gplace-bank \
+  scan-stitch-bank place-bank picture-bank check-place-bank check-floorplan-bank equivalence-bank \
+  early-bank test-checks ci-bank
+
+# Content keys: a stage is redone when the content of its inputs, the command that runs it, or
+# the key of the stage before it changes. Each stage leaves a stamp named by its key.
+key = $(firstword $(shell (echo '$(subst ',,$(2))'; sha1sum $(1)) | sha1sum))
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+# Bank synthesis
+BANK_RTL := $(call design_files,sbm_bank)
+sbm_bank_synth_key := $(call key,$(BANK_RTL) designs/sbm_bank.json tools/synth.tcl flow/kit.tcl \
+  constraints/sbm_bank.sdc,$(value synthesize) $(THREADS))
+
+$(BANK)/stamps/synth.$(sbm_bank_synth_key):
+	rm -rf $(BANK)/synth $(BANK)/stamps/synth.*
+	mkdir -p $(BANK)/synth $(BANK)/stamps
+	printf '%s\n' $(BANK_RTL) > $(BANK)/synth/files.f
+	$(call synthesize,sbm_bank,$(BANK)/synth/files.f,constraints/sbm_bank.sdc,fakeram_256x128,$(BANK)/synth)
+	touch $@
+
+# Top synthesis, with the banks as hardened blocks
+TOP_RTL := $(call design_files,sbm_top)
+sbm_top_synth_key := $(call key,$(TOP_RTL) designs/sbm_top.json tools/synth.tcl flow/kit.tcl \
+  constraints/sbm_top.sdc,$(value synthesize) $(THREADS))
+
+$(TOP)/stamps/synth.$(sbm_top_synth_key):
+	rm -rf $(TOP)/synth $(TOP)/stamps/synth.*
+	mkdir -p $(TOP)/synth $(TOP)/stamps
+	printf '%s\n' $(TOP_RTL) > $(TOP)/synth/files.f
+	$(call synthesize,sbm_top,$(TOP)/synth/files.f,constraints/sbm_top.sdc,fakeregfile_128x64 fakeram_32x46,$(TOP)/synth,sbm_bank)
+	touch $@
+
+# Layout stages: $(call layout_rule,LEVEL,STAGE,STAGE_BEFORE,OTHER_INPUTS)
+LAYOUT_INPUTS := flow/open.tcl flow/kit.tcl
+
+define layout_rule
+$(1)_$(2)_key := $$(call key,flow/$(2).tcl $(LAYOUT_INPUTS) $(4),$$(value layout_stage) $(THREADS) $$($(1)_$(3)_key))
+$(BUILD)/$(1)/stamps/$(2).$$($(1)_$(2)_key): $(BUILD)/$(1)/stamps/$(3).$$($(1)_$(3)_key)
+	rm -f $(BUILD)/$(1)/stamps/$(2).*
+	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$$(call layout_stage,$(1),flow/$(2).tcl,$(BUILD)/$(1),$(BUILD)/$(1)/synth/$(1).v)
+	touch $$@
+endef
+
+BANK_SETTINGS := flow/sbm_bank.tcl constraints/sbm_bank.sdc
+$(eval $(call layout_rule,sbm_bank,1_floorplan,synth,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,2_macros,1_floorplan,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,3_pins,2_macros,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,4_power,3_pins,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,5_scan_swap,4_power,$(BANK_SETTINGS) flow/scan.tcl))
+$(eval $(call layout_rule,sbm_bank,6_global_place,5_scan_swap,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,7_scan_stitch,6_global_place,$(BANK_SETTINGS) flow/scan.tcl))
+$(eval $(call layout_rule,sbm_bank,8_detail_place,7_scan_stitch,$(BANK_SETTINGS)))
+
+stamp = $(BUILD)/$(1)/stamps/$(2).$($(1)_$(2)_key)
+
+synth-bank: $(call stamp,sbm_bank,synth)
+synth-top: $(call stamp,sbm_top,synth)
+floorplan-bank: $(call stamp,sbm_bank,1_floorplan)
+macros-bank: $(call stamp,sbm_bank,2_macros)
+pins-bank: $(call stamp,sbm_bank,3_pins)
+power-bank: $(call stamp,sbm_bank,4_power)
+scan-swap-bank: $(call stamp,sbm_bank,5_scan_swap)
+gplace-bank: $(call stamp,sbm_bank,6_global_place)
+scan-stitch-bank: $(call stamp,sbm_bank,7_scan_stitch)
+place-bank: $(call stamp,sbm_bank,8_detail_place)
+
+# Layout picture of the placed bank
+picture-bank: place-bank
+	IMAGE_DEF=$(BANK)/8_detail_place.def IMAGE_MACROS=fakeram_256x128 IMAGE_FILE=doc/images/sbm_bank_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(BANK)/logs/picture.log scripts/layout_image.tcl > /dev/null
+
+# Checks on the bank through global placement and stitching: constraints that match nothing,
+# unconstrained endpoints, illegal macros and unconnected supplies
+check-place-bank: scan-stitch-bank
+	$(call stage_check,sbm_bank,7_scan_stitch,$(BANK))
+
+# Floorplan and scan targets of the placed bank
+check-floorplan-bank: place-bank
+	$(call floorplan_check,$(BANK)/8_detail_place.odb,flow/sbm_bank.tcl,signoff/sbm_bank.limits.toml,$(BANK)/reports/floorplan.rpt,$(BANK)/logs/check_floorplan.log)
+
+# The stitched netlist against the RTL, in functional mode
+equivalence-bank: scan-stitch-bank
+	$(call equivalence,sbm_bank,$(BANK)/synth/files.f,$(BANK)/7_scan_stitch.v,$(BANK)/synth/stages,$(BANK)/equivalence,scan_out ring_scan_out,clk ring_clk,fakeram_256x128)
+
+# Sign-off's early checks on the stitched placement
+early-bank: scan-stitch-bank
+	signoff run signoff/sbm_bank.toml --early $(BANK)/7_scan_stitch.def
+
+# Each check must fail on its bad input, with the fault that the input plants
+FLOW_CASES := flow_unmatched_constraint:constraints flow_unconstrained_endpoint:check_setup \
+  flow_illegal_macro:overlaps flow_unconnected_supply:supply
+test-checks: scan-stitch-bank place-bank
+	@for entry in $(FLOW_CASES); do \
+	  case=$${entry%%:*}; fault=$${entry#*:}; \
+	  if $(call stage_check,sbm_bank,7_scan_stitch,$(BANK),tests/cases/$$case.tcl); then \
+	    echo "$$case: the stage checks passed a bad input"; exit 1; fi; \
+	  grep -q "$$fault" $(BANK)/reports/check_7_scan_stitch_$$case.rpt || { echo "$$case: no $$fault fault"; exit 1; }; \
+	  echo "$$case: failed as it should"; \
+	done
+	@if $(call floorplan_check,$(BANK)/8_detail_place.odb,tests/cases/sbm_bank_pins_top.tcl,signoff/sbm_bank.limits.toml,$(BANK)/reports/floorplan.rpt,$(BANK)/logs/check_floorplan_pins_top.log); then \
+	  echo "sbm_bank_pins_top: check_floorplan passed a bad input"; exit 1; fi
+	@grep -q "FAIL .*signal pins off the top edge" $(BANK)/logs/check_floorplan_pins_top.log
+	@echo "sbm_bank_pins_top: failed as it should"
+	@if $(call floorplan_check,$(BANK)/missing.odb,flow/sbm_bank.tcl,signoff/sbm_bank.limits.toml,$(BANK)/reports/floorplan.rpt,$(BANK)/logs/check_floorplan_missing.log); then \
+	  echo "missing database: check_floorplan passed"; exit 1; fi
+	@echo "missing database: failed as it should"
+
+ci-bank: check-place-bank equivalence-bank check-floorplan-bank early-bank test-checks

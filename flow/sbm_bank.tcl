@@ -1,0 +1,65 @@
+# sbm_bank layout settings, by stage (lengths in um)
+
+set design sbm_bank
+set sdc constraints/sbm_bank.sdc
+set macro_cells {fakeram_256x128}
+
+# Floorplan
+set floorplan(utilization) 0.53
+set floorplan(core_margin) 1.08
+set floorplan(min_channel) 5.0
+
+# Macro placement: one row of mirrored pairs along the top edge, pin edges facing a shared channel
+set macros(edge) top
+set macros(halo_x) 1.0
+set macros(halo_y) 2.0
+set macros(channel_density) 60
+
+# Pins, all on the edge that faces the spine, in data-flow order from left to right. Each data bit
+# brings its write and both returns together, and the controls sit in the middle, where every bit
+# slice is nearest.
+set pins(edge) bottom
+set pins(layer) M5
+set pins(order) {
+  {ring_clk ring_rst_n bank_id ring_in_valid ring_in_data ring_out_valid ring_out_data
+   ring_scan_in ring_scan_out scan_en scan_in scan_out}
+  {bits 0 127 wr_data ret0_data ret1_data}
+  {wake rst_n wr_valid wr_xor wr_slot wr_sub wr_credit rd0_valid rd0_slot rd0_sub rd0_older
+   clk rd1_valid rd1_slot rd1_sub rd1_older ret0_valid ret0_pop ret1_valid ret1_pop}
+  {bits 128 255 wr_data ret0_data ret1_data}
+}
+
+# Power grid: M1 and M2 rails, M5 straps over cells and macros, M6 straps that are the supply pins
+set power(rail_width) 0.018
+set power(m5_width) 0.12
+set power(m5_spacing) 0.072
+set power(m5_pitch) 5.4
+set power(m5_offset) 0.3
+set power(m6_width) 0.288
+set power(m6_spacing) 0.096
+set power(m6_pitch) 5.4
+set power(m6_offset) 0.513
+set power(sram_m5_pitch) 2.7
+set power(sram_m5_offset) 0.9
+set power(macro_halo) 1.0
+set power(tap_distance) 25
+
+# Routing
+set routing(signal) M2-M6
+set routing(clock) M4-M6
+set routing(top_layer) M6
+
+# Scan: four core chains and one ring chain, each between its own ports
+set scan(swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan(chains) {
+  clk {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+  ring_clk {ring_scan_in ring_scan_out}
+}
+set scan(enable) scan_en
+set scan(band) 5.4
+set scan(inverter) INVx2_ASAP7_75t_L
+set scan(buffer) BUFx2_ASAP7_75t_L
+
+# Placement
+set place(density) 0.60
+set place(setup_margin) 10

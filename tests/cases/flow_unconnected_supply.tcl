@@ -1,0 +1,7 @@
+# One flip-flop loses its VDD connection; the stage checks must find it
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}
