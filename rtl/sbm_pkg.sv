@@ -13,7 +13,7 @@ package sbm_pkg;
   localparam int STAGES = 4;
 
   // Bank request queue and return FIFO depth, also the top's credit count per bank and port
-  localparam int BANK_QUEUE_DEPTH = 4;
+  localparam int BANK_QUEUE_DEPTH = 5;
 
   localparam int SLOT_BITS = 8;
   localparam int CTX_BITS = 5;
