@@ -167,9 +167,10 @@ Value  Name             Meaning
 When a response is sent, its command's effects are complete. After the response of an
 ``EXTEND`` or ``SHARE``, the plane is visible as allocated to the ingress and egress ports, and
 its chain's counts and links are written. After the response of a ``RELEASE``, the context is
-closed, and every plane of it that no port holds has been returned: its slots whose count fell
-to zero are free and counted in the free pool. A command accepted after a response therefore sees
-all of its effects.
+closed, and every plane of it that no egress port holds has been returned: its slots whose count
+fell to zero are free and counted in the free pool. This includes a plane that only the ingress
+held, since the RELEASE ends that hold. A command accepted after a response therefore sees all of
+its effects. ``cmd_ready`` rises at most 16 cycles after a response is transferred.
 
 Escalation stages and quota
 ---------------------------
@@ -232,32 +233,38 @@ The ingress holds the plane of the pass in progress from its beat 0 until one of
 - beat 143 of the pass is stored,
 - beat 0 of another pass is stored (the old pass is abandoned, and a plane that was not
   complete stays incomplete),
-- a ``RELEASE`` of the held context. Later beats of the abandoned pass are then dropped
-  (DROP_CLOSED while the context is closed, DROP_ORDER otherwise).
+- a ``RELEASE`` of the held context. Later beats of the abandoned pass are then dropped and
+  counted by the table above.
 
-A beat is checked at most 4 cycles after its acceptance. A beat accepted after the response of
-the command that opened, allocated or released its plane sees that command's effect. For a beat
-accepted up to 4 cycles before such a response, either outcome is correct.
+The ingress checks a beat a few cycles after accepting it: at most 4 cycles later while
+``ig_ready`` stays high, and later while bank queues hold the ingress back. A beat accepted
+after the response of a command has been transferred sees that command's effect. A beat accepted
+more than 4 cycles before the command was accepted, with ``ig_ready`` high ever since, sees the
+state before it. For any other beat either outcome is correct.
 
-``ig_ready`` is high whenever the block is out of reset and idle. While a pass streams one beat
-per cycle and no egress stream competes for the same bank, ``ig_ready`` stays high through all
-144 beats of the plane. It can drop for a few cycles when bank queues are full.
+``ig_ready`` is high whenever the block is out of reset and idle. A pass presented one beat per
+cycle sees ``ig_ready`` high through all 144 beats, also while both egress ports stream. It can
+drop for a few cycles when bank queues are full, for example when passes follow each other
+directly behind XOR work.
 
 Egress
 ------
 
 Each egress port answers one request at a time. ``egN_req_ready`` is high while the port is
-idle, and drops for the whole answer once a request is accepted. It rises again no earlier than
-the cycle after the answer's last beat is transferred.
+idle, and drops for the whole answer once a request is accepted. It rises again after the
+answer's last beat is transferred, at most 16 cycles later.
 
-A request is checked at most 2 cycles after its acceptance. If its context is open and its plane
+A request is checked at most 3 cycles after its acceptance. If its context is open and its plane
 is allocated and complete, the port streams the plane: 144 beats, ``egN_beat`` 0 to 143 in order,
 ``egN_error`` 0, and ``egN_last`` 1 on beat 143 alone. Otherwise the answer is one beat with
 ``egN_error`` 1, ``egN_last`` 1, ``egN_beat`` 0 and ``egN_data`` 0, and the ERROR_BEATS counter
 counts it.
 
 Throughout a stream the port holds the plane, so the data that it returns is the data that was
-stored when the request was checked, whatever commands follow. A write or XOR pass to a plane
+stored when the request was checked, whatever commands follow. A request accepted 5 or more
+cycles after beat 143 of a write pass was accepted finds the plane complete. For an earlier
+request either answer is correct. Each beat of a stream reflects every write and XOR of that
+beat accepted 5 or more cycles before the request was accepted. A write or XOR pass to a plane
 while it streams is allowed. The order is then free for each beat: the stream returns the beat
 either as it was before that pass's write of it or after, never a mix of bits.
 
@@ -267,15 +274,16 @@ decoder keeps ``egN_ready`` high, the beats of a stream come one per cycle with 
 while the ingress port and the other egress port are busy.
 
 When both ports stream and their reads meet at one bank sub-bank, the stream whose request was
-accepted first (egress 0 if both were accepted in one cycle) keeps its rate. The other may fall a
-cycle behind at its first conflict and then runs without gaps.
+accepted first (egress 0 if both were accepted in one cycle) keeps its rate. The other stream's
+reads may fall a cycle behind at its first conflict. The slack in its pipeline absorbs that, so
+its beats still come one per cycle.
 
 Holds and RELEASE
 -----------------
 
-A ``RELEASE`` closes its context at once, but a plane that a port holds keeps its slots until the
-last holder ends. The plane's references are then dropped exactly once, whether one, two or three
-ports held it. The released context number stays busy while any of its planes is still held:
+A ``RELEASE`` closes its context at once, but a plane that an egress port holds keeps its slots
+until the last holder ends. The plane's references are then dropped exactly once, whether one or
+two ports held it, at most 100 cycles after the last holder's last beat is transferred. The released context number stays busy while any of its planes is still held:
 ``OPEN`` of it answers CTX_BUSY, and the other commands proceed as usual. A stream of a released
 plane runs to its end with the stored data.
 
@@ -288,15 +296,15 @@ Case                                                       Outcome
 two XOR passes over one beat                               both apply, in ingress order
 write or XOR pass and an egress stream of one beat         order free, per beat (see Egress)
 egress request and RELEASE of its context, accepted        either a full stream with correct data or an
-within 2 cycles of each other                              error beat
-egress request accepted 3 or more cycles after RELEASE     error beat
+within 3 cycles of each other                              error beat
+egress request accepted 4 or more cycles after RELEASE     error beat
 RELEASE while a port holds the plane                       plane returned once, after the last holder
 OPEN of a context whose released planes are still held     CTX_BUSY
 SHARE of a plane of a released context                     SOURCE_INVALID
 EXTEND when free equals exactly the quota                  OK (the rule is ≥)
 EXTEND when free is one below the quota                    NO_SLOTS
 both egress ports request the same plane                   both stream it in full
-ingress beat and the command that allocates its plane      see Ingress: 4-cycle window
+ingress beat and a command that changes its plane         see Ingress
 ========================================================== =================================================
 
 Register ring
@@ -317,7 +325,8 @@ Bits   Field      Use
 ====== ========== ================================================================
 
 Every packet leaves at ``ring_out_`` as two bytes on consecutive cycles, in the order in which
-packets entered, after a fixed delay of at most 12 ring cycles. A read leaves with the data byte
+packets entered, after a fixed delay of at most 12 ring cycles, counted from the ring edge that
+takes the header in to the edge at which the header is seen at ``ring_out_``. A read leaves with the data byte
 replaced by the addressed register's value. A write leaves unchanged. A packet to an unused
 address leaves unchanged and does nothing. Writes to read-only registers do nothing.
 
@@ -380,7 +389,8 @@ during ring reset.
 Core reset alone (``rst_n``):
 
 - All contexts close, all slots become free with counts of 0, every stage's use returns to 0,
-  holds end, queued work is dropped, and the drop and error counters return to 0.
+  holds end, queued work is dropped, and the drop and error counters and the bank counters
+  (READS, WRITES, XORS, CONFLICTS) return to 0.
 - Stored beat data is not cleared and is not visible, since every plane is unallocated.
 - After ``rst_n`` rises, the block clears its context and count memories. ``cmd_ready``,
   ``ig_ready`` and ``egN_req_ready`` rise within 300 cycles, and the first transfer accepted then
@@ -393,7 +403,9 @@ Ring reset alone (``ring_rst_n``):
 - The ring registers return to their reset values, and packets in the ring are lost.
 - The core's copy of the configuration returns to the reset values, so the reserves become 18
   each and the counters are released. Core traffic goes on without a break.
-- After ``ring_rst_n`` rises, the first packet that enters is served normally.
+- The ring reset ends inside the block two ring cycles after ``ring_rst_n`` rises. A packet
+  whose header is taken in at the first ring edge after that, the third after the rise, is
+  served normally.
 
 Bank partition sbm_bank
 -----------------------
