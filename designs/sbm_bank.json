@@ -21,21 +21,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sbm_tb",
+    "files": [
+      "rtl/sbm_allocator.sv",
+      "rtl/sbm_clock_reset.sv",
+      "rtl/sbm_command.sv",
+      "rtl/sbm_context_table.sv",
+      "rtl/sbm_control.sv",
+      "rtl/sbm_egress.sv",
+      "rtl/sbm_holders.sv",
+      "rtl/sbm_ingress.sv",
+      "rtl/sbm_reference_unit.sv",
+      "rtl/sbm_regfile_128x64.sv",
+      "rtl/sbm_spine.sv",
+      "rtl/sbm_sram_32x46.sv",
+      "rtl/sbm_sweep.sv",
+      "rtl/sbm_top.sv",
+      "rtl/sbm_top_registers.sv",
+      "rtl/sbm_walk_queue.sv",
+      "tb/sbm_ref_model.sv",
+      "tb/sbm_bench_if.sv",
+      "tb/sbm_bench.sv",
+      "tb/sbm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=xor",
+      "+test=commands",
+      "+test=release",
+      "+test=drops",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeram_256x128"],
+  "model": "tb/sbm_ref_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/sbm_bank.tcl",
-    "sdc": ["constraints/sbm_bank.sdc"]
+    "sdc": [
+      "constraints/sbm_bank.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

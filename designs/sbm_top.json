@@ -37,21 +37,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sbm_tb",
+    "files": [
+      "tb/sbm_ref_model.sv",
+      "tb/sbm_bench_if.sv",
+      "tb/sbm_bench.sv",
+      "tb/sbm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=xor",
+      "+test=commands",
+      "+test=release",
+      "+test=drops",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeram_32x46", "sbm_bank"],
+  "model": "tb/sbm_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram_32x46",
+    "sbm_bank"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,
-    "sdc": ["constraints/sbm_top.sdc"]
+    "sdc": [
+      "constraints/sbm_top.sdc"
+    ]
   },
   "goal": null,
   "lineage": {
