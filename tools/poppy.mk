@@ -14,7 +14,7 @@ $(POPPY_BUILD)/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tools/poppy.mk
 .PHONY: bench-poppy
 
 bench-poppy-%: $(POPPY_BUILD)/files.f
-	poppy sim -f $(POPPY_BUILD)/files.f --top sbm_tb --seed $(POPPY_SEED) --threads 4 --build-threads 4 \
+	@poppy sim -f $(POPPY_BUILD)/files.f --top sbm_tb --seed $(POPPY_SEED) --threads 4 --build-threads 4 \
 	  --cache $(POPPY_BUILD)/cache $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS) > $(POPPY_BUILD)/$*.log 2>&1; \
 	  if $(call bench_verdict,$(POPPY_BUILD)/$*.log); then echo "$* under Poppy: PASS"; \
 	  else echo "$* under Poppy: FAIL (see $(POPPY_BUILD)/$*.log)"; exit 1; fi
