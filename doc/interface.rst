@@ -283,7 +283,9 @@ Holds and RELEASE
 
 A ``RELEASE`` closes its context at once, but a plane that an egress port holds keeps its slots
 until the last holder ends. The plane's references are then dropped exactly once, whether one or
-two ports held it, at most 100 cycles after the last holder's last beat is transferred. The released context number stays busy while any of its planes is still held:
+two ports held it, at most 100 cycles after the last holder's last beat is transferred. Until
+then its slots are not free, so an EXTEND in between can be refused NO_SLOTS, and the
+COUNT_LIMIT check of a SHARE counts the references that are still to be dropped. The released context number stays busy while any of its planes is still held:
 ``OPEN`` of it answers CTX_BUSY, and the other commands proceed as usual. A stream of a released
 plane runs to its end with the stored data.
 
