@@ -1,13 +1,16 @@
-# gatesyn script: gatesyn tools/synth.tcl TOP FILE_LIST SDC MACROS OUT_DIR THREADS [BLOCKS]
-# BLOCKS are hardened partitions, which stay instances of their own layout
+# gatesyn script: gatesyn tools/synth.tcl TOP FILE_LIST SDC MACROS OUT_DIR THREADS [BLOCKS BLOCK_LIBS]
+# BLOCKS are hardened partitions, which stay instances of their own layout, timed by BLOCK_LIBS
 
-lassign $argv top file_list sdc macros out_dir threads blocks
+lassign $argv top file_list sdc macros out_dir threads blocks block_libs
 source flow/kit.tcl
 set_thread_count $threads
 
 # Libraries, slow corner, macros last
 read_liberty [kit_cell_libs SS]
 read_liberty [kit_macro_libs $macros]
+if {[llength $block_libs]} {
+  read_liberty $block_libs
+}
 set_dont_use $kit_dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 

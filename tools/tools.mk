@@ -2,15 +2,24 @@
 
 THREADS ?= 4
 
-# Synthesis of one level: $(call synthesize,TOP,FILE_LIST,SDC,MACROS,OUT_DIR[,BLOCKS])
-synthesize = SIGNOFF_MODE=func gatesyn tools/synth.tcl $(1) $(2) $(3) '$(4)' $(5) $(THREADS) '$(6)' > $(5)/synth.log 2>&1
+# Synthesis of one level: $(call synthesize,TOP,FILE_LIST,SDC,MACROS,OUT_DIR[,BLOCKS,BLOCK_LIBS])
+synthesize = SIGNOFF_MODE=func gatesyn tools/synth.tcl $(1) $(2) $(3) '$(4)' $(5) $(THREADS) '$(6)' '$(7)' > $(5)/synth.log 2>&1
 
 # One layout stage: $(call layout_stage,LEVEL,SCRIPT,BUILD_DIR,NETLIST), logged in BUILD_DIR/logs
 layout_stage = LEVEL=$(1) BUILD_DIR=$(3) NETLIST=$(4) THREADS=$(THREADS) \
   laypnr -threads $(THREADS) -exit -no_splash -log $(3)/logs/$(notdir $(basename $(2))).log $(2) > /dev/null
 
-# The stage checks on one database: $(call stage_check,LEVEL,STAGE,BUILD_DIR[,CASE])
-stage_check = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) THREADS=$(THREADS) CHECK_CASE=$(4) \
+# A block's views at one corner, from one stage's database: $(call view_stage,LEVEL,STAGE,CORNER,BUILD_DIR)
+view_stage = LEVEL=$(1) STAGE=$(2) CORNER=$(3) BUILD_DIR=$(4) THREADS=$(THREADS) \
+  laypnr -threads $(THREADS) -exit -no_splash -log $(4)/logs/views_$(3).log flow/views.tcl > /dev/null
+
+# Static IR drop of a level from one stage's database: $(call grid_analysis,LEVEL,STAGE,CORNER,BUILD_DIR)
+grid_analysis = LEVEL=$(1) STAGE=$(2) CORNER=$(3) BUILD_DIR=$(4) THREADS=$(THREADS) \
+  laypnr -threads $(THREADS) -exit -no_splash -log $(4)/logs/grid_$(3).log flow/grid.tcl > /dev/null
+
+# The stage checks on one database: $(call stage_check,LEVEL,STAGE,BUILD_DIR[,CASE]). The hooks list
+# the layout tool's messages that the checks accept.
+stage_check = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) THREADS=$(THREADS) CHECK_CASE=$(4) LAYOUT_HOOKS=tools/layout_hooks.tcl \
   laypnr -threads $(THREADS) -exit -no_splash -log $(3)/logs/check_$(2)$(if $(4),_$(notdir $(basename $(4)))).log flow/check.tcl > /dev/null
 
 # Floorplan and scan targets of a placed level: $(call floorplan_check,DB,SETTINGS,LIMITS,FLOORPLAN_REPORT,LOG)
