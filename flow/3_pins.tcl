@@ -2,43 +2,12 @@
 
 set previous_stage 2_macros
 source flow/open.tcl
+source flow/pins.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Ports by name, bus bits in ascending order
-proc port_bits {block name} {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {$port eq $name} {
-      return [list $port]
-    }
-    if {[regexp {^(.*)\[(\d+)\]$} $port -> base index] && $base eq $name} {
-      lappend bits [list $index $port]
-    }
-  }
-  if {![llength $bits]} {
-    error "pin order names $name, which is no port"
-  }
-  lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }
-}
-
-set ordered {}
-foreach group $pins(order) {
-  if {[lindex $group 0] eq "bits"} {
-    lassign $group - first last
-    for {set bit $first} {$bit <= $last} {incr bit} {
-      foreach bus [lrange $group 3 end] {
-        lappend ordered "$bus\[$bit\]"
-      }
-    }
-  } else {
-    foreach name $group {
-      lappend ordered {*}[port_bits $block $name]
-    }
-  }
-}
+set ordered [pin_order $block $pins(order)]
 
 # Every signal port exactly once
 set signal_ports {}

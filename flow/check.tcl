@@ -5,6 +5,16 @@ source flow/open.tcl
 
 set block [ord::get_db_block]
 set faults {}
+set accepted {}
+
+# Tool messages that the hooks accept are reported, not counted
+set accepted_messages {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+proc is_accepted {line} {
+  expr {[regexp {\[(?:WARNING|INFO) ([A-Z]+-[0-9]+)\]} $line -> id] && $id in $::accepted_messages}
+}
 
 # A test case damages the design or its constraints here; what it says counts with the constraints
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
@@ -19,11 +29,27 @@ foreach line [split $sdc_messages \n] {
   }
 }
 
-# Every endpoint and port constrained
+# Every endpoint and port constrained. An input that the settings name as bounded by set_max_delay
+# alone may lack an input delay.
 with_output_to_variable setup_messages { check_setup -verbose }
+set findings {}
 foreach line [split $setup_messages \n] {
-  if {[string trim $line] ne ""} {
-    lappend faults "check_setup: [string trim $line]"
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^\s} $line] && [llength $findings]} {
+    lset findings end 1 [concat [lindex $findings end 1] [list [string trim $line]]]
+  } else {
+    lappend findings [list [string trim $line] {}]
+  }
+}
+foreach finding $findings {
+  lassign $finding heading items
+  set unbounded [lmap item $items { if {$item in $check(max_delay_inputs)} continue; set item }]
+  if {[is_accepted $heading]} {
+    lappend accepted "check_setup: $heading"
+  } elseif {[string match "*input ports missing set_input_delay*" $heading] && [llength $items] && ![llength $unbounded]} {
+    lappend accepted "check_setup: $heading [join $items], bounded by set_max_delay"
+  } else {
+    lappend faults "check_setup: $heading [join $items]"
   }
 }
 
@@ -78,6 +104,9 @@ set report [open $build_dir/reports/check_$previous_stage[expr {[info exists cas
 puts $report "[llength $faults] faults"
 foreach fault $faults {
   puts $report $fault
+}
+foreach line $accepted {
+  puts $report "accepted $line"
 }
 close $report
 if {[llength $faults]} {

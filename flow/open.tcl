@@ -7,21 +7,36 @@ source flow/$level.tcl
 set_thread_count $::env(THREADS)
 set ::env(SIGNOFF_MODE) func
 
+# One corner a session, the slow one unless CORNER names another
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+# Hardened blocks come as the abstract and timing views that their own build wrote
+set block_lefs {}
+set block_libs {}
+foreach block $block_cells {
+  set views [file join [file dirname $build_dir] $block views]
+  lappend block_lefs $views/$block.lef
+  lappend block_libs $views/${block}_$corner.lib
+}
+
 if {[info exists previous_stage]} {
   read_db $build_dir/$previous_stage.odb
 } else {
   read_lef $kit_tech_lef
-  foreach lef [concat $kit_cell_lefs [kit_macro_lefs $macro_cells]] {
+  foreach lef [concat $kit_cell_lefs [kit_macro_lefs $macro_cells] $block_lefs] {
     read_lef $lef
   }
 }
-foreach lib [concat [kit_cell_libs SS] [kit_macro_libs $macro_cells]] {
+foreach lib [concat [kit_cell_libs $corner] [kit_macro_libs $macro_cells] $block_libs] {
   read_liberty $lib
 }
 
-# What reading the constraints says is kept for the stage checks
+# What reading the constraints says is kept for the stage checks. A stage may read its own copy.
 if {[info exists previous_stage]} {
-  with_output_to_variable sdc_messages { read_sdc $sdc }
+  if {![info exists stage_sdc]} {
+    set stage_sdc $sdc
+  }
+  with_output_to_variable sdc_messages { read_sdc $stage_sdc }
   puts -nonewline $sdc_messages
   source $kit_rc
   set_dont_use $kit_dont_use

@@ -3,6 +3,7 @@
 set design sbm_bank
 set sdc constraints/sbm_bank.sdc
 set macro_cells {fakeram_256x128}
+set block_cells {}
 
 # Floorplan
 set floorplan(utilization) 0.53
@@ -59,6 +60,9 @@ set scan(enable) scan_en
 set scan(band) 5.4
 set scan(inverter) INVx2_ASAP7_75t_L
 set scan(buffer) BUFx2_ASAP7_75t_L
+
+# Stage checks: inputs bounded by set_max_delay alone, with no input delay
+set check(max_delay_inputs) {}
 
 # Placement
 set place(density) 0.60

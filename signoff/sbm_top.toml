@@ -1,5 +1,5 @@
-# Top level, with the four banks as a hardened block
-include = "signoff/sbm_top.limits.toml"
+# Top level, with the four banks as a hardened block. The bump source points come from the power stage.
+include = ["signoff/sbm_top.limits.toml", "signoff/sbm_top.bumps.toml"]
 design = "designs/sbm_top.json"
 
 [files]

@@ -1,0 +1,126 @@
+# sbm_top layout settings, by stage (lengths in um)
+
+set design sbm_top
+set sdc constraints/sbm_top.sdc
+set macro_cells {fakeregfile_128x64 fakeram_32x46}
+set block_cells {sbm_bank}
+
+# Floorplan: two banks stacked about the spine give the height, two banks about the middle column
+# the width
+set floorplan(spine_height) 60.0
+set floorplan(column_width) 240.0
+set floorplan(core_margin) 1.08
+set floorplan(aspect) 1.5
+set floorplan(max_channel) 12.0
+# The bank's clock pin sits a few um off the middle of its edge, so the unmirrored east banks have
+# theirs a little farther from the spine's middle than the west banks
+set floorplan(bank_clock_pin) clk
+set floorplan(clock_pin_spread) 10.0
+
+# Banks: side, half and orientation of each. North banks keep their pin edge at the bottom, and the
+# south banks are mirrored about the x-axis, so every pin edge lies on the spine.
+set macros(banks) {
+  u_bank0 {west north R0}
+  u_bank1 {east north R0}
+  u_bank2 {west south MX}
+  u_bank3 {east south MX}
+}
+
+# Top SRAMs: one row on the spine's north edge, centred in the column, west to east. The register
+# files are a mirrored pair whose pins face a shared channel, and the context SRAM faces the pair.
+set macros(sram_row) {
+  fakeregfile_128x64 MY
+  fakeregfile_128x64 R0
+  fakeram_32x46 R0
+}
+set macros(sram_channel) 10.0
+set macros(halo_x) 1.0
+set macros(halo_y) 2.0
+
+# Pins. Ingress enters the spine's west end and egress leaves its east end, from north to south on
+# M4 and M6. The command port, ring, clocks, resets and scan enter the column's north edge on M5,
+# west to east, with the clock in the middle of the column.
+set pins(side_layers) {M4 M6}
+set pins(north_layer) M5
+set pins(inset) 2.0
+set pins(west) {
+  {ig_valid ig_ready ig_xor ig_ctx ig_plane ig_beat}
+  {bits 0 255 ig_data}
+}
+set pins(east) {
+  {eg0_req_valid eg0_req_ready eg0_req_ctx eg0_req_plane eg0_valid eg0_ready eg0_last eg0_error eg0_beat}
+  {bits 0 255 eg0_data}
+  {eg1_req_valid eg1_req_ready eg1_req_ctx eg1_req_plane eg1_valid eg1_ready eg1_last eg1_error eg1_beat}
+  {bits 0 255 eg1_data}
+}
+set pins(north_west) {
+  {scan_en scan_in scan_out ring_scan_in ring_scan_out}
+  {ring_rst_n ring_clk ring_in_valid ring_in_data ring_out_valid ring_out_data rst_n}
+}
+set pins(north_clock) clk
+set pins(north_east) {
+  {cmd_valid cmd_ready cmd_data cmd_rsp_valid cmd_rsp_ready cmd_rsp_data}
+}
+
+# Power grid. Cells get the bank's own stack (M1 and M2 rails, M5 and M6 straps). M7 straps run
+# over the whole die and drop onto the banks' M6 supply pins, and M8 and M9 carry the mesh to the
+# bumps. Each layer's VDD and VSS straps alternate at half its pitch.
+set power(rail_width) 0.018
+set power(m5_width) 0.12
+set power(m5_spacing) 0.072
+set power(m5_pitch) 5.4
+set power(m5_offset) 0.3
+set power(m6_width) 0.288
+set power(m6_spacing) 0.096
+set power(m6_pitch) 5.4
+set power(m6_offset) 0.513
+set power(m7_width) 0.544
+set power(m7_pitch) 10.8
+set power(m7_offset) 2.0
+set power(m8_width) 1.6
+set power(m8_pitch) 10.8
+set power(m8_offset) 2.0
+set power(m9_width) 1.6
+set power(m9_pitch) 10.8
+set power(m9_offset) 4.0
+set power(sram_m5_pitch) 2.7
+set power(sram_m5_offset) 0.9
+set power(macro_halo) 1.0
+set power(tap_distance) 25
+# pdngen's default via arrays break the cut spacing above M6
+set power(m6_m7_cut_pitch) 0.078
+set power(m8_m9_cut_pitch) 0.114
+
+# Bumps: each rail's bumps 50 um apart, VSS offset by half a pitch both ways. Sign-off gets each
+# bump as points on its M9 straps spread over the pad.
+set power(bump_pitch) 50.0
+set power(bump_pad) 16.0
+set power(bump_points) {-6.0 0.0 6.0}
+set power(supply_volts) 0.7
+
+# The platform gives M8 and M9 no resistance. These are the extraction rules' values.
+set power(m8_resistance) 8.4e-3
+set power(m9_resistance) 8.9e-3
+
+# Routing: signals up to M7. Over the banks only M7 is free, and it runs north-south alone.
+set routing(signal) M2-M7
+set routing(clock) M4-M7
+set routing(top_layer) M7
+
+# Scan: the top's own four core chains and one ring chain. The banks' chains stay inside the banks.
+set scan(swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan(chains) {
+  clk {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+  ring_clk {ring_scan_in[0] ring_scan_out[0]}
+}
+set scan(enable) scan_en
+set scan(band) 5.4
+set scan(inverter) INVx2_ASAP7_75t_L
+set scan(buffer) BUFx2_ASAP7_75t_L
+
+# Stage checks: the asynchronous resets are bounded by set_max_delay alone, with no input delay
+set check(max_delay_inputs) {rst_n ring_rst_n}
+
+# Placement
+set place(density) 0.60
+set place(setup_margin) 10

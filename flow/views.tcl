@@ -1,0 +1,55 @@
+# Block views for the level above: the abstract, and the timing view of this session's corner
+
+source flow/kit.tcl
+source flow/$::env(LEVEL).tcl
+set views $::env(BUILD_DIR)/views
+file mkdir $views
+
+# The views are timed without input drivers. A timing model counts the driver's delay into every
+# arc, and the level above drives each pin with its own cells, so keeping it would time that twice.
+set source [open $sdc]
+set lines [split [read $source] \n]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] == [llength $lines]} {
+  error "views: $sdc sets no driving cell to leave out"
+}
+set stage_sdc $views/$::env(CORNER).sdc
+set copy [open $stage_sdc w]
+puts $copy [join $kept \n]
+close $copy
+
+set previous_stage $::env(STAGE)
+source flow/open.tcl
+
+set_routing_layers -signal $routing(signal) -clock $routing(clock)
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# Power of the block's own cells at this corner, and its macros by master, for the grid analysis of
+# the level above, which adds the macros at the specification's figures
+with_output_to_variable power_json { report_power -format json }
+set cells_w 0.0
+foreach group {Sequential Combinational Clock} {
+  if {![regexp [format {"%s": \{[^\}]*"total": ([-+0-9.eE]+)} $group] $power_json -> watts]} {
+    error "views: no $group power in the report"
+  }
+  set cells_w [expr {$cells_w + $watts}]
+}
+set macro_count {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict incr macro_count [[$inst getMaster] getName]
+  }
+}
+set power_file [open $views/${design}_power_$corner.txt w]
+puts $power_file "cells_w $cells_w"
+dict for {master count} $macro_count {
+  puts $power_file "macro $master $count"
+}
+close $power_file
+
+# The abstract is the same at every corner, so the slow corner's session writes it
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
