@@ -1,5 +1,6 @@
 # Qualicum-SBM build: synthesis, the layout stages of the bank and the top, and the checks that CI runs
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
 -include model/model.mk
 
@@ -188,3 +189,12 @@ test-checks-top: place-top
 	@echo "sbm_top_bank_orientation: failed as it should"
 
 ci-top: check-place-top check-floorplan-top check-bumps-top early-top test-checks-top
+
+# Testbench runs, and the checks of every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Both levels as far as the flow goes
+.PHONY: all
+all: place-bank place-top
