@@ -61,3 +61,6 @@ kit_libs = $(shell echo 'source flow/kit.tcl; puts [concat [kit_cell_libs SS] [k
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Testbench runs in Verilator and under the four-state simulator
+include tools/poppy.mk
