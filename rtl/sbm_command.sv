@@ -326,7 +326,13 @@ module sbm_command
           if (opcode == OP_RELEASE) begin
             state <= RELEASE_PUSH;
           end else begin
-            row[plane*SLOT_BITS +: SLOT_BITS] <= new_head;
+            // One constant select per plane. A variable part-select write is read for mutation
+            // as a shift by a negative amount, which the simulator evaluates wrongly.
+            for (int p = 0; p < PLANES; p++) begin
+              if (plane == PLANE_BITS'(p)) begin
+                row[p*SLOT_BITS +: SLOT_BITS] <= new_head;
+              end
+            end
             state <= TARGET_WRITE;
           end
         end
