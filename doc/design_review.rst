@@ -5,7 +5,7 @@ The plan was reviewed before design work began, by reviewers who had only the re
 the plan. A second set of cases came later from a reading of the plan and the requirements. Each
 finding below gives the failing case, its severity, the fix, and the bench run (``+test=NAME``
 in ``designs/sbm_top.json``), model or flow run that covers it. The state column says what has
-been run so far.
+been run so far, on the commit that the README names.
 
 First review
 ------------
@@ -27,37 +27,42 @@ First review
      - Ports hold their plane. Open bits are flip-flops, checked and cleared in one cycle. A
        RELEASE of a held plane defers its decrements to the last holder. All walks go through
        one ordered queue.
-     - ``model/slot_lifecycle.m``; ``+test=release_races``
-     - see below
+     - ``model/slot_lifecycle.m``; ``+test=release``
+     - model passes; bench passes
+
    * - 2
      - An ingress beat for a closed context, an unallocated plane or out of order is written into
        another codeword's slot and nothing reports it.
      - serious
      - The ingress checks context, plane and beat order, drops a failing beat and counts it in a
        sticky register that the ring reads.
-     - ``+test=ingress_drops``
-     - see below
+     - ``+test=drops``
+     - bench passes
+
    * - 3
      - The root clock gate stops work in flight (the last read of a single plane never returns),
        or closes during reset so that the first request after reset is lost.
      - serious
      - The gate enable is the OR of every valid bit, the early wake and the registered reset held
        one cycle past its end.
-     - ``+test=idle_plane``; gate-level simulation of the same run by sign-off's gatesim
-     - see below
+     - ``+test=idle``; gate-level simulation of the same run by sign-off's gatesim
+     - bench passes; gate-level not run yet
+
    * - 4
      - Two streams that meet at one sub-bank leave a gap in a plane.
      - serious
      - Fixed arbitration order (older read, younger read, XOR read, write) and one cycle of
        slack before the first beat.
      - ``+test=workload`` (streams 16 beats apart, ``plane_cycles`` held to 144)
-     - see below
+     - bench passes, 144 cycles
+
    * - 5
      - The latency table counted to the output register instead of the decoder's capture.
      - minor
      - The count runs to the decoder's capture edge.
      - ``first_beat_cycles`` of ``+test=workload``, held to 10 by the locked goal
-     - see below
+     - 9 cycles measured
+
    * - 6
      - The configuration crossing loses a write (a toggle behind a stopped gate flips twice), or
        a reset of one domain leaves the two copies different.
@@ -65,21 +70,23 @@ First review
      - Crossings sit ahead of the root gates, requests are held until acknowledged, the ring
        side sends again after its reset, and the core keeps its copy over a core reset.
      - ``+test=ring``; ``+test=ring_reset``; ``+test=core_reset``
-     - see below
+     - bench passes
+
    * - 7
      - A port accepts a transfer at the edge where its reset lands.
      - minor
      - Every handshake output falls asynchronously with its domain's reset.
      - ``+test=core_reset`` and ``+test=ring_reset`` check that no transfer completes at or
        after the reset edge
-     - see below
+     - bench passes
+
    * - 8
      - The top's share of the IR-drop limit fails over the macro rows with one source point per
        bump.
      - serious
      - Source points spread over each bump's pad, split 0.5% bank and 2.5% top.
      - sign-off's ir check at both levels, and a first grid run at the top
-     - not run yet
+     - first grid run before routing: 1.73% (estimate); sign-off's ir not run yet
    * - 9
      - Hold buffers exceed 10% of cell area because every SRAM input needs 50 ps of hold.
      - serious
@@ -93,13 +100,15 @@ First review
      - The first synthesis is placed and the placed count is matched to 22,000 within 2 to 6,
        never below the depth that keeps 144-cycle planes.
      - trial-netlist run record in ``runs/``
-     - see below
+     - done; 144 cycles held at depth 5
+
    * - 11
      - The spine's horizontal tracks cannot carry all four banks' return buses.
      - serious
      - Return select per bank pair next to the pair, a 60 um spine.
      - the top's global-route congestion map and overflow in its first full-pass record
-     - not run yet
+     - a trial global route after placement had no overflow (``runs/sbm_top_first_placement.rst``);
+       the full pass is not run yet
 
 Second review
 -------------
@@ -120,16 +129,18 @@ Second review
      - serious
      - The release of a held plane is recorded once per (context, plane), and only the last
        holder of the three ports queues the single decrement walk.
-     - ``model/slot_lifecycle.m``; ``+test=release_races``
-     - see below
+     - ``model/slot_lifecycle.m``; ``+test=release``
+     - model passes; bench passes
+
    * - 2.2
      - A context is reopened while its released plane is still held, so the holder's decrement
        hits the new chain or a second RELEASE leaks nine slots.
      - serious
      - The released context number stays busy until its deferred walks are queued, and OPEN of
        it answers CTX_BUSY.
-     - ``model/slot_lifecycle.m``; ``+test=release_races``
-     - see below
+     - ``model/slot_lifecycle.m``; ``+test=release``
+     - model passes; bench passes
+
    * - 2.3
      - Two slots that share a register-file row lose an update, because forwarding compares slot
        numbers while the write-back writes the whole row.
@@ -137,20 +148,22 @@ Second review
      - Slots are placed one per row (even and odd slots in the two files), and count updates are
        written under the mask.
      - ``model/refunit_pipeline.m`` (rows modelled); random runs of the bench
-     - see below
+     - model passes; bench passes
+
    * - 2.4
      - An abandoned ingress pass blocks the ingress until reset, or its hold never ends and a
        deferred release leaks its slots.
      - serious
      - Beat 0 of any valid pass ends an unfinished hold, and a RELEASE ends the ingress hold at
        once.
-     - ``model/slot_lifecycle.m``; ``+test=release_races``
-     - see below
+     - ``model/slot_lifecycle.m``; ``+test=release``
+     - model passes; bench passes
+
    * - 2.5
      - The ingress follows links that an allocation has not yet written, because the OPEN was
        answered before its walk ran.
      - serious
      - EXTEND (and SHARE) respond and mark the plane allocated only after the walk has written
        every count and link.
-     - ``+test=release_races``
-     - see below
+     - ``+test=release``
+     - bench passes
