@@ -3,6 +3,8 @@ module sbm_control
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic                               gate_keep_open,
 
   // Command port, registered in here
   input  logic                               cmd_valid,
@@ -127,6 +129,11 @@ module sbm_control
   logic                                      walk_pop;
   logic                                      walk_done;
   logic [COUNT_BITS-1:0]                     walk_count;
+
+  // Reference unit clock
+  logic                                      reference_enable;
+  logic                                      reference_reset_held;
+  logic                                      reference_clk;
 
   sbm_sweep u_sweep (
     .clk         (clk),
@@ -295,8 +302,20 @@ module sbm_control
     .walk_pop          (walk_pop)
   );
 
+  // Root clock gate of the reference unit, open through reset and one edge after it
+  always_ff @(posedge clk) begin
+    reference_reset_held <= !rst_n;
+  end
+
+  sbm_clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (reference_enable || !rst_n || reference_reset_held || gate_keep_open),
+    .test_enable (scan_en),
+    .gated_clk   (reference_clk)
+  );
+
   sbm_reference_unit u_reference_unit (
-    .clk            (clk),
+    .clk            (reference_clk),
     .rst_n          (rst_n),
     .sweep_valid    (sweep_valid),
     .sweep_row      (sweep_row),
@@ -318,7 +337,8 @@ module sbm_control
     .freed_slot     (freed_slot),
     .freed_stage    (freed_stage),
     .walk_done      (walk_done),
-    .walk_count     (walk_count)
+    .walk_count     (walk_count),
+    .clock_enable   (reference_enable)
   );
 
 endmodule

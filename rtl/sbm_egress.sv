@@ -1,8 +1,9 @@
 // Egress port. A request looks up its context in the control unit. A plane that is open,
 // allocated and complete is held and streamed, and any other request gets one error beat. Reads
 // go to the banks in beat order as far ahead as the read credits allow, and the returns are
-// popped in beat order into the output register and a two-beat skid. The first pop waits one
-// cycle after its beat arrives, so a later read that loses its sub-bank once leaves no gap.
+// popped in beat order. A popped beat passes the spine's pair register and lands one edge later
+// in the output register or a two-beat skid. The first pop waits one cycle after its beat
+// arrives, so a later read that loses its sub-bank once leaves no gap.
 module sbm_egress
   import sbm_pkg::*;
 (
@@ -72,6 +73,7 @@ module sbm_egress
   localparam int SLOT_BEAT_BITS = $clog2(BEATS_PER_SLOT);
   localparam int CHAIN_BITS = BEAT_INDEX_BITS - SLOT_BEAT_BITS;
   localparam logic [CHAIN_BITS-1:0] LAST_CHAIN_SLOT = CHAIN_BITS'(SLOTS_PER_PLANE - 1);
+  localparam int SKID_DEPTH = 2;
 
   // Request
   logic                               accept;
@@ -104,19 +106,25 @@ module sbm_egress
   logic                               room;
   logic                               pop_now;
   logic                               arrival;
+  logic                               arrival_odd;
   logic [BEAT_BITS-1:0]               incoming;
 
   // Output register and skid
-  logic [BEAT_BITS-1:0]               skid [2];
+  logic [BEAT_BITS-1:0]               skid [SKID_DEPTH];
   logic [1:0]                         skid_count;
   logic                               skid_read;
   logic                               skid_write;
-  logic [1:0]                         buffer_count;
+  logic [2:0]                         buffer_count;
+  logic [2:0]                         occupancy;
   logic [BEAT_INDEX_BITS-1:0]         load_index;
   logic                               deq;
   logic                               advance;
   logic                               load_from_skid;
   logic                               load_incoming;
+  logic                               take_even;
+  logic                               take_odd;
+  logic                               take_skid;
+  logic                               keep;
   logic                               skid_push;
 
   // Request port
@@ -268,9 +276,13 @@ module sbm_egress
 
   // Pops in beat order. A pop registered at edge t takes the head at t + 1, and the next pop of
   // the same bank comes at least four edges later, when its valid already shows the shift.
+  // Occupancy counts the beats on their way in the pop and pair registers. Room leaves out the
+  // beat that the decoder takes at this edge, so two skid entries keep one beat per cycle, and
+  // the decoder's ready selects between two compares of registers to keep its path short.
   assign pop_bank = pop_index[1:0];
-  assign buffer_count = {1'b0, out_valid_reg} + skid_count;
-  assign room = ({1'b0, buffer_count} + 3'(|pop)) <= 3'd2;
+  assign buffer_count = 3'(out_valid_reg) + 3'(skid_count);
+  assign occupancy = buffer_count + 3'(|pop) + 3'(arrival);
+  assign room = deq ? occupancy <= 3'(SKID_DEPTH + 1) : occupancy <= 3'(SKID_DEPTH);
   assign pop_now = streaming && pop_index != END_BEAT && return_valid[pop_bank] && room
                    && (pop_index != '0 || seen);
   assign pop_select = pop_index[1];
@@ -293,9 +305,21 @@ module sbm_egress
     end
   end
 
+  // Arrival from the pair registers, one edge after the pop
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      arrival <= 1'b0;
+    end else begin
+      arrival <= |pop;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    arrival_odd <= pop[1] || pop[3];
+  end
+
   // Output register and skid
-  assign arrival = |pop;
-  assign incoming = (pop[1] || pop[3]) ? return_odd_data : return_even_data;
+  assign incoming = arrival_odd ? return_odd_data : return_even_data;
   assign advance = !out_valid_reg || deq;
   assign load_from_skid = advance && skid_count != 2'd0;
   assign load_incoming = advance && skid_count == 2'd0 && arrival;
@@ -343,14 +367,17 @@ module sbm_egress
     end
   end
 
+  // One-hot selects keep a returning beat's path from the spine short
+  assign take_even = load_incoming && !arrival_odd && !error_load;
+  assign take_odd = load_incoming && arrival_odd && !error_load;
+  assign take_skid = load_from_skid && !error_load;
+  assign keep = !load_incoming && !load_from_skid && !error_load;
+
   always_ff @(posedge gated_clk) begin
-    if (error_load) begin
-      out_data <= '0;
-    end else if (load_from_skid) begin
-      out_data <= skid[skid_read];
-    end else if (load_incoming) begin
-      out_data <= incoming;
-    end
+    out_data <= ({BEAT_BITS{take_even}} & return_even_data)
+                | ({BEAT_BITS{take_odd}} & return_odd_data)
+                | ({BEAT_BITS{take_skid}} & skid[skid_read])
+                | ({BEAT_BITS{keep}} & out_data);
   end
 
   always_ff @(posedge gated_clk) begin
@@ -358,6 +385,14 @@ module sbm_egress
       skid[skid_write] <= incoming;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge gated_clk) begin
+    if (rst_n) begin
+      assert (!(skid_push && skid_count == 2'(SKID_DEPTH))) else $error("egress skid overflow");
+    end
+  end
+`endif
 
   // Error answers
   always_ff @(posedge gated_clk) begin

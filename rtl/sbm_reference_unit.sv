@@ -2,6 +2,8 @@
 // slots in one and odd slots in the other, one slot per row. Walks from the queue run one slot per
 // cycle: a slot's row is read at edge t, its link addresses the next read at t + 1 and its new
 // count is written at t + 1 under a mask. Stream link reads take a register file ahead of the walk.
+// The unit runs on its own gated clock, which its clock enable keeps open while any of its inputs
+// or stages holds work.
 module sbm_reference_unit
   import sbm_pkg::*;
 (
@@ -37,7 +39,9 @@ module sbm_reference_unit
 
   // Command walk finished, and the count that a count walk read
   output logic                                      walk_done,
-  output logic [COUNT_BITS-1:0]                     walk_count
+  output logic [COUNT_BITS-1:0]                     walk_count,
+
+  output logic                                      clock_enable
 );
 
   localparam int FIELD_BITS = 16;
@@ -305,6 +309,10 @@ module sbm_reference_unit
       .read_data     (rf_read_data[p])
     );
   end
+
+  // Clock gating. The pulses to the free-running units need the edge that clears them.
+  assign clock_enable = walk_valid || |link_valid || sweep_valid || active || update_valid
+                        || |link_done || freed_valid || walk_done;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin

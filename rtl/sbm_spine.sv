@@ -1,9 +1,9 @@
 // Spine between the top's units and the four banks. Requests cross it into registers between the
 // two banks of the west pair (banks 0 and 2) and of the east pair (banks 1 and 3), which face each
 // other across the spine. The valid bits are per bank and the rest is shared by the pair, since a
-// bank takes the rest only with its valid. Returns run from the bank registers to the egress
-// registers, selected per egress port next to each pair, so that one 256-bit bus per port crosses
-// the middle of the die.
+// bank takes the rest only with its valid. Each egress port's return is selected and registered
+// next to each pair, so one 256-bit bus per port crosses the middle of the die, register to
+// register.
 module sbm_spine
   import sbm_pkg::*;
 (
@@ -159,21 +159,26 @@ module sbm_spine
     end
   end
 
-  // Returns. The pair selects take bank bit 1 of the next pop, one edge before its data arrives.
+  // Returns. The pair selects take bank bit 1 of the next pop at the pop's edge, and the pair
+  // registers take the selected head one edge later, while the bank still holds it.
   always_ff @(posedge gated_clk) begin
     select_west <= pop_select;
     select_east <= pop_select;
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_return
-    assign return_even_data[p] = select_west[p] ? bank_ret_data[p][2] : bank_ret_data[p][0];
-    assign return_odd_data[p] = select_east[p] ? bank_ret_data[p][3] : bank_ret_data[p][1];
+  // The pair registers load every cycle, because an enable would have to come back from the egress
+  // unit across the spine. The egress unit knows from its own pops which loads carry a beat.
+  always_ff @(posedge gated_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      return_even_data[p] <= select_west[p] ? bank_ret_data[p][2] : bank_ret_data[p][0];
+      return_odd_data[p] <= select_east[p] ? bank_ret_data[p][3] : bank_ret_data[p][1];
+    end
   end
 
   assign return_valid = bank_ret_valid;
   assign bank_ret_pop = pop;
 
   // Clock gating
-  assign clock_enable = |bank_wake || |bank_wr_valid || |bank_rd_valid;
+  assign clock_enable = |bank_wake || |bank_wr_valid || |bank_rd_valid || |pop;
 
 endmodule

@@ -226,6 +226,8 @@ module sbm_top
   sbm_control u_control (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .gate_keep_open      (keep_open),
     .cmd_valid           (cmd_valid),
     .cmd_ready           (control_cmd_ready),
     .cmd_data            (cmd_data),
