@@ -123,14 +123,17 @@ Edge  Step
 3     the bank's port register, the head of its read queue
 4     the SRAM captures the address
 5     the read data is written into the return FIFO
-6     the egress sees beat 0 at the FIFO head
+6     the egress sees beat 0 at the FIFO head (the slack cycle)
 7     the egress pop register is set
-8     the bank hands over the head and the egress output register holds beat
-      0, with ``egN_valid`` high
-9     the decoder captures beat 0
+8     the return register next to the bank pair holds beat 0
+9     the egress output register holds beat 0, with ``egN_valid`` high
+10    the decoder captures beat 0
 ===== =======================================================================
 
-That leaves one cycle of the ten for a pipeline stage that the layout may need.
+The return register at edge 8 came from the top's first global route, where a west bank's return
+missed the clock across the whole spine. The count now uses the whole budget of ten. The slack
+cycle at edge 6 lets a younger stream that loses one cycle at a sub-bank keep its beats
+back to back.
 
 Floorplan
 ---------
