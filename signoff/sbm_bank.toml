@@ -19,6 +19,24 @@ sdc = ["constraints/sbm_bank.sdc"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# The top's memories, for the bench that tests the bank where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+# The bank is tested where it stands, in the top's bench, which also needs the top's memories
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
