@@ -28,15 +28,6 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram_32x46"
 model = ["models/fakeram_32x46.sv"]
 
-# The bank is tested where it stands, in the top's bench, which also needs the top's memories
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["models/fakeram_32x46.sv"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
