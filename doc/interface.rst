@@ -402,7 +402,9 @@ Core reset alone (``rst_n``):
 
 Ring reset alone (``ring_rst_n``):
 
-- The ring registers return to their reset values, and packets in the ring are lost.
+- The ring registers return to their reset values, and packets in the ring are lost. The status
+  registers read their reset values until the first status transfer after the reset, at most
+  24 ring cycles after the reset ends, and the core's values from then on.
 - The core's copy of the configuration returns to the reset values, so the reserves become 18
   each and the counters are released. Core traffic goes on without a break.
 - The ring reset ends inside the block two ring cycles after ``ring_rst_n`` rises. A packet
