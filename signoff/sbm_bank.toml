@@ -58,3 +58,25 @@ output_ns = [-0.03, 3.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# Clock-domain crossings between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_control_crossing.request", "u_registers.u_control_crossing.acknowledge", "u_registers.u_status_crossing.request", "u_registers.u_status_crossing.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration and status crossings, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_registers.u_ring_reset_sync.stage1", "u_registers.u_ring_reset_sync.rst_out_n"]
+reason = "the ring reset, already synchronized to ring_clk in the top, enters the core domain only through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_control_crossing.held"]
+reason = "held configuration word: the core copy loads it only once the synchronized request is seen, and it does not change until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_status_crossing.held"]
+reason = "held status word: the ring copy loads it only once the synchronized request is seen, and it does not change until the acknowledge returns"
