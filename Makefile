@@ -9,9 +9,11 @@ BANK := $(BUILD)/sbm_bank
 TOP := $(BUILD)/sbm_top
 
 .PHONY: synth-bank synth-top floorplan-bank macros-bank pins-bank power-bank scan-swap-bank gplace-bank \
-  scan-stitch-bank place-bank views-bank picture-bank check-place-bank check-floorplan-bank equivalence-bank \
-  early-bank test-checks ci-bank floorplan-top macros-top pins-top power-top scan-swap-top gplace-top \
-  scan-stitch-top place-top picture-top check-place-top check-floorplan-top early-top bumps-top \
+  scan-stitch-bank place-bank cts-bank cts-repair-bank groute-bank route-bank fill-bank gds-bank views-bank \
+  picture-bank picture-routed-bank check-place-bank check-floorplan-bank equivalence-bank early-bank \
+  test-checks ci-bank floorplan-top macros-top pins-top power-top scan-swap-top gplace-top \
+  scan-stitch-top place-top cts-top cts-repair-top groute-top route-top fill-top gds-top picture-top \
+  picture-routed-top check-place-top check-floorplan-top early-top bumps-top \
   check-bumps-top grid-top test-checks-top ci-top
 
 # Content keys: a stage is redone when the content of its inputs, the command that runs it, or
@@ -53,16 +55,38 @@ $(eval $(call layout_rule,sbm_bank,5_scan_swap,4_power,$(BANK_SETTINGS) flow/sca
 $(eval $(call layout_rule,sbm_bank,6_global_place,5_scan_swap,$(BANK_SETTINGS)))
 $(eval $(call layout_rule,sbm_bank,7_scan_stitch,6_global_place,$(BANK_SETTINGS) flow/scan.tcl))
 $(eval $(call layout_rule,sbm_bank,8_detail_place,7_scan_stitch,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,9_clock_tree,8_detail_place,$(BANK_SETTINGS) flow/clocks.tcl))
+$(eval $(call layout_rule,sbm_bank,10_post_cts_repair,9_clock_tree,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,11_global_route,10_post_cts_repair,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,12_detail_route,11_global_route,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,13_fill,12_detail_route,$(BANK_SETTINGS)))
 
 stamp = $(BUILD)/$(1)/stamps/$(2).$($(1)_$(2)_key)
 
-# Bank views for the top: the abstract and the timing view of each corner, a session each
+# GDS of the filled bank, streamed with the kit's layer map and the cells' own layouts. The SRAMs
+# have no layout in the kit and stay empty boxes.
+kit_lefs = $(shell echo 'source flow/kit.tcl; puts [concat $$kit_tech_lef $$kit_cell_lefs [kit_macro_lefs {$(1)}]]' | tclsh)
+kit_cell_gds = $(shell echo 'source flow/kit.tcl; puts [lmap vt $$kit_vt_families { string cat $$kit_dir/gds/asap7sc7p5t_28_[string index $$vt 0]_220121a.gds }]' | tclsh)
+kit_layers = $(shell echo 'source flow/kit.tcl; puts $$kit_dir/KLayout/asap7.lyt' | tclsh)
+stream_gds = klayout -zz -r scripts/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd layers=$(kit_layers) \
+  -rd lefs='$(call kit_lefs,$(3))' -rd cell_gds='$(kit_cell_gds)' -rd empty='$(3)'
+
+sbm_bank_gds_key := $(call key,scripts/def_to_gds.py flow/kit.tcl,$(value stream_gds) $(sbm_bank_13_fill_key))
+$(BANK)/stamps/gds.$(sbm_bank_gds_key): $(call stamp,sbm_bank,13_fill)
+	rm -f $(BANK)/stamps/gds.* $(BANK)/final/sbm_bank.gds
+	$(call stream_gds,$(BANK)/final/sbm_bank.def,$(BANK)/final/sbm_bank.gds,fakeram_256x128) > $(BANK)/logs/gds.log 2>&1
+	touch $@
+
+# Bank views for the top: the abstract and the timing view of each corner, a session each. They
+# come from the filled bank, so that the top sees the bank's clock tree. BANK_VIEW_STAGE=8_detail_place
+# gives quicker views without a tree.
 VIEW_CORNERS := SS TT FF
+BANK_VIEW_STAGE ?= 13_fill
 sbm_bank_views_key := $(call key,flow/views.tcl $(LAYOUT_INPUTS) $(BANK_SETTINGS),$(value view_stage) \
-  $(VIEW_CORNERS) $(THREADS) $(sbm_bank_8_detail_place_key))
-$(BANK)/stamps/views.$(sbm_bank_views_key): $(call stamp,sbm_bank,8_detail_place)
+  $(VIEW_CORNERS) $(THREADS) $(BANK_VIEW_STAGE) $(sbm_bank_$(BANK_VIEW_STAGE)_key))
+$(BANK)/stamps/views.$(sbm_bank_views_key): $(call stamp,sbm_bank,$(BANK_VIEW_STAGE))
 	rm -rf $(BANK)/views $(BANK)/stamps/views.*
-	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,sbm_bank,8_detail_place,$(corner),$(BANK)) &&) true
+	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,sbm_bank,$(BANK_VIEW_STAGE),$(corner),$(BANK)) &&) true
 	touch $@
 
 # Top synthesis, with the banks as hardened blocks
@@ -87,6 +111,24 @@ $(eval $(call layout_rule,sbm_top,5_scan_swap,4_power,$(TOP_SETTINGS) flow/scan.
 $(eval $(call layout_rule,sbm_top,6_global_place,5_scan_swap,$(TOP_SETTINGS)))
 $(eval $(call layout_rule,sbm_top,7_scan_stitch,6_global_place,$(TOP_SETTINGS) flow/scan.tcl))
 $(eval $(call layout_rule,sbm_top,8_detail_place,7_scan_stitch,$(TOP_SETTINGS)))
+$(eval $(call layout_rule,sbm_top,9_clock_tree,8_detail_place,$(TOP_SETTINGS) flow/clocks.tcl,flow/9_clock_tree_top.tcl))
+$(eval $(call layout_rule,sbm_top,10_post_cts_repair,9_clock_tree,$(TOP_SETTINGS)))
+$(eval $(call layout_rule,sbm_top,11_global_route,10_post_cts_repair,$(TOP_SETTINGS)))
+$(eval $(call layout_rule,sbm_top,12_detail_route,11_global_route,$(TOP_SETTINGS)))
+$(eval $(call layout_rule,sbm_top,13_fill,12_detail_route,$(TOP_SETTINGS)))
+
+# GDS of the filled top with the bank's own GDS in place of its abstract. The top's SRAMs and the
+# bank's have no layout in the kit and stay empty boxes.
+TOP_EMPTY := fakeregfile_128x64 fakeram_32x46 fakeram_256x128
+stream_top_gds = klayout -zz -r scripts/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd layers=$(kit_layers) \
+  -rd lefs='$(call kit_lefs,$(TOP_EMPTY)) $(abspath $(3))' -rd cell_gds='$(kit_cell_gds) $(4)' -rd empty='$(TOP_EMPTY)'
+
+sbm_top_gds_key := $(call key,scripts/def_to_gds.py flow/kit.tcl,$(value stream_top_gds) $(sbm_top_13_fill_key) $(sbm_bank_gds_key))
+$(TOP)/stamps/gds.$(sbm_top_gds_key): $(call stamp,sbm_top,13_fill) $(BANK)/stamps/gds.$(sbm_bank_gds_key)
+	rm -f $(TOP)/stamps/gds.* $(TOP)/final/sbm_top.gds
+	$(call stream_top_gds,$(TOP)/final/sbm_top.def,$(TOP)/final/sbm_top.gds,$(BANK)/views/sbm_bank.lef,$(BANK)/final/sbm_bank.gds) \
+	  > $(TOP)/logs/gds.log 2>&1
+	touch $@
 
 synth-bank: $(call stamp,sbm_bank,synth)
 synth-top: $(call stamp,sbm_top,synth)
@@ -98,6 +140,12 @@ scan-swap-bank: $(call stamp,sbm_bank,5_scan_swap)
 gplace-bank: $(call stamp,sbm_bank,6_global_place)
 scan-stitch-bank: $(call stamp,sbm_bank,7_scan_stitch)
 place-bank: $(call stamp,sbm_bank,8_detail_place)
+cts-bank: $(call stamp,sbm_bank,9_clock_tree)
+cts-repair-bank: $(call stamp,sbm_bank,10_post_cts_repair)
+groute-bank: $(call stamp,sbm_bank,11_global_route)
+route-bank: $(call stamp,sbm_bank,12_detail_route)
+fill-bank: $(call stamp,sbm_bank,13_fill)
+gds-bank: $(BANK)/stamps/gds.$(sbm_bank_gds_key)
 views-bank: $(call stamp,sbm_bank,views)
 floorplan-top: $(call stamp,sbm_top,1_floorplan)
 macros-top: $(call stamp,sbm_top,2_macros)
@@ -107,17 +155,34 @@ scan-swap-top: $(call stamp,sbm_top,5_scan_swap)
 gplace-top: $(call stamp,sbm_top,6_global_place)
 scan-stitch-top: $(call stamp,sbm_top,7_scan_stitch)
 place-top: $(call stamp,sbm_top,8_detail_place)
+cts-top: $(call stamp,sbm_top,9_clock_tree)
+cts-repair-top: $(call stamp,sbm_top,10_post_cts_repair)
+groute-top: $(call stamp,sbm_top,11_global_route)
+route-top: $(call stamp,sbm_top,12_detail_route)
+fill-top: $(call stamp,sbm_top,13_fill)
+gds-top: $(TOP)/stamps/gds.$(sbm_top_gds_key)
 
 # Layout picture of the placed bank
 picture-bank: place-bank
 	IMAGE_DEF=$(BANK)/8_detail_place.def IMAGE_MACROS=fakeram_256x128 IMAGE_FILE=doc/images/sbm_bank_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(BANK)/logs/picture.log scripts/layout_image.tcl > /dev/null
 
+# Layout picture of the routed bank
+picture-routed-bank: gds-bank
+	IMAGE_DEF=$(BANK)/final/sbm_bank.def IMAGE_MACROS=fakeram_256x128 IMAGE_WIDTH=560 IMAGE_FILE=doc/images/sbm_bank_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(BANK)/logs/picture_routed.log scripts/layout_image.tcl > /dev/null
+
 # Layout picture of the placed top
 picture-top: place-top
 	IMAGE_DEF=$(TOP)/8_detail_place.def IMAGE_MACROS='fakeregfile_128x64 fakeram_32x46' IMAGE_LEFS=$(BANK)/views/sbm_bank.lef \
 	  IMAGE_WIDTH=2300 IMAGE_FILE=doc/images/sbm_top_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(TOP)/logs/picture.log scripts/layout_image.tcl > /dev/null
+
+# Layout picture of the routed top
+picture-routed-top: gds-top
+	IMAGE_DEF=$(TOP)/final/sbm_top.def IMAGE_MACROS='fakeregfile_128x64 fakeram_32x46' IMAGE_LEFS=$(BANK)/views/sbm_bank.lef \
+	  IMAGE_WIDTH=1200 IMAGE_FILE=doc/images/sbm_top_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(TOP)/logs/picture_routed.log scripts/layout_image.tcl > /dev/null
 
 # Checks on the bank through global placement and stitching: constraints that match nothing,
 # unconstrained endpoints, illegal macros and unconnected supplies
@@ -198,3 +263,6 @@ ci:
 # Both levels as far as the flow goes
 .PHONY: all
 all: place-bank place-top
+
+# The project's own checks: scan shift, four-state reset, layout figures, clock table, idle power
+-include checks.mk

@@ -109,7 +109,9 @@ dict for {clock ports} $scan(chains) {
     # Every stage inverts, so an odd chain ends in an inverter and scan_out repeats scan_in
     set odd [expr {[llength $order] % 2}]
     set cell [expr {$odd ? $scan(inverter) : $scan(buffer)}]
-    set output [odb::dbInst_create $block [$db findMaster $cell] "scan_out_driver.$scan_out"]
+    # No brackets in the name: the DEF writes them unescaped, and readers of the DEF and of its
+    # parasitics then take them for a bus index and lose the cell
+    set output [odb::dbInst_create $block [$db findMaster $cell] "[string map {[ _ ] {}} $scan_out]_driver"]
     [$output findITerm A] connect $net
     [$output findITerm Y] connect [port_net $block $scan_out]
     $output setLocation {*}[$last getLocation]

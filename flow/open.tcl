@@ -7,8 +7,12 @@ source flow/$level.tcl
 set_thread_count $::env(THREADS)
 set ::env(SIGNOFF_MODE) func
 
-# One corner a session, the slow one unless CORNER names another
+# One corner a session, the slow one unless CORNER names another. A stage that repairs setup and
+# hold together names its corners in stage_corners, the first one setting the units.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+if {![info exists stage_corners]} {
+  set stage_corners [list $corner]
+}
 
 # Hardened blocks come as the abstract and timing views that their own build wrote
 set block_lefs {}
@@ -16,7 +20,9 @@ set block_libs {}
 foreach block $block_cells {
   set views [file join [file dirname $build_dir] $block views]
   lappend block_lefs $views/$block.lef
-  lappend block_libs $views/${block}_$corner.lib
+  foreach stage_corner $stage_corners {
+    dict lappend block_libs $stage_corner $views/${block}_$stage_corner.lib
+  }
 }
 
 if {[info exists previous_stage]} {
@@ -27,8 +33,21 @@ if {[info exists previous_stage]} {
     read_lef $lef
   }
 }
-foreach lib [concat [kit_cell_libs $corner] [kit_macro_libs $macro_cells] $block_libs] {
-  read_liberty $lib
+if {[llength $stage_corners] > 1} {
+  define_corners {*}$stage_corners
+}
+foreach stage_corner $stage_corners {
+  set libs [concat [kit_cell_libs $stage_corner] [kit_macro_libs $macro_cells]]
+  if {[dict exists $block_libs $stage_corner]} {
+    lappend libs {*}[dict get $block_libs $stage_corner]
+  }
+  foreach lib $libs {
+    if {[llength $stage_corners] > 1} {
+      read_liberty -corner $stage_corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # What reading the constraints says is kept for the stage checks. A stage may read its own copy.

@@ -45,10 +45,11 @@ set power(sram_m5_offset) 0.9
 set power(macro_halo) 1.0
 set power(tap_distance) 25
 
-# Routing
+# Routing. Global routing keeps a quarter of each layer's tracks back for the detailed router.
 set routing(signal) M2-M6
 set routing(clock) M4-M6
 set routing(top_layer) M6
+set routing(adjustment) 0.25
 
 # Scan: four core chains and one ring chain, each between its own ports
 set scan(swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -67,3 +68,31 @@ set check(max_delay_inputs) {}
 # Placement
 set place(density) 0.60
 set place(setup_margin) 10
+
+# Clock tree. Wires are estimated on M5, where the trunks run. The skew bound keeps the registers
+# close enough that the SRAM groups, clocked ahead of the registers that feed them, stay inside the
+# partition's 80 ps.
+set cts(buffers) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(wire_layer) M5
+set cts(max_skew) 30
+set cts(sram_lead) 40
+set cts(register_delay) {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set cts(sram_root_buffer) BUFx16f_ASAP7_75t_L
+set cts(sram_mouth_buffers) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts(sram_pin_buffer) BUFx16f_ASAP7_75t_L
+
+# Repair after the tree: setup at the slow corner, hold at the fast one. The hold margin covers
+# what extraction and flat timing add to hold inside the bank.
+set repair(setup_margin) 10
+set repair(hold_margin) 15
+set repair(hold_cells) {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# Fill: every gap in the rows, taps kept. The wide decap cells keep the filler count down, and the
+# filler of half a site closes what is left.
+set fill(cells) {}
+foreach flavour {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill(cells) ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -106,6 +106,7 @@ set power(m9_resistance) 8.9e-3
 set routing(signal) M2-M7
 set routing(clock) M4-M7
 set routing(top_layer) M7
+set routing(adjustment) 0.25
 
 # Scan: the top's own four core chains and one ring chain. The banks' chains stay inside the banks.
 set scan(swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -124,3 +125,32 @@ set check(max_delay_inputs) {rst_n ring_rst_n}
 # Placement
 set place(density) 0.60
 set place(setup_margin) 10
+set place(port_buffer) BUFx2_ASAP7_75t_L
+
+# Clock tree. The tree builder takes each bank's insertion delay from its timing view and drives the
+# bank's clock pin that much earlier than the top's registers. The SRAMs come off the tree while it
+# is built and are hung back on a net of their own clock domain, so that they lead the registers
+# that drive them.
+set cts(buffers) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(wire_layer) M5
+set cts(max_skew) 30
+set cts(sram_lead) 40
+set cts(sram_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts(sram_tap_distance) 80.0
+set cts(sram_buffer_delay) 30.0
+set cts(gate_copy_delay) 70.0
+set cts(scan_enable_slew_margin) 20
+
+# Repair after the tree: setup at the slow corner, hold at the fast one
+set repair(setup_margin) 10
+set repair(hold_margin) 15
+set repair(hold_cells) {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# Fill: every gap in the rows, taps kept
+set fill(cells) {}
+foreach flavour {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill(cells) ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -22,8 +22,24 @@ close $copy
 set previous_stage $::env(STAGE)
 source flow/open.tcl
 
+# A routed block is timed on extracted wires through its built tree, so the views carry its clock
+# latency. Port budgets then count from the tree's mean arrival.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
-estimate_parasitics -placement
+if {$routed} {
+  set_extraction_rules_file $kit_dir/rcx_patterns.rules
+  extract_parasitics -for_timing
+  set ::clock_tree_built 1
+  read_sdc $stage_sdc
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # Power of the block's own cells at this corner, and its macros by master, for the grid analysis of
