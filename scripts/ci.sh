@@ -31,8 +31,8 @@ run_step signoff-bank signoff run signoff/sbm_bank.toml --only lock,design,bench
 # Bank flow through placement, with its stage checks, equivalence, floorplan check and early sign-off
 run_step flow-bank make ci-bank
 
-# Top: synthesis against the placed bank's views, then early sign-off on its netlist
-run_step synth-top make synth-top
+# Top: synthesis against the views of the placed bank (no tree, no routing), then early sign-off
+run_step synth-top make synth-top BANK_VIEW_STAGE=8_detail_place
 run_step early-top signoff run signoff/sbm_top.toml --early build/sbm_top/synth/sbm_top.v \
   --out build/signoff/ci_top_early -j "$CI_CORES"
 

@@ -45,3 +45,40 @@ name = ["scan_in*", "scan_out*", "ring_scan_in*", "ring_scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Clock-domain crossings between the ring and the core, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_config_crossing.request", "u_registers.u_config_crossing.acknowledge", "u_registers.u_status_crossing.request", "u_registers.u_status_crossing.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration and status crossings, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset.stage1", "u_clock_reset.u_core_reset.rst_out_n", "u_clock_reset.g_port_reset[*].u_port_reset.stage1", "u_clock_reset.g_port_reset[*].u_port_reset.rst_out_n"]
+reason = "the core reset asserts asynchronously and is released through the core synchronizer and the three port synchronizers, all in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_clock_reset.u_ring_reset.stage1", "u_clock_reset.u_ring_reset.rst_out_n", "u_clock_reset.u_ring_reset_core.stage1", "u_clock_reset.u_ring_reset_core.rst_out_n"]
+reason = "the ring reset asserts asynchronously and is released through one synchronizer in ring_clk and one in clk, for the core side of the crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_config_crossing.held"]
+reason = "held configuration word: the core copy loads it only once the synchronized request is seen, and it does not change until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_status_crossing.held"]
+reason = "held status word: the ring copy loads it only once the synchronized request is seen, and it does not change until the acknowledge returns"
+
+# The bank's ring reset pin feeds both of the bank's clocks. The bank's own sign-off lists the
+# crossing inside it: its ring registers take the pin as their reset, and its core registers take
+# it only through the bank's own reset synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.bank_ring_rst_n"]
+to = ["u_bank*.ring_rst_n"]
+reason = "registered ring reset into each bank, which synchronizes it to clk inside the partition (crossing listed and checked in the bank's configuration)"
