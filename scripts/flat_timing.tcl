@@ -1,0 +1,239 @@
+# Flat timing of sbm_top with the banks' own netlists and parasitics, one corner and mode a session
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(SIGNOFF_MODE)
+set verdict_file $::env(FLAT_VERDICT)
+set label "FLAT TIMING $corner $mode"
+file delete $verdict_file
+set_thread_count $::env(THREADS)
+
+proc verdict {text} {
+  global verdict_file label
+  set out [open $verdict_file w]
+  puts $out "$label: $text"
+  close $out
+  puts "$label: $text"
+}
+proc fail {reason} {
+  verdict "FAIL, $reason"
+  exit 1
+}
+
+# Settings of both levels: the bank's SRAMs, the top's SRAMs, bank instances and constraints
+source flow/kit.tcl
+source flow/sbm_bank.tcl
+set bank_macros $macro_cells
+source flow/sbm_top.tcl
+set bank_instances [dict keys $macros(banks)]
+
+# Inputs
+set bank_netlist $::env(FLAT_BANK_NETLIST)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set bank_spef $::env(FLAT_BANK_SPEF)
+set top_spef $::env(FLAT_TOP_SPEF)
+set spef_reads [list {} $top_spef]
+foreach inst $bank_instances {
+  lappend spef_reads $inst $bank_spef
+}
+if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
+  source $::env(FLAT_CASE)
+}
+foreach file [list $bank_netlist $top_netlist $sdc {*}[lmap {path file} $spef_reads { set file }]] {
+  if {![file isfile $file]} {
+    fail "no file $file"
+  }
+}
+puts "netlists $top_netlist $bank_netlist"
+puts "parasitics $top_spef $bank_spef"
+
+# Libraries of the corner. The SRAMs have a typical view only.
+foreach lib [concat [kit_cell_libs $corner] [kit_macro_libs [concat $bank_macros $macro_cells]]] {
+  read_liberty $lib
+}
+
+# Both netlists, with the bank linked as a module of its own netlist, not as its timing view
+read_verilog $bank_netlist
+read_verilog $top_netlist
+with_output_to_variable link_messages { set linked [link_design -no_black_boxes $design] }
+puts -nonewline $link_messages
+if {!$linked} {
+  fail "unlinked cells: [lindex [split [string trim $link_messages] \n] 0]"
+}
+set bank_cells [get_cells -hierarchical -filter "ref_name == sbm_bank"]
+if {[llength $bank_cells] != [llength $bank_instances]} {
+  fail "[llength $bank_cells] instances of sbm_bank linked, wanted [llength $bank_instances]"
+}
+foreach inst $bank_instances {
+  set cell [get_cells -quiet $inst]
+  if {![llength $cell] || ![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "sbm_bank"} {
+    fail "$inst is not linked to the bank's netlist"
+  }
+}
+puts "leaf instances [sta::network_leaf_instance_count]"
+
+# Parasitics, the top's own and then each bank's at its instance. Any warning means that a net or
+# pin of the file is missing from the netlist, so the file belongs to another layout.
+foreach {path file} $spef_reads {
+  set options [expr {$path eq "" ? {} : [list -path $path]}]
+  set where [expr {$path eq "" ? $file : "$file at $path"}]
+  with_output_to_variable spef_messages { set refused [catch { read_spef {*}$options $file } error] }
+  puts -nonewline $spef_messages
+  set first [lindex [regexp -inline -line {^\[(?:WARNING|ERROR).*$} $spef_messages] 0]
+  if {$refused} {
+    fail "reading $where: [expr {$first eq "" ? $error : $first}]"
+  }
+  set warnings [regexp -all -line {^\[(WARNING|ERROR)} $spef_messages]
+  if {$warnings} {
+    fail "$warnings warnings reading $where, first: $first"
+  }
+}
+
+# Every driver of a net with loads must be annotated in full. Drivers whose net has no load carry
+# no timing and have no wire to extract.
+proc has_loads {name} {
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {![llength $net]} {
+    return 0
+  }
+  with_output_to_variable text { report_net [get_full_name $net] }
+  expr {[regexp {Number of loads: ([0-9]+)} $text -> loads] && $loads > 0}
+}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts [join [regexp -all -inline -line {^Found .*$} $annotation] \n]
+set counts {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found [0-9]+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$section eq "" || $name eq "" || ![has_loads $name]} {
+    continue
+  }
+  set part [lindex [split $name /] 0]
+  if {$part ni $bank_instances} {
+    set part $design
+  }
+  dict incr counts "$part $section"
+  puts "not annotated ($section): $name"
+}
+if {![regexp {Found [0-9]+ partially unannotated drivers} $annotation]} {
+  fail "no annotation report"
+}
+if {[dict size $counts]} {
+  fail "drivers without parasitics: [join [lmap {key count} $counts { string cat $count " " $key }] {, }]"
+}
+
+# Constraints as sign-off reads them, after the tree
+set ::clock_tree_built 1
+with_output_to_variable sdc_messages { read_sdc $sdc }
+puts -nonewline $sdc_messages
+if {[regexp -line {^\[(?:WARNING|ERROR).*$} $sdc_messages first]} {
+  fail "reading $sdc: $first"
+}
+set_propagated_clock [all_clocks]
+
+# The top's constraints derate only the top's SRAMs. The bank's SRAMs have a typical view too, so
+# they get the bank's own 10%, as in the bank's timing view.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells [lmap name $bank_macros { string cat */ $name }]]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells [lmap name $bank_macros { string cat */ $name }]]
+if {[info exists case_constraints]} {
+  eval $case_constraints
+}
+
+# Unconstrained endpoints and every other gap that check_setup finds. As in the stage checks, an
+# input that the settings name as bounded by set_max_delay alone may lack an input delay. An input
+# port with no load is listed as an endpoint, but no path ends there.
+with_output_to_variable setup_checks { check_setup -verbose }
+puts -nonewline $setup_checks
+set findings {}
+foreach line [split $setup_checks \n] {
+  if {[regexp {^Warning: } $line]} {
+    lappend findings [list $line {}]
+  } elseif {[regexp {^\s+(\S+)} $line -> item] && [llength $findings]} {
+    lset findings end 1 [concat [lindex $findings end 1] [list $item]]
+  }
+}
+set gaps {}
+foreach finding $findings {
+  lassign $finding heading items
+  if {[string match "*input ports missing set_input_delay*" $heading]} {
+    set items [lmap item $items { if {$item in $check(max_delay_inputs)} continue; set item }]
+  } elseif {[string match "*unconstrained endpoint*" $heading]} {
+    set unused [lmap item $items {
+      if {![llength [get_ports -quiet -filter "direction == input" $item]] || [has_loads $item]} continue
+      set item
+    }]
+    if {[llength $unused]} {
+      puts "inputs without a load, no endpoint: [join $unused]"
+    }
+    set items [lmap item $items { if {$item in $unused} continue; set item }]
+  } elseif {![llength $items]} {
+    lappend gaps $heading
+    continue
+  }
+  if {[llength $items]} {
+    lappend gaps "$heading [join [lrange $items 0 4]][expr {[llength $items] > 5 ? " ..." : ""}]"
+  }
+}
+if {[llength $gaps]} {
+  fail "check_setup: [join $gaps {; }]"
+}
+
+# Slack, violating endpoints and the worst path, for setup and for hold
+set paths_file $::env(FLAT_PATHS)
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $paths_file
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $paths_file
+set figures {}
+set failed 0
+foreach {kind side} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    fail "no $kind path"
+  }
+  set slack [get_property $path slack]
+  set violations [sta::endpoint_violation_count $side]
+  if {$slack < 0 || $violations} {
+    set failed 1
+  }
+  lappend figures [format "%s %.1f ps, %d violating, %s to %s" $kind $slack $violations \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# Worst slack at the endpoints of each part, against each level timed alone
+set endpoints {}
+foreach pin [concat [all_registers -data_pins] [get_ports [all_outputs]]] {
+  set part [lindex [split [get_full_name $pin] /] 0]
+  dict lappend endpoints [expr {$part in $bank_instances ? $part : $design}] $pin
+}
+foreach part [concat $design $bank_instances] {
+  set slacks {}
+  foreach {kind side} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $side -to [dict get $endpoints $part] -sort_by_slack -group_path_count 1] 0]
+    lappend slacks $kind [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  }
+  puts "endpoints in $part: [dict get $slacks setup] ps setup, [dict get $slacks hold] ps hold"
+}
+
+# Worst paths through each bank's pins, against the bank's port budgets
+foreach inst $bank_instances {
+  set bank_pins [get_pins $inst/*]
+  foreach {kind side} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $side -through $bank_pins -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      fail "no $kind path through $inst"
+    }
+    puts [format "%s %s %.1f ps, %s to %s" $inst $kind [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  report_checks -path_delay min_max -through $bank_pins -fields {fanout cap slew} -digits 1 >> $paths_file
+}
+
+verdict "[expr {$failed ? "FAIL" : "PASS"}], [join $figures {; }]"
+if {$failed} {
+  exit 1
+}
