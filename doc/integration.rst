@@ -19,7 +19,8 @@ bank abstract (LEF)         ``build/sbm_bank/views/sbm_bank.lef``
 bank timing views           ``build/sbm_bank/views/sbm_bank_{SS,TT,FF}.lib``, each written in a
                             session of its own corner
 final netlist, DEF, GDS     ``build/<level>/final/`` once a level is routed
-parasitics (SPEF)           written by sign-off under ``build/signoff/<level>/parasitics/``
+parasitics (SPEF)           ``build/<level>/final/<level>_<corner>.spef``, one file per corner
+                            (``make spef-bank``, ``make spef-top``)
 constraints (SDC)           ``constraints/sbm_top.sdc`` and ``constraints/sbm_bank.sdc``, one file
                             per level with the ``func`` and ``shift`` modes
 =========================== ====================================================================
