@@ -448,8 +448,16 @@ The top sends a write only while it holds a write credit for the bank (``BANK_QU
 credits after reset, one more for each ``wr_credit`` pulse), and a read only while it holds a read
 credit for the bank and port (``BANK_QUEUE_DEPTH`` after reset, one more for each pop). The bank
 therefore never refuses a request. Each return FIFO gives its beats in the order of the reads.
-Writes take effect in their arrival order, and a read that arrives after a write of the same beat
-has taken effect returns the new value.
+The bank registers ``retN_pop``, so the next entry shows at the port from the second edge after
+a pop, and the top must not pop one port of a bank on two consecutive edges. In a stream the
+banks take turns, so each port of a bank is popped at most every fourth cycle.
+
+Writes take effect in their arrival order. A write has taken effect once its ``wr_credit`` pulse
+is seen, and a read that arrives after that returns the new value. A read that arrives together
+with a write of the same beat returns the old value, because reads win the sub-bank first. A
+core reset empties the queues and drops a pending XOR write-back, so a beat keeps its data over
+the reset only if its last write took effect some cycles before (the bank's testbench allows 64).
+The top never reads a beat across a core reset, since the reset frees every slot.
 
 Each cycle a sub-bank serves one access, chosen in this order: the older stream's read, the
 younger stream's read, the read half of an XOR, then a write or the write half of an XOR. A
