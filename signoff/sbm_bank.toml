@@ -80,3 +80,10 @@ reason = "held configuration word: the core copy loads it only once the synchron
 scheme = "qualified"
 from = ["u_registers.u_status_crossing.held"]
 reason = "held status word: the ring copy loads it only once the synchronized request is seen, and it does not change until the acknowledge returns"
+
+# The bank alone, driven at its own ports: full request queues, XOR runs and resets of each domain
+[[extra_bench]]
+top = "sbm_bank_tb"
+files = ["tb/sbm_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=queues", "+test=xor", "+test=resets", "+test=ring +bank=2", "+test=random +seed=1", "+test=random +seed=2 +bank=3"]
