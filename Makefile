@@ -265,7 +265,7 @@ ci:
 all: place-bank place-top
 
 # The project's own checks: scan shift, four-state reset, layout figures, clock table, idle power
--include checks.mk
+include checks.mk
 
 # Hand-off parasitics, and flat timing across both levels
 include flat_timing.mk

@@ -1,0 +1,245 @@
+Own checks
+==========
+
+The sign-off command covers timing, the testbench, equivalence and the layout rules. Five targets
+of the specification are left to us: scan shift through every chain, a four-state run in which no
+control output is unknown after reset, the clock table, the layout figures (hold buffers, SLVT,
+utilization and channels) and the idle-to-load power ratio. Each is a make target in
+``checks.mk`` that reads what the build has already made and never starts a layout stage. Each
+prints one ``PASS`` or ``FAIL`` line with its figure and fails when an input, a report line or a
+report section is missing. How they call the simulator and the layout tool is in
+``tools/own_checks.mk``. Their files go to ``build/own_checks/``.
+
+=========================  ===========================================  =================================================
+Target                     Reads                                        Limit
+=========================  ===========================================  =================================================
+``scan-shift-bank``        newest stitched bank netlist, chain report   every chain shifts, no scan flop is off a chain
+``scan-shift-top``         newest top and bank netlists, both reports   as the bank
+``reset-x-check``          RTL                                          no control output unknown after reset
+``reset-x-check-netlist``  newest netlists of both levels               as the RTL
+``figures-bank``           newest bank database                         hold buffers under 10% of cell area, SLVT at
+                                                                        most 35% of cells
+``figures-top``            newest top database                          as the bank, and plain channels at most 12 um
+``clock-table-bank``       newest bank database with a clock tree       insertion at most 600 ps, skew 80 ps in a
+                                                                        partition
+``clock-table-top``        newest databases of both levels with a tree  as the bank, and skew 100 ps across the hierarchy
+``idle-power-ratio``       newest databases of both levels with a tree  idle at most 15% of load
+=========================  ===========================================  =================================================
+
+``make test-own-checks`` runs every check once on a bad input from ``tests/cases/`` and passes
+only when each one fails with the line that the planted fault should give.
+
+Scan shift
+----------
+
+The scan flops are swapped in after the floorplan and stitched by location after global
+placement. The scan check takes the stitched netlist (``final/``, else ``8_detail_place.v``, else
+``7_scan_stitch.v``, whichever is newest) and the chain report of the stitch. It first holds the
+report to the netlist: the chains must be exactly the ones that the testbench drives, and the sum
+of their lengths must equal the number of scan flops in the netlist, so no scan flop is left off a
+chain. The simulator then runs with ``scan_en`` high and both clocks at the 10 ns shift period.
+Each chain gets its length plus 512 random bits, and the 512 bits that come out must equal the
+bits shifted in exactly one chain length earlier. A broken, shortened or inverting chain fails.
+
+The top runs with the bank's netlist in all four banks, so ``scan-shift-top`` shifts all 25
+chains of the block: the top's four core chains and its ring chain, and the 20 bank chains through
+the top's port buffers. The bank chains take their lengths from the bank's report.
+
+Bad inputs: ``scan_chain_cut.sed`` ties the input buffer of ``scan_in[2]`` to 0 at either level,
+``scan_bank_chain_cut.sed`` does the same to ``scan_in[9]``, which runs through ``u_bank1``, and a
+missing netlist must fail as well.
+
+Four-state reset
+----------------
+
+``tb/sbm_reset_x_tb.sv`` starts ``sbm_top`` from X with every input idle, asserts both resets,
+releases them, waits for the sweep to raise every ready (at most 400 cycles) and runs 64 idle
+cycles. Every control output is sampled half a cycle after each rising edge of its own clock from
+its own reset's release, and one unknown bit fails the run. The egress data is not checked, since
+no beat is sent, and neither are the scan outputs. Outside shift these show the last flop of a
+chain, which is often a data register without reset, and in the netlist run they are indeed
+unknown. ``reset-x-check`` runs the RTL. ``reset-x-check-netlist`` runs the newest netlists of both
+levels with the kit's cell models.
+
+Bad inputs: ``sbm_command_no_response_reset.sed`` takes ``response_valid`` (``cmd_rsp_valid``) out
+of the command unit's reset, and ``reset_input_open.sed`` leaves the top's buffer on ``rst_n``
+unconnected in the netlist.
+
+Layout figures
+--------------
+
+``scripts/layout_figures.tcl`` reads the newest database of a level. Taps, fill and decaps are
+physical only and count nowhere. The SLVT share is by cell count. Hold buffers are the cells that
+hold repair adds (named ``hold*``) and every delay cell (``HB*``), taken as a share of the
+standard-cell area. A database from before the post-tree repair has no hold buffers yet and fails.
+Utilization is reported for the core and, at the top, for the area outside the banks.
+
+For channels, every two banks that face each other across a gap, with no third bank between them,
+make a gap. A gap that holds a macro, or whose cells cover 1% of it or more, is a region of the
+top's own logic and is listed as a figure. Any other gap is a plain channel, which may be at most
+12 um wide. The 1% keeps the few buffers that repair leaves in an empty channel from turning it
+into logic.
+
+Bad inputs: ``figures_slvt_swap.tcl`` swaps every second logic cell to its SLVT twin, and
+``figures_top_plain_spine.tcl`` empties the spine between ``u_bank0`` and ``u_bank2``.
+
+Clock table
+-----------
+
+``scripts/clock_table.tcl`` runs once at SS and once at FF on the newest database with a clock
+tree, with extracted parasitics once the level is routed. Sinks are the clock pins of the
+registers, every clock pin of the SRAMs and, at the top, the banks' clock pins. Clock gates pass
+the clock on and are not sinks. Arrivals are the late arrivals with the 5% OCV derate of the
+constraints, because the targets hold with OCV. Without the derate our figures would be about 5 to
+10% lower.
+
+Each level gets rows for its registers and for its registers and SRAMs together, since the SRAM
+branches are built to lead the registers and must still stay within the partition's 80 ps. The
+SRAMs are grouped by sub-bank in the bank and by macro at the top. At the top, each bank's row is
+the arrival at its clock pin plus the bank's own rows at the same corner, and the hierarchy row
+spans every sink of the top and all four banks against 100 ps. ``clock-table-top`` therefore runs
+the bank's table first. ``scripts/clock_table_rst.tcl`` writes the table below from both corners.
+
+Bad input: ``clock_sram_off_tree.tcl`` takes the first SRAM's clock pins off the tree and hangs
+them on the clock port's net.
+
+Idle power
+----------
+
+The idle target is standard-cell power at typical with all ports idle and the ring quiet, against
+the sustained workload. The testbench's ``workload`` run gives both windows (``FIGURE
+load_start_ns`` and the like). The check copies each level's newest database with a clock tree and
+writes the netlist to simulate from that copy with ``scripts/power_netlist.tcl``, so the simulated
+nets and the annotated nets come from one database. The workload runs once whole on both
+netlists, where it must give ``BENCH PASS``, and once up to the end of each window with the
+window's activity written as SAIF. Flip-flops start at random values (seed 1) and the SRAM models
+at zero. From X, a third or more of the nets stayed unknown through both windows and would count no
+toggles.
+
+``scripts/idle_power.tcl`` gives each net's toggle density and duty to every cell pin on the net,
+and reports the power less macros (the SRAMs and, at the top, the banks) and pads. The top is one
+scope. Each bank instance is a scope of its own on the bank's database. ``scripts/idle_power_ratio.tcl``
+adds the five scopes in each window.
+
+A net that toggles nowhere is a valid activity of zero. A net of the database that the SAIF does
+not name, or names as unknown for part of a window, fails the check, because the tool would
+otherwise give it a default activity. Only nets without cell pins are passed over, because they
+hold no power (unused input ports such as ``cmd_data[35:0]`` at the top, and one undriven wire of
+the bank's netlist). An earlier version of the check simulated the flow's ``final/`` netlist
+against a copy of the stage database made separately, and once stopped with 1699 of 41434 nets
+not in the SAIF. We could not reproduce that on the rebuilt databases, where every net with pins
+is named (40386 at the top and 22672 in each bank), so the likeliest cause is a netlist and a
+database taken from different builds. Writing the netlist from the copied database rules that out.
+
+Bad inputs: ``power_gates_open.sv`` forces the enables of the top's four root clock gates and of
+each bank's gate high, and ``power_net_renamed.sed`` renames the clock root's net in the simulated
+top netlist, so that the SAIF no longer names a net of the database.
+
+Results
+-------
+
+All checks ran against the filled databases (``13_fill``) and the ``final/`` netlists of both
+levels, built from commit ``544ffdd`` (stamps ``13_fill.4a11299`` of the bank and
+``13_fill.0ab9a60`` of the top). A second run of every check at commit ``24c5d0e``, which changes
+only the sign-off configuration and the CI script, gave the same figures. The clock table rests on the SRAMs' typical-only timing views, read at SS and FF, so
+its figures are estimates.
+
+========================  ======================================================================  ======
+Check                     Figure                                                                  Result
+========================  ======================================================================  ======
+scan-shift-bank           5 chains, 5070 flops                                                    PASS
+scan-shift-top            25 chains, 26554 flops (6274 in the top, 5070 in each bank)             PASS
+reset-x-check             16 outputs known in 196 core and 45 ring samples, readies up after
+                          132 cycles                                                              PASS
+reset-x-check-netlist     as the RTL run                                                          PASS
+figures-bank              SLVT 0.0% (0 of 21330 cells), hold buffers 1.36% (729 cells,
+                          50.1 of 3691.6 um2), utilization 55.8%                                  PASS
+figures-top               SLVT 0.0% (0 of 37627 cells), hold buffers 7.73% (5788 cells,
+                          403.0 of 5212.5 um2), utilization 51.7%, plain channel 239.9 um         FAIL
+clock-table-bank          insertion at most 288 ps, skew at most 65 ps                            PASS
+clock-table-top           insertion at most 522 ps, top partition skew 84 ps at SS,
+                          hierarchy skew 94 ps                                                    FAIL
+idle-power-ratio          8.1% (idle 6.575 mW over load 81.357 mW)                                PASS
+========================  ======================================================================  ======
+
+``make test-own-checks`` passed at commit ``9a94a94``, whose changes since ``24c5d0e`` touch neither
+the design nor these checks. Each of its 13 cases failed with its expected line.
+
+The top misses two targets. Its gaps are listed below. The middle column between the south banks
+(``u_bank2`` and ``u_bank3``) holds 19 cells in 239.9 um, so it is an empty channel twenty times
+wider than the 12 um that the specification allows for die cost. The top's logic fills the spine
+and the north half of the column, and only 5.1% of the area outside the banks is used.
+
+==========================  ========  ==========================  ===================
+Gap                         Width     Contents                    Judged as
+==========================  ========  ==========================  ===================
+``u_bank0`` to ``u_bank1``  239.9 um  6131 cells (2.0%), 3 SRAMs  logic
+``u_bank0`` to ``u_bank2``  59.9 um   11141 cells (15.7%)         logic (spine)
+``u_bank1`` to ``u_bank3``  59.9 um   11132 cells (16.5%)         logic (spine)
+``u_bank2`` to ``u_bank3``  239.9 um  19 cells (0.0%)             plain channel, FAIL
+==========================  ========  ==========================  ===================
+
+In the clock table, the top's registers and SRAMs together span 84 ps at SS against 80 ps. The
+registers alone spread over 37 ps, and the register files' clock pins lead the earliest register by
+48 ps (the tree is built with a 40 ps SRAM lead). Without the OCV derate the span is 76 ps. The
+banks and the hierarchy as a whole are within their limits.
+
+.. table:: Clock insertion delay and skew of sbm_bank in ps, late arrivals with the OCV derate
+
+   ================================  =====  =============  ========  =============  ========  ======
+   Group                             Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Result
+   ================================  =====  =============  ========  =============  ========  ======
+   sbm_bank clk registers            5000   260 to 288     28        151 to 169     19        PASS
+   sbm_bank clk registers and SRAMs  5008   222 to 288     65        136 to 169     34        PASS
+   sub-bank 0 SRAMs                  2      224 to 224     1         137 to 137     0         PASS
+   sub-bank 1 SRAMs                  2      228 to 229     1         139 to 139     0         PASS
+   sub-bank 2 SRAMs                  2      227 to 227     1         137 to 138     0         PASS
+   sub-bank 3 SRAMs                  2      222 to 223     1         136 to 136     0         PASS
+   sbm_bank ring_clk registers       80     66 to 68       1         37 to 39       1         PASS
+   ================================  =====  =============  ========  =============  ========  ======
+
+.. table:: Clock insertion delay and skew of sbm_top in ps, late arrivals with the OCV derate
+
+   ===============================  =====  =============  ========  =============  ========  ======
+   Group                            Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Result
+   ===============================  =====  =============  ========  =============  ========  ======
+   sbm_top clk registers            6135   475 to 511     37        297 to 315     17        PASS
+   sbm_top clk registers and SRAMs  6140   427 to 511     84        272 to 315     42        FAIL
+   fakeram_32x46 SRAMs              1      460 to 460     0         276 to 276     0         PASS
+   fakeregfile_128x64 SRAMs         4      427 to 433     5         272 to 277     5         PASS
+   u_bank0 clk                      5008   456 to 522     65        285 to 319     34        PASS
+   u_bank1 clk                      5008   452 to 518     65        283 to 316     34        PASS
+   u_bank2 clk                      5008   455 to 520     65        286 to 319     34        PASS
+   u_bank3 clk                      5008   454 to 519     65        284 to 318     34        PASS
+   hierarchy clk, every sink        26172  427 to 522     94        272 to 319     47        PASS
+   sbm_top ring_clk registers       159    345 to 355     10        212 to 219     7         PASS
+   u_bank0 ring_clk                 80     358 to 359     1         220 to 221     1         PASS
+   u_bank1 ring_clk                 80     357 to 358     1         216 to 217     1         PASS
+   u_bank2 ring_clk                 80     358 to 359     1         220 to 221     1         PASS
+   u_bank3 ring_clk                 80     357 to 359     1         216 to 217     1         PASS
+   hierarchy ring_clk, every sink   479    345 to 359     14        212 to 221     9         PASS
+   ===============================  =====  =============  ========  =============  ========  ======
+
+The power ratio comes from these windows of the workload run (load 3017 to 4798 ns, idle 5271 to
+7271 ns):
+
+==============  ============  ===========
+Scope           Load (mW)     Idle (mW)
+==============  ============  ===========
+top             25.258        3.236
+``u_bank0``     13.831        0.835
+``u_bank1``     13.958        0.835
+``u_bank2``     14.163        0.835
+``u_bank3``     14.147        0.835
+all             81.357        6.575
+==============  ============  ===========
+
+What was not run
+----------------
+
+The checks are not part of CI, and we ran them only on the filled databases above. The clock table
+covers the functional clocks, not the shift clock, and its bank rows add the bank's own arrivals,
+taken on the bank alone, to the arrival at each bank's pin, so they don't see the slew that the
+top's tree delivers there. Flat timing does. Idle power was taken at typical only, from one
+testbench run with one start state (seed 1). The netlist variant of the reset check runs with zero
+delay. The failure with 1699 nets missing from the SAIF could not be reproduced.

@@ -1,0 +1,2 @@
+# Leaves the top's buffer on the core reset port unconnected
+s/\.A\(rst_n\)/.A()/
