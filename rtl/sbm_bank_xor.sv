@@ -71,15 +71,23 @@ module sbm_bank_xor
   assign busy = read_valid || writeback_valid;
 
 `ifndef SYNTHESIS
-  // Checks start after the first reset
-  logic reset_seen;
+  // Checks start after the first reset of at least eight edges. From a random start, the top's
+  // registered reset can read low for up to three edges before the real reset, which resets nothing.
+  logic [3:0] reset_edges;
+  logic       reset_seen;
 
   initial begin
+    reset_edges = '0;
     reset_seen = 1'b0;
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 4'd8) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (!rst_n && reset_edges == 4'd7) begin
       reset_seen <= 1'b1;
     end
   end
