@@ -170,7 +170,7 @@ bank outline                 165.8 x      the bank's die at 53% (queue depth 5)
 spine                        59.9 um high the horizontal buses (below), 222 rows
 core height                  391.5 um     two banks and the spine: 2 x 165.8 + 59.9
 middle column                240.0 um     the command, context, allocator and reference units,
-                             wide         with their three SRAMs next to the spine
+                             wide         with their three SRAMs on both edges of the spine
 core width                   571.5 um     two banks and the column: 2 x 165.8 + 240.0
 die                          573.7 x      a 1.08 um margin on each side, aspect 1.46:1
                              393.7 um
@@ -178,6 +178,14 @@ die                          573.7 x      a 1.08 um margin on each side, aspect 
 
 The first estimate, from a 175 um wide bank, was 590 x 392 um. The flow derives the figures
 from the bank's abstract and writes them to its floorplan report.
+
+The context SRAM sits on the north edge of the spine, under the command unit and the north pins.
+The reference unit's two register files sit on the south edge, a mirrored pair whose pins face a
+shared channel, so the reference unit fills the column's south half. With all three SRAMs north
+of the spine, the top's logic left the south half of the column empty (19 cells in 240 um between
+``u_bank2`` and ``u_bank3``), a plain channel far over the 12 um that the specification allows.
+The top's own cells take about 5% of the area outside the banks either way, because the outline is
+set by the banks and the 1.5:1 aspect, not by the top's logic.
 
 Banks 0 and 1 sit north of the spine (west and east), and banks 2 and 3 south of it, mirrored
 about the x-axis, so every bank's pin edge faces the spine. The banks abut the spine and the
@@ -277,8 +285,10 @@ Hold
 The fakeram inputs need 50 ps of hold at every corner. Fixing that with buffers alone would take
 about five buffers for each of a bank's 1,104 SRAM inputs, more than the 10% of cell area that
 hold buffers may take. We therefore clock each SRAM group about 40 ps ahead of the registers
-that drive it, inside the 80 ps partition skew, and allow the hold cells (``HB*``). The hold
-buffer share is measured after clock tree synthesis at both levels.
+that drive it in the bank, inside the 80 ps partition skew, and allow the hold cells (``HB*``).
+At the top the lead is 30 ps, because the top's registers spread wider than the bank's and the
+SRAMs must stay within 80 ps of the latest one. The hold buffer share is measured after clock tree
+synthesis at both levels.
 
 Power grid
 ----------

@@ -1,4 +1,4 @@
-# Macro placement: the banks in the core's corners against the spine, the top SRAMs on the spine's north edge
+# Macro placement: the banks in the core's corners against the spine, the top SRAMs on both edges of the spine
 
 set previous_stage 1_floorplan
 source flow/open.tcl
@@ -54,32 +54,44 @@ foreach inst [$block getInsts] {
     dict lappend by_master $master [$inst getName]
   }
 }
-set row {}
-set row_width 0.0
-foreach {master orientation} $macros(sram_row) {
-  if {![dict exists $by_master $master] || ![llength [dict get $by_master $master]]} {
-    error "the SRAM row asks for one $master more than the netlist holds"
+foreach master [dict keys $by_master] {
+  dict set by_master $master [lsort -dictionary [dict get $by_master $master]]
+}
+
+# Each row is centred in the column against its edge of the spine. The M4 pins lie on the 0.048 um
+# track grid when the bottom edge does.
+dict for {edge entries} $macros(sram_rows) {
+  set row {}
+  set row_width 0.0
+  foreach {master orientation} $entries {
+    if {![dict exists $by_master $master] || ![llength [dict get $by_master $master]]} {
+      error "the SRAM rows ask for one $master more than the netlist holds"
+    }
+    set names [dict get $by_master $master]
+    dict set by_master $master [lrange $names 1 end]
+    set inst [$block findInst [lindex $names 0]]
+    lappend row $inst $orientation
+    set row_width [expr {$row_width + double([[$inst getMaster] getWidth]) / $dbu}]
   }
-  set names [lsort -dictionary [dict get $by_master $master]]
-  dict set by_master $master [lrange $names 1 end]
-  set inst [$block findInst [lindex $names 0]]
-  lappend row $inst $orientation
-  set row_width [expr {$row_width + double([[$inst getMaster] getWidth]) / $dbu}]
+  set row_width [expr {$row_width + ([llength $row] / 2 - 1) * $macros(sram_channel)}]
+
+  set x [expr {round((($column_left + $column_right) / 2 - $row_width / 2) / $track_step) * $track_step}]
+  foreach {inst orientation} $row {
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    if {$edge eq "north"} {
+      set y [expr {ceil(($spine_top + $macros(halo_y)) / $track_step) * $track_step}]
+    } else {
+      set y [expr {floor(($spine_bottom - $macros(halo_y) - $height) / $track_step) * $track_step}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $macros(sram_channel)}]
+  }
 }
 dict for {master left} $by_master {
   if {[llength $left]} {
     error "$master instances without a place: $left"
   }
-}
-set row_width [expr {$row_width + ([llength $row] / 2 - 1) * $macros(sram_channel)}]
-
-# The M4 pins lie on the 0.048 um track grid when the bottom edge does
-set x [expr {round((($column_left + $column_right) / 2 - $row_width / 2) / $track_step) * $track_step}]
-set y [expr {ceil(($spine_top + $macros(halo_y)) / $track_step) * $track_step}]
-foreach {inst orientation} $row {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu + $macros(sram_channel)}]
 }
 
 # Rows stop short of every macro

@@ -26,12 +26,12 @@ set macros(banks) {
   u_bank3 {east south MX}
 }
 
-# Top SRAMs: one row on the spine's north edge, centred in the column, west to east. The register
-# files are a mirrored pair whose pins face a shared channel, and the context SRAM faces the pair.
-set macros(sram_row) {
-  fakeregfile_128x64 MY
-  fakeregfile_128x64 R0
-  fakeram_32x46 R0
+# Top SRAMs: a row on each edge of the spine, centred in the column, west to east. The context SRAM
+# sits north, under the command unit, and the reference unit's two register files south, a mirrored
+# pair whose pins face a shared channel. This puts the reference unit in the column's south half.
+set macros(sram_rows) {
+  north {fakeram_32x46 R0}
+  south {fakeregfile_128x64 MY fakeregfile_128x64 R0}
 }
 set macros(sram_channel) 10.0
 set macros(halo_x) 1.0
@@ -130,12 +130,13 @@ set place(port_buffer) BUFx2_ASAP7_75t_L
 # Clock tree. The tree builder takes each bank's insertion delay from its timing view and drives the
 # bank's clock pin that much earlier than the top's registers. The SRAMs come off the tree while it
 # is built and are hung back on a net of their own clock domain, so that they lead the registers
-# that drive them.
+# that drive them. The lead is 30 ps, less than the bank's 40, because the SRAMs must stay within
+# 80 ps of the latest of the top's registers, which spread wider than the bank's.
 set cts(buffers) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(wire_layer) M5
 set cts(max_skew) 30
-set cts(sram_lead) 40
+set cts(sram_lead) 30
 set cts(sram_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts(sram_tap_distance) 80.0
 set cts(sram_buffer_delay) 30.0

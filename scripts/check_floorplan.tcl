@@ -133,16 +133,25 @@ if {[llength $block_cells]} {
     }
   }
 
-  # Top SRAMs: one row on the spine's north edge inside the column, in the settings' order and orientations
-  set by_x [lmap entry [lsort -integer -index 0 [lmap inst $srams { list [[$inst getBBox] xMin] $inst }]] { lindex $entry 1 }]
-  check {[llength $by_x] == [llength $macros(sram_row)] / 2} "[llength $by_x] top SRAMs, [expr {[llength $macros(sram_row)] / 2}] in the settings"
-  foreach inst $by_x {master orientation} $macros(sram_row) {
-    if {$inst eq "" || $master eq ""} continue
-    set box [$inst getBBox]
-    check {[[$inst getMaster] getName] eq $master && [$inst getOrient] eq $orientation} "[$inst getName] is [[$inst getMaster] getName] [$inst getOrient], wanted $master $orientation"
-    set above_spine [um [expr {[$box yMin] - $spine_top}]]
-    check {$above_spine >= 0 && $above_spine <= 2 * $macros(halo_y)} [format "[$inst getName] %.2f um above the spine" $above_spine]
-    check {[$box xMin] >= $column_left && [$box xMax] <= $column_right} "[$inst getName] inside the column"
+  # Top SRAMs: a row on each edge of the spine inside the column, in the settings' order and orientations
+  dict for {edge entries} $macros(sram_rows) {
+    set row {}
+    foreach inst $srams {
+      set box [$inst getBBox]
+      if {($edge eq "north") == ([$box yMin] >= $spine_top)} {
+        lappend row [list [$box xMin] $inst]
+      }
+    }
+    set by_x [lmap entry [lsort -integer -index 0 $row] { lindex $entry 1 }]
+    check {[llength $by_x] == [llength $entries] / 2} "[llength $by_x] top SRAMs $edge of the spine, [expr {[llength $entries] / 2}] in the settings"
+    foreach inst $by_x {master orientation} $entries {
+      if {$inst eq "" || $master eq ""} continue
+      set box [$inst getBBox]
+      check {[[$inst getMaster] getName] eq $master && [$inst getOrient] eq $orientation} "[$inst getName] is [[$inst getMaster] getName] [$inst getOrient], wanted $master $orientation"
+      set gap [um [expr {$edge eq "north" ? [$box yMin] - $spine_top : $spine_bottom - [$box yMax]}]]
+      check {$gap >= 0 && $gap <= 2 * $macros(halo_y)} [format "[$inst getName] %.2f um off the spine's $edge edge" $gap]
+      check {[$box xMin] >= $column_left && [$box xMax] <= $column_right} "[$inst getName] inside the column"
+    }
   }
 
   # Keep-outs: no cell on a bank or inside an SRAM's halo
