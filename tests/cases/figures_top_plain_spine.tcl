@@ -10,6 +10,12 @@ foreach case_inst [$case_block getInsts] {
   set case_y [expr {([$case_box yMin] + [$case_box yMax]) / 2}]
   if {$case_x >= [$case_north xMin] && $case_x <= [$case_north xMax] && $case_y >= [$case_south yMax] && $case_y <= [$case_north yMin]} {
     $case_inst setDoNotTouch 0
+    foreach case_iterm [$case_inst getITerms] {
+      set case_net [$case_iterm getNet]
+      if {$case_net ne "NULL"} {
+        $case_net setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $case_inst
   }
 }
