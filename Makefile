@@ -181,7 +181,7 @@ picture-top: place-top
 # Layout picture of the routed top
 picture-routed-top: gds-top
 	IMAGE_DEF=$(TOP)/final/sbm_top.def IMAGE_MACROS='fakeregfile_128x64 fakeram_32x46' IMAGE_LEFS=$(BANK)/views/sbm_bank.lef \
-	  IMAGE_WIDTH=1200 IMAGE_FILE=doc/images/sbm_top_routed.png \
+	  IMAGE_WIDTH=800 IMAGE_FILE=doc/images/sbm_top_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(TOP)/logs/picture_routed.log scripts/layout_image.tcl > /dev/null
 
 # Checks on the bank through global placement and stitching: constraints that match nothing,
@@ -269,3 +269,22 @@ include checks.mk
 
 # Hand-off parasitics, and flat timing across both levels
 include flat_timing.mk
+
+# Every level from the checkout to GDS, its whole sign-off, and the own checks. Everything runs,
+# and the target fails at the end if a sign-off run failed or an own check did. SIGNOFF OPEN, with
+# only pending items failed, exits 0, so the verdict lines must be read.
+SIGNOFF_CORES ?= 8
+OWN_CHECKS := flat-timing scan-shift-bank scan-shift-top reset-x-check reset-x-check-netlist \
+  figures-bank figures-top clock-table-top idle-power-ratio
+
+.PHONY: signoff
+signoff: gds-bank views-bank spef-bank gds-top spef-top
+	@failed=; \
+	for level in sbm_bank sbm_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: both sign-off runs ended without a failure outside the pending list, and every own check passed"

@@ -139,14 +139,15 @@ Results
 -------
 
 All checks ran against the filled databases (``13_fill``) and the ``final/`` netlists of both
-levels, built from commit ``544ffdd`` (stamps ``13_fill.4a11299`` of the bank and
-``13_fill.0ab9a60`` of the top). A second run of every check at commit ``24c5d0e``, which changes
-only the sign-off configuration and the CI script, gave the same figures. The clock table rests on the SRAMs' typical-only timing views, read at SS and FF, so
-its figures are estimates.
+levels, built from commit ``e56a62b`` (stamps ``13_fill.5e582eb`` of the bank and
+``13_fill.c475943`` of the top), with ``make signoff``'s list of own checks. This is the top's
+second pass, with the reference unit's register files south of the spine. The clock table rests
+on the SRAMs' typical-only timing views, read at SS and FF, so its figures are estimates.
 
 ========================  ======================================================================  ======
 Check                     Figure                                                                  Result
 ========================  ======================================================================  ======
+flat-timing               setup +30.9 ps at SS, hold +3.1 ps at FF, both modes (``flat_timing.rst``) PASS
 scan-shift-bank           5 chains, 5070 flops                                                    PASS
 scan-shift-top            25 chains, 26554 flops (6274 in the top, 5070 in each bank)             PASS
 reset-x-check             16 outputs known in 196 core and 45 ring samples, readies up after
@@ -154,71 +155,73 @@ reset-x-check             16 outputs known in 196 core and 45 ring samples, read
 reset-x-check-netlist     as the RTL run                                                          PASS
 figures-bank              SLVT 0.0% (0 of 21330 cells), hold buffers 1.36% (729 cells,
                           50.1 of 3691.6 um2), utilization 55.8%                                  PASS
-figures-top               SLVT 0.0% (0 of 37627 cells), hold buffers 7.73% (5788 cells,
-                          403.0 of 5212.5 um2), utilization 51.7%, plain channel 239.9 um         FAIL
+figures-top               SLVT 0.0% (0 of 38762 cells), hold buffers 7.12% (5797 cells,
+                          370.9 of 5210.7 um2), utilization 51.7%, no plain channel               PASS
 clock-table-bank          insertion at most 288 ps, skew at most 65 ps                            PASS
-clock-table-top           insertion at most 522 ps, top partition skew 84 ps at SS,
-                          hierarchy skew 94 ps                                                    FAIL
-idle-power-ratio          8.1% (idle 6.575 mW over load 81.357 mW)                                PASS
+clock-table-top           insertion at most 516 ps, top partition skew 66 ps at SS,
+                          hierarchy skew 85 ps                                                    PASS
+idle-power-ratio          8.3% (idle 6.719 mW over load 80.880 mW)                                PASS
 ========================  ======================================================================  ======
 
-``make test-own-checks`` passed at commit ``9a94a94``, whose changes since ``24c5d0e`` touch neither
-the design nor these checks. Each of its 13 cases failed with its expected line.
+``make test-own-checks`` passed on these databases with the spine case of ``9fd4082``, which
+clears the port nets' ``dont_touch`` before it removes cells, since the second pass keeps the port
+buffers' nets from repair. Each of its 13 cases failed with its expected line, and
+``make test-flat-timing`` failed each of its five cases as it should.
 
-The top misses two targets. Its gaps are listed below. The middle column between the south banks
-(``u_bank2`` and ``u_bank3``) holds 19 cells in 239.9 um, so it is an empty channel twenty times
-wider than the 12 um that the specification allows for die cost. The top's logic fills the spine
-and the north half of the column, and only 5.1% of the area outside the banks is used.
+The top's gaps between partitions:
 
-==========================  ========  ==========================  ===================
-Gap                         Width     Contents                    Judged as
-==========================  ========  ==========================  ===================
-``u_bank0`` to ``u_bank1``  239.9 um  6131 cells (2.0%), 3 SRAMs  logic
-``u_bank0`` to ``u_bank2``  59.9 um   11141 cells (15.7%)         logic (spine)
-``u_bank1`` to ``u_bank3``  59.9 um   11132 cells (16.5%)         logic (spine)
-``u_bank2`` to ``u_bank3``  239.9 um  19 cells (0.0%)             plain channel, FAIL
-==========================  ========  ==========================  ===================
+==========================  ========  ===============================  ===================
+Gap                         Width     Contents                         Judged as
+==========================  ========  ===============================  ===================
+``u_bank0`` to ``u_bank1``  239.9 um  3341 cells (1.1%), 1 SRAM        logic
+``u_bank0`` to ``u_bank2``  59.9 um   9568 cells (14.2%)               logic (spine)
+``u_bank1`` to ``u_bank3``  59.9 um   13007 cells (17.5%)              logic (spine)
+``u_bank2`` to ``u_bank3``  239.9 um  507 cells (0.2%), 2 SRAMs        logic
+==========================  ========  ===============================  ===================
 
-In the clock table, the top's registers and SRAMs together span 84 ps at SS against 80 ps. The
-registers alone spread over 37 ps, and the register files' clock pins lead the earliest register by
-48 ps (the tree is built with a 40 ps SRAM lead). Without the OCV derate the span is 76 ps. The
-banks and the hierarchy as a whole are within their limits.
+The south half of the column holds the reference unit's register files and 507 cells, and so is
+no plain channel. It is still mostly empty, as is the north half: the top's own cells take 5.1%
+of the area outside the banks, because the banks and the 1.5:1 outline set the die, not the top's
+logic. On the first pass, with all three SRAMs north of the spine, the south half held 19 cells,
+a plain channel of 239.9 um, and the top's registers and SRAMs spanned 84 ps at SS against 80.
 
-.. table:: Clock insertion delay and skew of sbm_bank in ps, late arrivals with the OCV derate
+.. table:: Clock insertion delay and skew of sbm_bank in ps, from the clock port to each sink,
+   late arrivals with the OCV derate
 
-   ================================  =====  =============  ========  =============  ========  ======
-   Group                             Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Result
-   ================================  =====  =============  ========  =============  ========  ======
-   sbm_bank clk registers            5000   260 to 288     28        151 to 169     19        PASS
-   sbm_bank clk registers and SRAMs  5008   222 to 288     65        136 to 169     34        PASS
-   sub-bank 0 SRAMs                  2      224 to 224     1         137 to 137     0         PASS
-   sub-bank 1 SRAMs                  2      228 to 229     1         139 to 139     0         PASS
-   sub-bank 2 SRAMs                  2      227 to 227     1         137 to 138     0         PASS
-   sub-bank 3 SRAMs                  2      222 to 223     1         136 to 136     0         PASS
-   sbm_bank ring_clk registers       80     66 to 68       1         37 to 39       1         PASS
-   ================================  =====  =============  ========  =============  ========  ======
+   ================================  =====  =============  ========  =============  ========  ============  ======
+   Group                             Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits        Result
+   ================================  =====  =============  ========  =============  ========  ============  ======
+   sbm_bank clk registers            5000   260 to 288     28        151 to 169     19        600, skew 80  PASS
+   sbm_bank clk registers and SRAMs  5008   222 to 288     65        136 to 169     34        600, skew 80  PASS
+   sub-bank 0 SRAMs                  2      224 to 224     1         137 to 137     0         600, skew 80  PASS
+   sub-bank 1 SRAMs                  2      228 to 229     1         139 to 139     0         600, skew 80  PASS
+   sub-bank 2 SRAMs                  2      227 to 227     1         137 to 138     0         600, skew 80  PASS
+   sub-bank 3 SRAMs                  2      222 to 223     1         136 to 136     0         600, skew 80  PASS
+   sbm_bank ring_clk registers       80     66 to 68       1         37 to 39       1         600, skew 80  PASS
+   ================================  =====  =============  ========  =============  ========  ============  ======
 
-.. table:: Clock insertion delay and skew of sbm_top in ps, late arrivals with the OCV derate
+.. table:: Clock insertion delay and skew of sbm_top in ps, from the clock port to each sink,
+   late arrivals with the OCV derate
 
-   ===============================  =====  =============  ========  =============  ========  ======
-   Group                            Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Result
-   ===============================  =====  =============  ========  =============  ========  ======
-   sbm_top clk registers            6135   475 to 511     37        297 to 315     17        PASS
-   sbm_top clk registers and SRAMs  6140   427 to 511     84        272 to 315     42        FAIL
-   fakeram_32x46 SRAMs              1      460 to 460     0         276 to 276     0         PASS
-   fakeregfile_128x64 SRAMs         4      427 to 433     5         272 to 277     5         PASS
-   u_bank0 clk                      5008   456 to 522     65        285 to 319     34        PASS
-   u_bank1 clk                      5008   452 to 518     65        283 to 316     34        PASS
-   u_bank2 clk                      5008   455 to 520     65        286 to 319     34        PASS
-   u_bank3 clk                      5008   454 to 519     65        284 to 318     34        PASS
-   hierarchy clk, every sink        26172  427 to 522     94        272 to 319     47        PASS
-   sbm_top ring_clk registers       159    345 to 355     10        212 to 219     7         PASS
-   u_bank0 ring_clk                 80     358 to 359     1         220 to 221     1         PASS
-   u_bank1 ring_clk                 80     357 to 358     1         216 to 217     1         PASS
-   u_bank2 ring_clk                 80     358 to 359     1         220 to 221     1         PASS
-   u_bank3 ring_clk                 80     357 to 359     1         216 to 217     1         PASS
-   hierarchy ring_clk, every sink   479    345 to 359     14        212 to 221     9         PASS
-   ===============================  =====  =============  ========  =============  ========  ======
+   ===============================  =====  =============  ========  =============  ========  =============  ======
+   Group                            Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits         Result
+   ===============================  =====  =============  ========  =============  ========  =============  ======
+   sbm_top clk registers            6135   480 to 497     17        284 to 308     25        600, skew 80   PASS
+   sbm_top clk registers and SRAMs  6140   431 to 497     66        266 to 308     42        600, skew 80   PASS
+   fakeram_32x46 SRAMs              1      450 to 450     0         266 to 266     0         600, skew 80   PASS
+   fakeregfile_128x64 SRAMs         4      431 to 434     2         270 to 272     2         600, skew 80   PASS
+   u_bank0 clk                      5008   446 to 511     65        276 to 310     34        600, skew 80   PASS
+   u_bank1 clk                      5008   450 to 516     65        281 to 315     34        600, skew 80   PASS
+   u_bank2 clk                      5008   446 to 511     65        276 to 310     34        600, skew 80   PASS
+   u_bank3 clk                      5008   450 to 516     65        281 to 315     34        600, skew 80   PASS
+   hierarchy clk, every sink        26172  431 to 516     85        266 to 315     49        600, skew 100  PASS
+   sbm_top ring_clk registers       159    313 to 324     10        194 to 200     6         600, skew 80   PASS
+   u_bank0 ring_clk                 80     328 to 329     1         203 to 205     1         600, skew 80   PASS
+   u_bank1 ring_clk                 80     329 to 330     1         200 to 201     1         600, skew 80   PASS
+   u_bank2 ring_clk                 80     328 to 329     1         203 to 205     1         600, skew 80   PASS
+   u_bank3 ring_clk                 80     328 to 330     1         200 to 201     1         600, skew 80   PASS
+   hierarchy ring_clk, every sink   479    313 to 330     16        194 to 205     11        600, skew 100  PASS
+   ===============================  =====  =============  ========  =============  ========  =============  ======
 
 The power ratio comes from these windows of the workload run (load 3017 to 4798 ns, idle 5271 to
 7271 ns):
@@ -226,12 +229,12 @@ The power ratio comes from these windows of the workload run (load 3017 to 4798 
 ==============  ============  ===========
 Scope           Load (mW)     Idle (mW)
 ==============  ============  ===========
-top             25.258        3.236
+top             24.781        3.380
 ``u_bank0``     13.831        0.835
 ``u_bank1``     13.958        0.835
 ``u_bank2``     14.163        0.835
 ``u_bank3``     14.147        0.835
-all             81.357        6.575
+all             80.880        6.719
 ==============  ============  ===========
 
 What was not run

@@ -25,7 +25,7 @@ run_step() {
 # Sign-off's function checks on both levels
 run_step signoff-top signoff run signoff/sbm_top.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_top -j "$CI_CORES"
-run_step signoff-bank signoff run signoff/sbm_bank.toml --only lock,design,bench,mutants \
+run_step signoff-bank signoff run signoff/sbm_bank.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_bank -j "$CI_CORES"
 
 # Bank flow through placement, with its stage checks, equivalence, floorplan check and early sign-off
