@@ -13,9 +13,20 @@ depth 4                  sbm_bank bd34467   detailed place    +201.1  0      -  
 depth 5                  sbm_bank 35047bf   detailed place    +202.2  0      -     -        -     14,931      ``bank_queue_depth.rst``
 depth 6                  sbm_bank bd34467   detailed place    +172.1  0      -     -        -     15,450      ``bank_queue_depth.rst``
                                   + depth 6
+bank first pass          sbm_bank e39569d   sign-off          +214.7  0      +13.2 0        0     15,044      ``sbm_bank_first_pass.rst``
+                                  + layout
+bank sign-off pass       sbm_bank e56a62b   sign-off          +214.7  0      +13.2 0        0     15,044      ``sbm_bank_first_pass.rst``
 top, first placement     sbm_top  60a5229   detailed place    +65.8   0      -     -        -     115,182     ``sbm_top_first_placement.rst``
 top, trial global route  sbm_top  60a5229   global route      -69.0   -3,803 -     0        -     115,182     ``sbm_top_first_placement.rst``
+top, first pass          sbm_top  544ffdd   global route      +29.2   0      +9.5  0        -     116,104     ``sbm_top_first_pass.rst``
+top, first pass          sbm_top  544ffdd   GDS               +31.6   0      +7.8  -        0     116,104     ``sbm_top_first_pass.rst``
+top, first sign-off      sbm_top  24c5d0e   sign-off, stopped +34.9   0      +7.0  -        -     116,104     ``sbm_top_first_pass.rst``
+top, second pass         sbm_top  e56a62b   global route      +5.3    0      +11.6 0        -     116,105     ``sbm_top_second_pass.rst``
+top, second pass         sbm_top  e56a62b   GDS               +41.4   0      +4.9  -        0     116,105     ``sbm_top_second_pass.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
 The trial global route of the top was run by hand on the placed database, outside the flow,
-to judge the placement before a clock tree exists.
+to judge the placement before a clock tree exists. The first pass of the top first ran from the
+working tree at ``e59b666``, whose layout scripts were then committed as ``544ffdd``, and a clean
+rebuild on ``544ffdd`` gave the same figures. GDS rows give the routed, extracted layout's figures,
+and sign-off rows sign-off's own slack.
