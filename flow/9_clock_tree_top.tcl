@@ -94,6 +94,37 @@ dict for {name entry} $srams {
   dict set sram_registers $name $registers
 }
 
+# Registers behind a gate that also clocks SRAMs hang on a fixed delay at the gate, which the tree
+# builder balances the free registers against. The SRAMs are tapped ahead of it after the tree is
+# built, so the delay gives them their lead without a second gate.
+dict for {name entry} $srams {
+  set domain [lindex $entry 1]
+  set driver [$domain getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  set prefix register_clock_delay_[regsub -all {[^A-Za-z0-9_]} [$domain getName] _]
+  if {[$block findInst ${prefix}_0] ne "NULL"} continue
+  set gate [$driver getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  set loads [lmap iterm [$domain getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  set net $domain
+  set index 0
+  foreach master $cts(register_delay) {
+    set delay [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$index]
+    $delay setLocation $gate_x $gate_y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block [$delay getName]_output]
+    $net setSigType CLOCK
+    [$delay findITerm Y] connect $net
+    set_dont_touch [get_cells [$delay getName]]
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew) -no_gate_clones
 estimate_parasitics -placement
 
@@ -145,6 +176,27 @@ set domains {}
 dict for {name entry} $srams {
   dict lappend domains [[lindex $entry 1] getName] $name
 }
+# The tree builder clocks a gate as a leaf, so a gate with a delay behind it moves up the tree by
+# that delay: to the free net whose arrival comes closest to its leaf's less the delay. Its
+# registers then arrive as before, and its output is early enough to clock the SRAMs.
+set free_nets [domain_nets [[$block findBTerm $floorplan(bank_clock_pin)] getNet]]
+dict for {domain_name members} $domains {
+  set domain [$block findNet $domain_name]
+  set prefix register_clock_delay_[regsub -all {[^A-Za-z0-9_]} $domain_name _]
+  set last [$block findInst ${prefix}_[expr {[llength $cts(register_delay)] - 1}]]
+  if {$last eq "NULL"} continue
+  set clock_pin [[[$domain getFirstOutput] getInst] findITerm CLK]
+  set delay [expr {[rise_arrival [sta::db_to_sta_pin [$last findITerm Y]]] - [net_arrival $domain]}]
+  set target [expr {[rise_arrival [sta::db_to_sta_pin $clock_pin]] - $delay}]
+  set best [lindex [lsort -real -index 0 [lmap net $free_nets {
+    list [expr {abs([net_arrival $net] - $target)}] $net
+  }]] 0 1]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  estimate_parasitics -placement
+  puts [format "%s: gate clocked from %s, delay %.1f" $domain_name [$best getName] $delay]
+}
+
 set lead_rows {}
 dict for {domain_name members} $domains {
   set domain [$block findNet $domain_name]
@@ -159,23 +211,10 @@ dict for {domain_name members} $domains {
   set pin_y [expr {[tcl::mathop::+ {*}[lmap iterm $clock_iterms { lindex [$iterm getAvgXY] 2 }]] / [llength $clock_iterms]}]
   set bottom [tcl::mathfunc::min {*}[lmap name $members { [[$block findInst $name] getBBox] yMin }]]
 
-  # A gated domain gets a copy of its gate for the SRAMs, with the same enables, clocked from the
-  # free-running tree early enough for the lead. The tree builder clocks the gate itself too late.
-  set gate_copy ""
+  # A gated domain is tapped at its gate, ahead of the registers' delay. A copy of the gate would
+  # serve too, but a cell that the RTL does not have leaves the SRAMs' clocks unproved against it.
   set tap_domain $domain
   set buffer_delay $cts(sram_buffer_delay)
-  set driver [$domain getFirstOutput]
-  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    set gate [$driver getInst]
-    set gate_copy [odb::dbInst_create $block [$gate getMaster] sram_clock_gate_[llength $lead_rows]]
-    foreach iterm [$gate getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin in {CLK GCLK} || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-      [$gate_copy findITerm $pin] connect [$iterm getNet]
-    }
-    set tap_domain [[$block findBTerm $floorplan(bank_clock_pin)] getNet]
-    set buffer_delay [expr {$buffer_delay + $cts(gate_copy_delay)}]
-  }
 
   set candidates {}
   foreach net [domain_nets $tap_domain] {
@@ -210,17 +249,7 @@ dict for {domain_name members} $domains {
 
   # A clock pin that the SRAM's model gives no check gets no clock arrival: each SRAM is timed at
   # the first of its pins that has one
-  if {$gate_copy ne ""} {
-    $gate_copy setLocation [expr {round($pin_x)}] [expr {$bottom - 4 * $row_height}]
-    $gate_copy setPlacementStatus PLACED
-    set gated [odb::dbNet_create $block [$gate_copy getName]_output]
-    $gated setSigType CLOCK
-    [$gate_copy findITerm GCLK] connect $gated
-    [$buffer findITerm A] connect $gated
-    set tap_pin [$gate_copy findITerm CLK]
-  } else {
-    set tap_pin [$buffer findITerm A]
-  }
+  set tap_pin [$buffer findITerm A]
   $tap_pin connect $tap_domain
   estimate_parasitics -placement
   set sram_pins {}
@@ -259,9 +288,6 @@ dict for {domain_name members} $domains {
   $tap_pin connect $net
   $buffer swapMaster [$db findMaster $master]
   set_dont_touch [get_cells $buffer_name]
-  if {$gate_copy ne ""} {
-    set_dont_touch [get_cells [$gate_copy getName]]
-  }
   foreach name $members {
     lappend lead_rows [list $name $buffer_name [$net getName] $master $registers]
   }

@@ -139,8 +139,11 @@ set cts(max_skew) 30
 set cts(sram_lead) 30
 set cts(sram_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts(sram_tap_distance) 80.0
+# The reference unit's gate drives its registers through three small buffers and is moved up the
+# tree by their delay, so that its register files, tapped at the gate, come early without a copy of
+# the gate. Four or five buffers put the files or the gate's registers too far from the rest.
+set cts(register_delay) {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set cts(sram_buffer_delay) 30.0
-set cts(gate_copy_delay) 70.0
 set cts(scan_enable_slew_margin) 20
 
 # Repair after the tree: setup at the slow corner, hold at the fast one
