@@ -86,6 +86,35 @@ Case                  Input                                                     
 Results
 -------
 
+Final layout
+~~~~~~~~~~~~
+
+``make flat-timing`` on the filled layouts of commit ``85b701f`` (the top's third pass, bank
+``13_fill`` key ``5e582eb``, top ``13_fill`` key ``5c0304e``) passed in all four sessions. Slack is
+in ps.
+
+====== ====== ======= ====== ========= ===========================================================
+Corner Mode   Setup   Hold   Violating Worst paths (setup, then hold)
+====== ====== ======= ====== ========= ===========================================================
+SS     func   +28.7   +18.0  0         ``g_egress[1].u_egress.issue_index[0]`` to
+                                       ``u_spine.pair_rd_sub[6]``; ``ring_in_data[3]`` to
+                                       ``u_registers.port_data[3]``
+SS     shift  +266.3  +18.0  0         ``u_clock_reset.bank_ring_rst_n`` to ``u_bank2`` ring reset
+                                       synchronizer; ``ring_in_data[3]`` to
+                                       ``u_registers.port_data[3]``
+FF     func   +235.7  +5.1   0         ``cmd_rsp_ready`` to ``u_control.u_command.state[3]``;
+                                       ``ring_in_data[7]`` to ``u_registers.port_data[7]``
+FF     shift  +627.3  +3.4   0         ``u_clock_reset.bank_ring_rst_n`` to ``u_bank2`` ring reset
+                                       synchronizer; ``u_spine.pair_rd_slot[19]`` to
+                                       ``u_control.u_allocator.free_map[229]`` (scan input)
+====== ====== ======= ====== ========= ===========================================================
+
+The smallest margin is hold at FF, 3.4 ps on a scan hop in shift mode and 5.1 ps on a ring input
+in functional mode.
+
+First pass
+~~~~~~~~~~
+
 These figures come from ``make flat-timing`` on the filled layouts built from commit
 ``544ffdd`` (bank ``13_fill`` key ``4a11299``, top ``13_fill`` key ``0ab9a60``), with 122,982 leaf
 cells. Slack is in ps. In shift mode the worst setup path is the recovery check of a bank's ring

@@ -139,15 +139,16 @@ Results
 -------
 
 All checks ran against the filled databases (``13_fill``) and the ``final/`` netlists of both
-levels, built from commit ``e56a62b`` (stamps ``13_fill.5e582eb`` of the bank and
-``13_fill.c475943`` of the top), with ``make signoff``'s list of own checks. This is the top's
-second pass, with the reference unit's register files south of the spine. The clock table rests
-on the SRAMs' typical-only timing views, read at SS and FF, so its figures are estimates.
+levels, built from commit ``85b701f`` (stamps ``13_fill.5e582eb`` of the bank and
+``13_fill.5c0304e`` of the top). This is the top's third pass, with the reference unit's register
+files south of the spine and tapped at the unit's own clock gate. The bank's checks ran on the
+same bank database at ``e56a62b``. The clock table rests on the SRAMs' typical-only timing views,
+read at SS and FF, so its figures are estimates.
 
 ========================  ======================================================================  ======
 Check                     Figure                                                                  Result
 ========================  ======================================================================  ======
-flat-timing               setup +30.9 ps at SS, hold +3.1 ps at FF, both modes (``flat_timing.rst``) PASS
+flat-timing               setup +28.7 ps at SS, hold +3.4 ps at FF, both modes (``flat_timing.rst``) PASS
 scan-shift-bank           5 chains, 5070 flops                                                    PASS
 scan-shift-top            25 chains, 26554 flops (6274 in the top, 5070 in each bank)             PASS
 reset-x-check             16 outputs known in 196 core and 45 ring samples, readies up after
@@ -155,31 +156,31 @@ reset-x-check             16 outputs known in 196 core and 45 ring samples, read
 reset-x-check-netlist     as the RTL run                                                          PASS
 figures-bank              SLVT 0.0% (0 of 21330 cells), hold buffers 1.36% (729 cells,
                           50.1 of 3691.6 um2), utilization 55.8%                                  PASS
-figures-top               SLVT 0.0% (0 of 38762 cells), hold buffers 7.12% (5797 cells,
-                          370.9 of 5210.7 um2), utilization 51.7%, no plain channel               PASS
+figures-top               SLVT 0.0% (0 of 37277 cells), hold buffers 6.85% (5310 cells,
+                          353.1 of 5157.3 um2), utilization 51.7%, no plain channel               PASS
 clock-table-bank          insertion at most 288 ps, skew at most 65 ps                            PASS
-clock-table-top           insertion at most 516 ps, top partition skew 66 ps at SS,
-                          hierarchy skew 85 ps                                                    PASS
-idle-power-ratio          8.3% (idle 6.719 mW over load 80.880 mW)                                PASS
+clock-table-top           insertion at most 507 ps, top partition skew 62 ps at SS,
+                          hierarchy skew 69 ps                                                    PASS
+idle-power-ratio          8.2% (idle 6.617 mW over load 80.780 mW)                                PASS
 ========================  ======================================================================  ======
 
-``make test-own-checks`` passed on these databases with the spine case of ``9fd4082``, which
-clears the port nets' ``dont_touch`` before it removes cells, since the second pass keeps the port
-buffers' nets from repair. Each of its 13 cases failed with its expected line, and
-``make test-flat-timing`` failed each of its five cases as it should.
+``make test-own-checks`` passed on these databases. Each of its 13 cases failed with its expected
+line, and ``make test-flat-timing`` failed each of its five cases as it should. The spine case
+clears the port nets' ``dont_touch`` before it removes cells (``9fd4082``), since the top keeps its
+port buffers' nets from repair.
 
 The top's gaps between partitions:
 
 ==========================  ========  ===============================  ===================
 Gap                         Width     Contents                         Judged as
 ==========================  ========  ===============================  ===================
-``u_bank0`` to ``u_bank1``  239.9 um  3341 cells (1.1%), 1 SRAM        logic
-``u_bank0`` to ``u_bank2``  59.9 um   9568 cells (14.2%)               logic (spine)
-``u_bank1`` to ``u_bank3``  59.9 um   13007 cells (17.5%)              logic (spine)
-``u_bank2`` to ``u_bank3``  239.9 um  507 cells (0.2%), 2 SRAMs        logic
+``u_bank0`` to ``u_bank1``  239.9 um  3186 cells (1.1%), 1 SRAM        logic
+``u_bank0`` to ``u_bank2``  59.9 um   9488 cells (14.2%)               logic (spine)
+``u_bank1`` to ``u_bank3``  59.9 um   12312 cells (17.2%)              logic (spine)
+``u_bank2`` to ``u_bank3``  239.9 um  529 cells (0.2%), 2 SRAMs        logic
 ==========================  ========  ===============================  ===================
 
-The south half of the column holds the reference unit's register files and 507 cells, and so is
+The south half of the column holds the reference unit's register files and 529 cells, and so is
 no plain channel. It is still mostly empty, as is the north half: the top's own cells take 5.1%
 of the area outside the banks, because the banks and the 1.5:1 outline set the die, not the top's
 logic. On the first pass, with all three SRAMs north of the spine, the south half held 19 cells,
@@ -206,21 +207,21 @@ a plain channel of 239.9 um, and the top's registers and SRAMs spanned 84 ps at 
    ===============================  =====  =============  ========  =============  ========  =============  ======
    Group                            Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits         Result
    ===============================  =====  =============  ========  =============  ========  =============  ======
-   sbm_top clk registers            6135   480 to 497     17        284 to 308     25        600, skew 80   PASS
-   sbm_top clk registers and SRAMs  6140   431 to 497     66        266 to 308     42        600, skew 80   PASS
-   fakeram_32x46 SRAMs              1      450 to 450     0         266 to 266     0         600, skew 80   PASS
-   fakeregfile_128x64 SRAMs         4      431 to 434     2         270 to 272     2         600, skew 80   PASS
-   u_bank0 clk                      5008   446 to 511     65        276 to 310     34        600, skew 80   PASS
-   u_bank1 clk                      5008   450 to 516     65        281 to 315     34        600, skew 80   PASS
-   u_bank2 clk                      5008   446 to 511     65        276 to 310     34        600, skew 80   PASS
-   u_bank3 clk                      5008   450 to 516     65        281 to 315     34        600, skew 80   PASS
-   hierarchy clk, every sink        26172  431 to 516     85        266 to 315     49        600, skew 100  PASS
-   sbm_top ring_clk registers       159    313 to 324     10        194 to 200     6         600, skew 80   PASS
-   u_bank0 ring_clk                 80     328 to 329     1         203 to 205     1         600, skew 80   PASS
-   u_bank1 ring_clk                 80     329 to 330     1         200 to 201     1         600, skew 80   PASS
-   u_bank2 ring_clk                 80     328 to 329     1         203 to 205     1         600, skew 80   PASS
-   u_bank3 ring_clk                 80     328 to 330     1         200 to 201     1         600, skew 80   PASS
-   hierarchy ring_clk, every sink   479    313 to 330     16        194 to 205     11        600, skew 100  PASS
+   sbm_top clk registers            6135   451 to 502     51        268 to 311     43        600, skew 80   PASS
+   sbm_top clk registers and SRAMs  6140   440 to 502     62        268 to 311     43        600, skew 80   PASS
+   fakeram_32x46 SRAMs              1      461 to 461     0         277 to 277     0         600, skew 80   PASS
+   fakeregfile_128x64 SRAMs         4      440 to 442     2         274 to 276     2         600, skew 80   PASS
+   u_bank0 clk                      5008   438 to 504     65        278 to 312     34        600, skew 80   PASS
+   u_bank1 clk                      5008   441 to 506     65        277 to 311     34        600, skew 80   PASS
+   u_bank2 clk                      5008   438 to 503     65        278 to 312     34        600, skew 80   PASS
+   u_bank3 clk                      5008   441 to 507     65        277 to 311     34        600, skew 80   PASS
+   hierarchy clk, every sink        26172  438 to 507     69        268 to 312     45        600, skew 100  PASS
+   sbm_top ring_clk registers       159    314 to 324     9         195 to 201     6         600, skew 80   PASS
+   u_bank0 ring_clk                 80     328 to 329     1         204 to 205     1         600, skew 80   PASS
+   u_bank1 ring_clk                 80     330 to 331     1         201 to 202     1         600, skew 80   PASS
+   u_bank2 ring_clk                 80     328 to 329     1         204 to 205     1         600, skew 80   PASS
+   u_bank3 ring_clk                 80     330 to 331     1         201 to 202     1         600, skew 80   PASS
+   hierarchy ring_clk, every sink   479    314 to 331     17        195 to 205     10        600, skew 100  PASS
    ===============================  =====  =============  ========  =============  ========  =============  ======
 
 The power ratio comes from these windows of the workload run (load 3017 to 4798 ns, idle 5271 to
@@ -229,12 +230,12 @@ The power ratio comes from these windows of the workload run (load 3017 to 4798 
 ==============  ============  ===========
 Scope           Load (mW)     Idle (mW)
 ==============  ============  ===========
-top             24.781        3.380
+top             24.681        3.278
 ``u_bank0``     13.831        0.835
 ``u_bank1``     13.958        0.835
 ``u_bank2``     14.163        0.835
 ``u_bank3``     14.147        0.835
-all             80.880        6.719
+all             80.780        6.617
 ==============  ============  ===========
 
 What was not run

@@ -286,9 +286,12 @@ The fakeram inputs need 50 ps of hold at every corner. Fixing that with buffers 
 about five buffers for each of a bank's 1,104 SRAM inputs, more than the 10% of cell area that
 hold buffers may take. We therefore clock each SRAM group about 40 ps ahead of the registers
 that drive it in the bank, inside the 80 ps partition skew, and allow the hold cells (``HB*``).
-At the top the lead is 30 ps, because the top's registers spread wider than the bank's and the
-SRAMs must stay within 80 ps of the latest one. The hold buffer share is measured after clock tree
-synthesis at both levels.
+At the top the context SRAM, on the free-running tree, leads its registers by about 30 ps,
+because the top's registers spread wider than the bank's and the SRAMs must stay within 80 ps of
+the latest one. The reference unit's register files sit behind the unit's clock gate. The gate
+drives its registers through three small buffers and is moved up the tree by their delay, and the
+files are tapped at the gate's output, which clocks them just ahead of the earliest top register.
+The hold buffer share is measured after clock tree synthesis at both levels.
 
 Power grid
 ----------
