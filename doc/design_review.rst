@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by reviewers who had only the requirements and
-the plan. A second set of cases came later from a reading of the plan and the requirements. Each
-finding below gives the failing case, its severity, the fix, and the bench run (``+test=NAME``
-in ``designs/sbm_top.json``), model or flow run that covers it. The state column says what has
-been run so far, on the commit that the README names.
+The design review of the plan gave the first set of findings below, before design work began. A
+second set of cases came later from a reading of the plan and the requirements. Each finding
+gives the failing case, its severity, the fix, and the bench run (``+test=NAME`` in
+``designs/sbm_top.json``), model or flow run that covers it. The state column says what has been
+run so far, on the commit that the README names.
 
 First review
 ------------
@@ -46,7 +46,7 @@ First review
      - The gate enable is the OR of every valid bit, the early wake and the registered reset held
        one cycle past its end.
      - ``+test=idle``; gate-level simulation of the same run by sign-off's gatesim
-     - bench passes; gate-level not run yet
+     - bench passes; gatesim passes on both levels' netlists
 
    * - 4
      - Two streams that meet at one sub-bank leave a gap in a plane.
@@ -61,7 +61,7 @@ First review
      - minor
      - The count runs to the decoder's capture edge.
      - ``first_beat_cycles`` of ``+test=workload``, held to 10 by the locked goal
-     - 9 cycles measured
+     - 10 cycles measured
 
    * - 6
      - The configuration crossing loses a write (a toggle behind a stopped gate flips twice), or
@@ -86,14 +86,15 @@ First review
      - serious
      - Source points spread over each bump's pad, split 0.5% bank and 2.5% top.
      - sign-off's ir check at both levels, and a first grid run at the top
-     - first grid run before routing: 1.73% (estimate); sign-off's ir not run yet
+     - bank 0.18% against 0.5%; top 2.19% against 2.5% (estimates: typical-only SRAM
+       power)
    * - 9
      - Hold buffers exceed 10% of cell area because every SRAM input needs 50 ps of hold.
      - serious
      - SRAM groups clocked about 40 ps early, hold cells allowed, spine registers balanced
        against the banks' input registers.
-     - the hold-buffer share script after clock tree synthesis at both levels
-     - not run yet
+     - the own check ``make figures-bank figures-top`` on the routed levels
+     - bank 1.36% of cell area, top 6.85% (``doc/own_checks.rst``)
    * - 10
      - The depth rule compared synthesized cells with a placed-cell estimate.
      - serious
@@ -107,8 +108,9 @@ First review
      - serious
      - Return select per bank pair next to the pair, a 60 um spine.
      - the top's global-route congestion map and overflow in its first full-pass record
-     - a trial global route after placement had no overflow (``runs/sbm_top_first_placement.rst``);
-       the full pass is not run yet
+     - no overflow at global route in both passes, every crowded edge in the spine within its
+       free tracks, and detailed routing clean (``runs/sbm_top_first_pass.rst``,
+       ``runs/sbm_top_second_pass.rst``, ``runs/sbm_top_third_pass.rst``)
 
 Second review
 -------------

@@ -23,6 +23,10 @@ top, first pass          sbm_top  544ffdd   GDS               +31.6   0      +7.
 top, first sign-off      sbm_top  24c5d0e   sign-off, stopped +34.9   0      +7.0  -        -     116,104     ``sbm_top_first_pass.rst``
 top, second pass         sbm_top  e56a62b   global route      +5.3    0      +11.6 0        -     116,105     ``sbm_top_second_pass.rst``
 top, second pass         sbm_top  e56a62b   GDS               +41.4   0      +4.9  -        0     116,105     ``sbm_top_second_pass.rst``
+top, second sign-off     sbm_top  e56a62b   sign-off          +43.5   0      +5.3  -        -     116,105     ``sbm_top_second_pass.rst``
+top, third pass          sbm_top  85b701f   global route      +40.5   0      +11.4 0        -     116,051     ``sbm_top_third_pass.rst``
+top, third pass          sbm_top  85b701f   GDS               +28.9   0      +7.0  -        0     116,051     ``sbm_top_third_pass.rst``
+top, third sign-off      sbm_top  85b701f   sign-off          +48.8   0      +6.1  -        -     116,051     ``sbm_top_third_pass.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
 The trial global route of the top was run by hand on the placed database, outside the flow,
@@ -30,3 +34,6 @@ to judge the placement before a clock tree exists. The first pass of the top fir
 working tree at ``e59b666``, whose layout scripts were then committed as ``544ffdd``, and a clean
 rebuild on ``544ffdd`` gave the same figures. GDS rows give the routed, extracted layout's figures,
 and sign-off rows sign-off's own slack.
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures of the last whole
+sign-off run of each level: ``sbm_bank`` on ``e56a62b`` and ``sbm_top`` on ``85b701f``.

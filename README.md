@@ -7,42 +7,65 @@ accumulation), streams whole planes to two soft decoders, and counts references 
 retry passes, parity rebuild and decoders share. It is built in ASAP7 for 1.06 GHz as a top
 level, `sbm_top`, and four copies of a hardened bank partition, `sbm_bank`.
 
-![Top level after placement](doc/images/sbm_top_placed.png)
+![Top level after routing](doc/images/sbm_top_routed.png)
 
-The picture shows the top after detailed placement: the four banks around the horizontal spine,
-the middle column with the context and reference-count SRAMs next to the spine, ingress pins on
-the west edge, egress pins on the east edge, and the command, ring and clock pins on the north
-edge of the column.
+The picture shows the routed top: the four banks around the horizontal spine, ingress pins on
+the west end of the spine and egress pins on its east end, the command, ring and clock pins on
+the north edge of the middle column, the context SRAM north of the spine and the reference
+unit's two register files south of it.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size on their floorplans and
-meet the slow-corner clock at placement, the testbench passes in all twelve runs and the model
-checks pass. Clock trees, routing, GDS and the full sign-off runs are the next work. The figures
-below come from commit `60a5229` unless a row names another run.
+The design is **not signed off**. Both levels are routed to GDS. `sbm_bank` gives SIGNOFF PASS,
+and `sbm_top` gives SIGNOFF OPEN: 28 checks pass, and only its mutant score, which stands in the
+pending list, is under the bar. The project's own checks pass on both levels. RTL is frozen at
+commit `54b5fd0`: a later RTL change needs a reason from a report, a review or a failing test.
+
+The figures come from commit `85b701f` (the RTL of `54b5fd0`). Its layouts were built from a
+clean build folder, the bank's on `e56a62b` with the same scripts. Both whole sign-off runs
+(`runs/sbm_bank_first_pass.rst`, `runs/sbm_top_third_pass.rst`) and the own checks
+(`doc/own_checks.rst`, `doc/flat_timing.rst`) ran on these layouts. Figures for the SRAMs rest
+on typical-only abstract models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, bank | 943 ps | WNS +202.2 ps at placement (ideal clocks) | `runs/bank_queue_depth.rst`, depth 5 |
-| Core clock, slow corner, top | 943 ps | WNS +65.8 ps at placement, -69.0 ps at a trial global route | `runs/sbm_top_first_placement.rst` |
-| Plane time (`plane_cycles`) | 144 cycles | 144 | bench `+test=workload`, sign-off bench check |
-| First beat (`first_beat_cycles`) | 10 cycles | 9 | bench `+test=workload`, sign-off bench check |
-| Cells, bank | about 22,000 (estimate) | 20,673 placed, 18,065 synthesized | `runs/bank_queue_depth.rst` |
-| Cells, top | about 16,000 (estimate) | 30,465 placed, 21,558 synthesized | `runs/sbm_top_first_placement.rst` |
+| Core clock, bank | 943 ps, SS setup and FF hold | setup +214.7 ps, hold +13.2 ps | bank sign-off |
+| Core clock, top | 943 ps, SS setup and FF hold | setup +48.8 ps, hold +6.1 ps (shift), +7.4 ps (functional) | top sign-off |
+| Flat timing across both levels | no negative slack, both modes | setup +28.7 ps (SS), hold +3.4 ps (FF) | `make flat-timing` |
+| Plane time (`plane_cycles`) | 144 cycles | 144 | bench `+test=workload`, sign-off's bench check |
+| First beat (`first_beat_cycles`) | 10 cycles | 10 | bench `+test=workload`, sign-off's bench check |
+| Cells, bank | about 22,000 (estimate) | 18,065 synthesized, 20,673 placed, 21,330 routed | `runs/bank_queue_depth.rst`, bank layout |
+| Cells, top | about 16,000 (estimate) | 22,985 synthesized, 29,756 placed, 37,277 routed | top layout, `make figures-top` |
 | Bank starting utilization | 53% | 53.0% | bank floorplan report |
 | Top outline | about 1.5:1 | 573.7 x 393.7 um, 1.46:1 | top floorplan report |
-| Channels between partitions | at most 12 um | 0 (banks abut the spine and column) | top floorplan check |
-| SLVT share of cells | at most 35% | 0% at placement, both levels | placed DEFs |
-| Static IR drop, top share | 2.5% | 1.73% (estimate before routing, default activity) | `runs/sbm_top_first_placement.rst` |
-| Static IR drop, bank share | 0.5% | 0.29% (vectorless estimate at placement) | bank grid estimate |
-| Insertion delay | at most 600 ps | not measured yet (no clock tree) | |
-| Skew, partition and hierarchy | 80 ps, 100 ps | not measured yet | |
-| Hold buffers | under 10% of cell area | not measured yet | |
-| Idle to load power | at most 15% | not measured yet | |
+| Plain channels between partitions | at most 12 um | none | `make figures-top` |
+| SLVT share of cells | at most 35% | 0% at both levels | `make figures-bank figures-top` |
+| Hold buffers | under 10% of cell area | bank 1.36%, top 6.85% | `make figures-bank figures-top` |
+| Insertion delay | at most 600 ps | bank 288 ps, hierarchy 507 ps (SS) | `make clock-table-top` |
+| Skew | 80 ps in a partition, 100 ps across | bank 65 ps, top 62 ps, hierarchy 69 ps (SS) | `make clock-table-top` |
+| Static IR drop, bank share | 0.5% | 0.18% | bank sign-off |
+| Static IR drop, top share | 2.5% | 2.19% (VSS), 1.84% (VDD) | top sign-off |
+| Idle to load standard-cell power | at most 15% | 8.2% | `make idle-power-ratio` |
+| Scan chains | every chain shifts | 25 chains, 26,554 flops | `make scan-shift-top` |
+| Control outputs after reset | none unknown | none, RTL and netlists | `make reset-x-check reset-x-check-netlist` |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 98.9% and 96.1% | sign-off's coverage check |
+| Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (with the bank's own bench) | bank sign-off |
+| Mutants, top | 26 of 30, 14 of 20 in control | 23 of 30, 15 of 20 | top sign-off |
 
-Open items stand in `signoff/pending`. The bank's queue depth was chosen from placed cell
-counts (`runs/bank_queue_depth.rst`). Figures for the SRAMs rest on typical-only abstract models
-and are estimates.
+Open items stand in `signoff/pending`:
+
+- `sbm_top:mutants:all`: 23 of 30 caught. The survivors need a second stored bank queue entry or
+  a credit kept over a core reset, which the top's credit rules never produce, or only hold clock
+  gates open, delay an operation by a cycle, or leave state that no output shows (from a reading
+  of the RTL, not proved; one is not analysed yet).
+- `locked_cells_figure`: the locked size figures are twice the specification's cell estimates,
+  so the size check is judged against the locked figures.
+
+The bank's own bench does not count at a release, where the top's bench alone catches 23 of 30
+of the bank's mutants, under the bar. A release run would therefore fail both levels' mutant
+checks until better top-level tests reach the survivors. The top's synthesized netlist holds
+22,985 cells against an estimate of 16,000, and its clock tree, repair and hold cells bring the
+routed top to 37,277. The design is neither padded nor cut to meet the estimates.
 
 ## Using the repository
 
@@ -52,28 +75,35 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the bank flow
 through placement with its stage checks, equivalence, floorplan check and early sign-off, and the
-top's synthesis with its early sign-off. Other targets:
+top's synthesis against the placed bank's views with its early sign-off. Other targets:
 
 | Target | Does |
 |---|---|
+| `make signoff` | both levels from the checkout to GDS, both whole sign-off runs and every own check (outside CI) |
+| `make gds-bank`, `make gds-top` | a level through clock tree, routing, fill and GDS |
+| `make views-bank`, `make spef-bank`, `make spef-top` | the bank's LEF and Liberty views, and each level's SPEF |
+| `make flat-timing` | flat timing of the top with each bank's netlist and parasitics |
+| `make scan-shift-top`, `make reset-x-check`, `make figures-top`, `make clock-table-top`, `make idle-power-ratio` | the own checks (`doc/own_checks.rst`) |
+| `make test-own-checks`, `make test-flat-timing` | each own check on its bad inputs from `tests/cases/` |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make bench-poppy` | the same runs under the four-state simulator |
 | `make model` | the Murphi model checks (outside CI) |
-| `make place-bank`, `make place-top` | each level through detailed placement |
-| `make ci-bank`, `make ci-top` | a level's flow checks |
 
 `build/` holds every result and is never committed.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off), the synthesis,
-layout, simulation and equivalence tools described in `tools/README.rst`, and Verilator,
-OpenROAD, Yosys and KLayout. `make model` installs the Debian package `rumur` if it is missing.
+The project needs the machine's `signoff` command, which is the project's sign-off, the
+synthesis, layout, simulation and equivalence tools described in `tools/README.rst`, and
+Verilator, OpenROAD, Yosys and KLayout. `make model` installs the Debian package `rumur` if it is
+missing.
 
 ## Documents
 
 - `doc/plan.rst`: the design plan, with the floorplan, clocks, power grid and the derived sizes
 - `doc/interface.rst`: the specification of every port and register
+- `doc/integration.rst`: views, clocks and resets, port timing, scan, power and SRAM models
 - `doc/design_review.rst`: the review findings and the test or run that covers each
+- `doc/own_checks.rst`, `doc/flat_timing.rst`: the project's own checks and their figures
 - `model/README.rst`: the model checks
 - `runs/`: the run table and the records of the runs
