@@ -130,3 +130,29 @@ Flat timing with the top, the project's clock table across both levels and the i
 were not run, because the top has no clock tree yet. The scan shift simulation and the
 four-state reset run do not exist yet. The bank's views for the top are written from this
 layout, but no top has been built against them.
+
+Whole sign-off on the final bank
+--------------------------------
+
+The bank was built again from a clean build folder on commit ``e56a62b``, which adds the crossing
+entries, the bank's own testbench as an extra bench and the assertion guard of the gate-level
+runs (the netlists did not change, and every stage figure above came out the same). The whole
+run, ``signoff run signoff/sbm_bank.toml -j 12 --record``, took 15 minutes and ended in::
+
+    PASS  crossings    6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 58 of the die's 289 windows; --seed draws others
+            note: 22833 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed
+            note: all: 76.7% by the design's own bench alone, which is what binds at a release
+            note: control: 70.0% by the design's own bench alone, which is what binds at a release
+    PASS  ir           2 of 2 items passed
+    figures: ... power_mw=35.648 period_ns=0.943 setup_slack_ns=0.21468 hold_slack_ns=0.013173
+    SIGNOFF PASS sbm_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+With the bank's own bench, 28 of 30 mutants are caught (bar 26) and 15 of 20 in control logic
+(bar 14). The extra bench does not count at a release, where the top's bench alone gives 23 of
+30 and 14 of 20, so a release run would still fail the overall bar. The survivors only keep the
+root clock gate open, delay the ring reset's release inside the bank by one edge, or add SRAM
+reads whose data nothing uses. The DRC check samples windows of the die, as the note says.
