@@ -89,6 +89,9 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make bench-poppy` | the same runs under the four-state simulator |
 | `make model` | the Murphi model checks (outside CI) |
 
+`make signoff` has not yet run as one command from a clean checkout. Its parts ran one by one
+on the layouts above: the layout stages, both sign-off runs and every own check.
+
 `build/` holds every result and is never committed.
 
 ## Tools
