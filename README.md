@@ -86,7 +86,7 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make scan-shift-top`, `make reset-x-check`, `make figures-top`, `make clock-table-top`, `make idle-power-ratio` | the own checks (`doc/own_checks.rst`) |
 | `make test-own-checks`, `make test-flat-timing` | each own check on its bad inputs from `tests/cases/` |
 | `make bench` | the twelve testbench runs in Verilator |
-| `make bench-poppy` | the same runs under the four-state simulator |
+| `make bench-four-state` | the same runs under the four-state simulator |
 | `make model` | the Murphi model checks (outside CI) |
 
 `make signoff` has not yet run as one command from a clean checkout. Its parts ran one by one
