@@ -89,8 +89,10 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make bench-four-state` | the same runs under the four-state simulator |
 | `make model` | the Murphi model checks (outside CI) |
 
-`make signoff` has not yet run as one command from a clean checkout. Its parts ran one by one
-on the layouts above: the layout stages, both sign-off runs and every own check.
+`make signoff` ran as one command in a clean clone of commit `8143c8b`, with the same layouts
+and figures as above, in about 1 h 36 min: `SIGNOFF PASS sbm_bank`, `SIGNOFF OPEN sbm_top` (open:
+mutants) and every own check passed. Sign-off's lock check has nothing to compare in such a
+clone, so it ran as not applicable there; it passes in the working repository and in CI.
 
 `build/` holds every result and is never committed.
 
