@@ -90,7 +90,7 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make model` | the Murphi model checks (outside CI) |
 
 `make signoff` ran as one command in a clean clone of commit `8143c8b`, with the same layouts
-and figures as above, in about 1 h 36 min: `SIGNOFF PASS sbm_bank`, `SIGNOFF OPEN sbm_top` (open:
+and figures as above, in 93 minutes: `SIGNOFF PASS sbm_bank`, `SIGNOFF OPEN sbm_top` (open:
 mutants) and every own check passed. Sign-off's lock check has nothing to compare in such a
 clone, so it ran as not applicable there; it passes in the working repository and in CI.
 
