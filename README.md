@@ -58,8 +58,6 @@ Open items stand in `signoff/pending`:
   a credit kept over a core reset, which the top's credit rules never produce, or only hold clock
   gates open, delay an operation by a cycle, or leave state that no output shows (from a reading
   of the RTL, not proved; one is not analysed yet).
-- `locked_cells_figure`: the locked size figures are twice the specification's cell estimates,
-  so the size check is judged against the locked figures.
 
 The bank's own bench does not count at a release, where the top's bench alone catches 23 of 30
 of the bank's mutants, under the bar. A release run would therefore fail both levels' mutant
