@@ -105,6 +105,141 @@ placed bank, within 2 to 6, as the value that brings the placed count nearest 22
 falling below the depth at which the sustained workload keeps every plane at 144 cycles. The
 trial-netlist run record in ``runs/`` gives the synthesized and placed counts.
 
+Sign-off's configuration locks a planned size of 44,000 cells for the bank and 32,000 for the top.
+These are twice the estimates on purpose, because synthesis settings alone can move a count by
+half, and sign-off's size check allows the synthesized netlist 1.5 times the planned size. The
+estimates stay the specification's, and the README compares the placed counts with them.
+
+Where the cells go
+~~~~~~~~~~~~~~~~~~
+
+The counts below come from the layouts of commit ``85b701f`` (RTL of ``54b5fd0``). Synthesized
+counts are taken from the synthesized netlist, placed counts from the netlist written after
+detailed placement, routed counts from the final netlist, and taps and fill from the routed DEF.
+Like the README's counts, they leave out taps, end caps, fill and decap cells, the SRAMs and the
+banks.
+
+Synthesis flattens each level. Registers and clock gates keep their hierarchical names
+(``u_ingress``, ``g_egress[0]``, ``u_spine`` and so on), so each is counted in the unit that its
+name gives. Gates lose their names, so we charge a gate to the unit whose registers, SRAM pins or
+bank pins it feeds. A gate that feeds several units goes to the one of them that also drives it,
+else to the only unit that drives it, else to the control unit when all that it feeds lies
+there. Cells that layout adds are sorted by their instance names (``input`` and ``output`` for
+port buffers, ``rebuffer`` and ``load_slew`` for repair, ``clkbuf`` and the flow's own clock
+buffers for the tree, ``hold`` for hold repair) and tie cells by their cell. The registers column
+includes the clock gates, five at the top and one in the bank.
+
+Cells of the top
+^^^^^^^^^^^^^^^^
+
+==================================== ========= =========== ======= =======
+Unit or kind                         Registers Synthesized Placed  Routed
+==================================== ========= =========== ======= =======
+Ingress                              1,486     4,405       4,404   4,405
+Egress 0                             873       3,318       3,327   3,332
+Egress 1                             873       3,301       3,305   3,309
+Spine                                1,623     3,857       3,857   3,857
+Allocator                            460       2,750       2,748   2,747
+Context table                        299       2,179       2,183   2,185
+Command unit and sweep               110       848         867     876
+Reference unit, walk queue and gate  257       1,126       1,131   1,131
+Holders                              69        211         211     211
+Control, between its units           1         98          96      100
+Ring node and registers              230       804         804     804
+Clocks and resets                    18        65          65      65
+Gates between units                            21          16      16
+Tie cells                                      2           151     151
+Port buffers                                               848     851
+Repair buffers                                             5,738   7,653
+Scan-out drivers                                           5       5
+Clock tree                                                         406
+Hold buffers                                                       5,173
+Total                                6,299     22,985      29,756  37,277
+Taps and end caps (not counted)                            11,389  11,389
+Fill and decap (not counted)                                       365,992
+==================================== ========= =========== ======= =======
+
+The top synthesizes to 22,985 cells, about 7,000 over the estimate before layout adds anything,
+and most of it is the beat path. The ingress holds each beat in its capture and check registers, a
+two-entry queue and its issue register. The spine registers it once per bank pair on the way in
+and once per pair and egress port on the way back, and each egress port has a two-entry skid
+buffer and an output register. These 4,413 beat-wide registers (the beat with the fields that
+travel with it) and the 8,348 gates whose outputs reach only these registers and the beat pins
+take 12,761 cells, more than half of the synthesized top. The kit's flip-flops have only an inverted output, so 2,881 of the 4,716
+inverters sit straight behind a flip-flop.
+
+The spine's registers are the pipeline between the units and the banks:
+
+================================================ =========
+Spine registers                                  Count
+================================================ =========
+write beat, slot, sub-bank and XOR, per pair     534
+write valid, per bank                            4
+wake, per bank                                   4
+read slot, sub-bank and order, per pair and port 44
+read valid, per bank and port                    8
+stream order                                     1
+return beat, per pair and port                   1,024
+return select, per pair and port                 4
+total                                            1,623
+================================================ =========
+
+Layout adds 14,292 cells. Timing-driven global placement buffers long nets while it places and
+keeps 5,713 buffers. Detailed placement puts a buffer on 848 of the 985 port bits, splits the two
+tie cells into 151, and its repair adds 1,388 buffers and takes out 1,353. The clock tree adds 406
+cells and three port buffers. From the clock tree on, repair adds all 5,173 hold buffers and 1,915
+more repair buffers, and restructuring leaves 55 more gates than synthesis gave.
+
+Most repair buffers sit on the beat buses along the spine. In the routed top, 2,867 repeat the
+outputs of the west pair's return registers to the egress units at the east end of the spine,
+about 330 um away (mean x of 166 um against 500 um in the placed DEF), while the east pair's
+return registers need 9. Another 1,215 carry write beats from the spine's write registers to the
+banks' ``wr_data`` pins, 958 of them to banks 1 and 3. Placement pulled the east pair's write
+registers west toward the ingress (mean x of 123 um, while banks 1 and 3 start at 406.8 um), so
+they do not stand next to their banks as the port budgets assume. Of the 5,173 hold buffers,
+2,347 sit on scan links, where a flip-flop's output drives the next scan input with no logic
+between them, 1,291 delay the banks' return data into the spine's return registers and 636 the
+ingress port inputs into the capture registers.
+
+The gap to 16,000 therefore has two parts. The beat path alone takes 12,761 synthesized cells,
+and layout adds 14,292 cells, 12,826 of them repair and hold buffers, mostly on the beat buses
+and the scan links. Only the 16 gates between units could not be charged to one unit.
+
+Cells of the bank
+^^^^^^^^^^^^^^^^^
+
+==================================== ========= =========== ======= =======
+Unit or kind                         Registers Synthesized Placed  Routed
+==================================== ========= =========== ======= =======
+Return staging, port 0               1,291     5,189       5,174   5,172
+Return staging, port 1               1,291     5,181       5,166   5,165
+Write queue                          1,361     3,427       3,395   3,395
+XOR read-modify-write                539       1,880       1,876   1,875
+Read queues                          140       560         564     561
+Port registers                       294       329         323     323
+SRAM row and enable logic                      347         360     371
+Write data select, shared gates                548         481     451
+Ring node, counters and clock gate   165       602         601     601
+Tie cells                                      2           2       2
+Port buffers                                               842     842
+Repair buffers                                             1,886   1,811
+Scan-out drivers                                           3       3
+Clock tree                                                         165
+Hold buffers                                                       593
+Total                                5,081     18,065      20,673  21,330
+Taps and end caps (not counted)                            3,993   3,993
+Fill and decap (not counted)                                       55,402
+==================================== ========= =========== ======= =======
+
+The bank places at 20,673 cells, 1,327 under the estimate, and routes at 21,330. Nearly 90% of
+its synthesized cells are in the return staging, which keeps five beats for each egress port, the
+write queue with five beats and their fields, the XOR pipeline with two beats, and the write data
+select that feeds the SRAMs and the XOR alike. The SRAM row and enable logic has no registers of
+its own. Layout adds 3,265 cells net: 842 port buffers, 1,811 repair buffers (1,453 of them from
+global placement), 165 clock tree cells, 593 hold buffers and three scan-out drivers, while repair
+removes 149 gates. Of the hold buffers, 256 delay the ``wr_data`` inputs into the port registers
+and 187 sit on scan links.
+
 Latency
 -------
 
