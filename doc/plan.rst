@@ -7,7 +7,7 @@ them to two soft decoders. One instance is shared by all sixteen flash channels.
 built in ASAP7 for a 943 ps core clock (1.06 GHz) as one top level, ``sbm_top``, and four
 copies of a hardened bank partition, ``sbm_bank`` (``u_bank0`` to ``u_bank3``).
 
-What the block does at its ports is specified in :doc:`interface`. This document explains how
+What the block does at its ports is specified in the interface specification, ``doc/interface.rst``. This document explains how
 it is built: the storage organisation, the units, the pipelines and their latency, the
 floorplan, the clocks and the power grid, with the main sizes and margins worked out.
 
@@ -389,13 +389,12 @@ slack and the worst output path 387 ps.
 Clocks
 ------
 
-========== ============== =================================== ================================
-Clock      Source         Period                              Reaches
-========== ============== =================================== ================================
-clk        port ``clk``   943 ps (``func``), 10 ns (``shift``) core logic and every SRAM
-ring_clk   port           4 ns (``func``), 10 ns (``shift``)  ring nodes in the top and banks
-           ``ring_clk``
-========== ============== =================================== ================================
+========== ================= ==================================== ================================
+Clock      Source            Period                               Reaches
+========== ================= ==================================== ================================
+clk        port ``clk``      943 ps (``func``), 10 ns (``shift``) core logic and every SRAM
+ring_clk   port ``ring_clk`` 4 ns (``func``), 10 ns (``shift``)   ring nodes in the top and banks
+========== ================= ==================================== ================================
 
 The two clocks are asynchronous. Configuration crosses from the ring to the core as held values
 with a four-phase request and acknowledge, and status crosses back the same way. The crossings
