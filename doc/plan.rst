@@ -7,8 +7,8 @@ them to two soft decoders. One instance is shared by all sixteen flash channels.
 built in ASAP7 for a 943 ps core clock (1.06 GHz) as one top level, ``sbm_top``, and four
 copies of a hardened bank partition, ``sbm_bank`` (``u_bank0`` to ``u_bank3``).
 
-What the block does at its ports is specified in the interface specification, ``doc/interface.rst``. This document explains how
-it is built: the storage organisation, the units, the pipelines and their latency, the
+What the block does at its ports is specified in ``doc/interface.rst``. This document explains
+how it is built: the storage organisation, the units, the pipelines and their latency, the
 floorplan, the clocks and the power grid, with the main sizes and margins worked out.
 
 Storage organisation
