@@ -9,10 +9,10 @@ BANK := $(BUILD)/sbm_bank
 TOP := $(BUILD)/sbm_top
 
 .PHONY: synth-bank synth-top floorplan-bank macros-bank pins-bank power-bank scan-swap-bank gplace-bank \
-  scan-stitch-bank place-bank cts-bank cts-repair-bank groute-bank route-bank fill-bank gds-bank views-bank \
+  scan-stitch-bank place-bank cts-bank cts-repair-bank groute-bank route-bank fill-bank eco-bank gds-bank views-bank \
   picture-bank picture-routed-bank check-place-bank check-floorplan-bank equivalence-bank early-bank \
   test-checks ci-bank floorplan-top macros-top pins-top power-top scan-swap-top gplace-top \
-  scan-stitch-top place-top cts-top cts-repair-top groute-top route-top fill-top gds-top picture-top \
+  scan-stitch-top place-top cts-top cts-repair-top groute-top route-top fill-top eco-top gds-top picture-top \
   picture-routed-top check-place-top check-floorplan-top early-top bumps-top \
   check-bumps-top grid-top test-checks-top ci-top
 
@@ -60,28 +60,29 @@ $(eval $(call layout_rule,sbm_bank,10_post_cts_repair,9_clock_tree,$(BANK_SETTIN
 $(eval $(call layout_rule,sbm_bank,11_global_route,10_post_cts_repair,$(BANK_SETTINGS)))
 $(eval $(call layout_rule,sbm_bank,12_detail_route,11_global_route,$(BANK_SETTINGS)))
 $(eval $(call layout_rule,sbm_bank,13_fill,12_detail_route,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,14_eco,13_fill,$(BANK_SETTINGS)))
 
 stamp = $(BUILD)/$(1)/stamps/$(2).$($(1)_$(2)_key)
 
-# GDS of the filled bank, streamed with the kit's layer map and the cells' own layouts. The SRAMs
-# have no layout in the kit and stay empty boxes.
+# GDS of the bank after the ECO stage, streamed with the kit's layer map and the cells' own
+# layouts. The SRAMs have no layout in the kit and stay empty boxes.
 kit_lefs = $(shell echo 'source flow/kit.tcl; puts [concat $$kit_tech_lef $$kit_cell_lefs [kit_macro_lefs {$(1)}]]' | tclsh)
 kit_cell_gds = $(shell echo 'source flow/kit.tcl; puts [lmap vt $$kit_vt_families { string cat $$kit_dir/gds/asap7sc7p5t_28_[string index $$vt 0]_220121a.gds }]' | tclsh)
 kit_layers = $(shell echo 'source flow/kit.tcl; puts $$kit_dir/KLayout/asap7.lyt' | tclsh)
 stream_gds = klayout -zz -r scripts/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd layers=$(kit_layers) \
   -rd lefs='$(call kit_lefs,$(3))' -rd cell_gds='$(kit_cell_gds)' -rd empty='$(3)'
 
-sbm_bank_gds_key := $(call key,scripts/def_to_gds.py flow/kit.tcl,$(value stream_gds) $(sbm_bank_13_fill_key))
-$(BANK)/stamps/gds.$(sbm_bank_gds_key): $(call stamp,sbm_bank,13_fill)
+sbm_bank_gds_key := $(call key,scripts/def_to_gds.py flow/kit.tcl,$(value stream_gds) $(sbm_bank_14_eco_key))
+$(BANK)/stamps/gds.$(sbm_bank_gds_key): $(call stamp,sbm_bank,14_eco)
 	rm -f $(BANK)/stamps/gds.* $(BANK)/final/sbm_bank.gds
 	$(call stream_gds,$(BANK)/final/sbm_bank.def,$(BANK)/final/sbm_bank.gds,fakeram_256x128) > $(BANK)/logs/gds.log 2>&1
 	touch $@
 
 # Bank views for the top: the abstract and the timing view of each corner, a session each. They
-# come from the filled bank, so that the top sees the bank's clock tree. BANK_VIEW_STAGE=8_detail_place
-# gives quicker views without a tree.
+# come from the bank's final layout after the ECO stage, so that the top sees the bank's clock tree
+# and any repair. BANK_VIEW_STAGE=8_detail_place gives quicker views without a tree.
 VIEW_CORNERS := SS TT FF
-BANK_VIEW_STAGE ?= 13_fill
+BANK_VIEW_STAGE ?= 14_eco
 sbm_bank_views_key := $(call key,flow/views.tcl $(LAYOUT_INPUTS) $(BANK_SETTINGS),$(value view_stage) \
   $(VIEW_CORNERS) $(THREADS) $(BANK_VIEW_STAGE) $(sbm_bank_$(BANK_VIEW_STAGE)_key))
 $(BANK)/stamps/views.$(sbm_bank_views_key): $(call stamp,sbm_bank,$(BANK_VIEW_STAGE))
@@ -116,15 +117,16 @@ $(eval $(call layout_rule,sbm_top,10_post_cts_repair,9_clock_tree,$(TOP_SETTINGS
 $(eval $(call layout_rule,sbm_top,11_global_route,10_post_cts_repair,$(TOP_SETTINGS)))
 $(eval $(call layout_rule,sbm_top,12_detail_route,11_global_route,$(TOP_SETTINGS)))
 $(eval $(call layout_rule,sbm_top,13_fill,12_detail_route,$(TOP_SETTINGS)))
+$(eval $(call layout_rule,sbm_top,14_eco,13_fill,$(TOP_SETTINGS)))
 
-# GDS of the filled top with the bank's own GDS in place of its abstract. The top's SRAMs and the
-# bank's have no layout in the kit and stay empty boxes.
+# GDS of the top after the ECO stage, with the bank's own GDS in place of its abstract. The top's
+# SRAMs and the bank's have no layout in the kit and stay empty boxes.
 TOP_EMPTY := fakeregfile_128x64 fakeram_32x46 fakeram_256x128
 stream_top_gds = klayout -zz -r scripts/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd layers=$(kit_layers) \
   -rd lefs='$(call kit_lefs,$(TOP_EMPTY)) $(abspath $(3))' -rd cell_gds='$(kit_cell_gds) $(4)' -rd empty='$(TOP_EMPTY)'
 
-sbm_top_gds_key := $(call key,scripts/def_to_gds.py flow/kit.tcl,$(value stream_top_gds) $(sbm_top_13_fill_key) $(sbm_bank_gds_key))
-$(TOP)/stamps/gds.$(sbm_top_gds_key): $(call stamp,sbm_top,13_fill) $(BANK)/stamps/gds.$(sbm_bank_gds_key)
+sbm_top_gds_key := $(call key,scripts/def_to_gds.py flow/kit.tcl,$(value stream_top_gds) $(sbm_top_14_eco_key) $(sbm_bank_gds_key))
+$(TOP)/stamps/gds.$(sbm_top_gds_key): $(call stamp,sbm_top,14_eco) $(BANK)/stamps/gds.$(sbm_bank_gds_key)
 	rm -f $(TOP)/stamps/gds.* $(TOP)/final/sbm_top.gds
 	$(call stream_top_gds,$(TOP)/final/sbm_top.def,$(TOP)/final/sbm_top.gds,$(BANK)/views/sbm_bank.lef,$(BANK)/final/sbm_bank.gds) \
 	  > $(TOP)/logs/gds.log 2>&1
@@ -145,6 +147,8 @@ cts-repair-bank: $(call stamp,sbm_bank,10_post_cts_repair)
 groute-bank: $(call stamp,sbm_bank,11_global_route)
 route-bank: $(call stamp,sbm_bank,12_detail_route)
 fill-bank: $(call stamp,sbm_bank,13_fill)
+eco-bank: $(call stamp,sbm_bank,14_eco)
+	@cat $(BANK)/reports/14_eco.rpt
 gds-bank: $(BANK)/stamps/gds.$(sbm_bank_gds_key)
 views-bank: $(call stamp,sbm_bank,views)
 floorplan-top: $(call stamp,sbm_top,1_floorplan)
@@ -160,6 +164,8 @@ cts-repair-top: $(call stamp,sbm_top,10_post_cts_repair)
 groute-top: $(call stamp,sbm_top,11_global_route)
 route-top: $(call stamp,sbm_top,12_detail_route)
 fill-top: $(call stamp,sbm_top,13_fill)
+eco-top: $(call stamp,sbm_top,14_eco)
+	@cat $(TOP)/reports/14_eco.rpt
 gds-top: $(TOP)/stamps/gds.$(sbm_top_gds_key)
 
 # Layout picture of the placed bank

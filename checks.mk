@@ -116,7 +116,7 @@ figures-top:
 
 # Clock table of a level at the slow and the fast corner, a session each, from its newest database
 # with a clock tree. The top adds the bank's own insertion delay to the arrival at each bank.
-CLOCK_STAGES := 9_clock_tree 10_post_cts_repair 11_global_route 12_detail_route 13_fill
+CLOCK_STAGES := 9_clock_tree 10_post_cts_repair 11_global_route 12_detail_route 13_fill 14_eco
 clock_stage = $$(ls -t $(foreach stage,$(CLOCK_STAGES),$(BUILD)/$(1)/$(stage).odb) 2>/dev/null | head -n 1 | xargs -r basename -s .odb)
 CLOCK_NAME ?= clock_table
 

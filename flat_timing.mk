@@ -4,13 +4,13 @@ FLAT := $(BUILD)/flat_timing
 
 .PHONY: spef-bank spef-top flat-timing test-flat-timing
 
-# Parasitics of a level's filled layout, one file per corner in its final folder:
+# Parasitics of a level's final layout, after the ECO stage, one file per corner in its final folder:
 # $(call spef_rule,LEVEL,SETTINGS)
 SPEF_CORNERS := SS TT FF
 
 define spef_rule
-$(1)_spef_key := $$(call key,flow/spef.tcl flow/kit.tcl $(2),$$(value spef_stage) $(SPEF_CORNERS) $(THREADS) $$($(1)_13_fill_key))
-$(BUILD)/$(1)/stamps/spef.$$($(1)_spef_key): $(BUILD)/$(1)/stamps/13_fill.$$($(1)_13_fill_key)
+$(1)_spef_key := $$(call key,flow/spef.tcl flow/kit.tcl $(2),$$(value spef_stage) $(SPEF_CORNERS) $(THREADS) $$($(1)_14_eco_key))
+$(BUILD)/$(1)/stamps/spef.$$($(1)_spef_key): $(BUILD)/$(1)/stamps/14_eco.$$($(1)_14_eco_key)
 	rm -f $(BUILD)/$(1)/stamps/spef.* $(BUILD)/$(1)/final/$(1)_*.spef
 	$$(foreach corner,$(SPEF_CORNERS),$$(call spef_stage,$(1),$$(corner),$(BUILD)/$(1)) &&) true
 	touch $$@

@@ -1,4 +1,4 @@
-# Hand-off parasitics of the filled layout, one corner a session
+# Hand-off parasitics of the final layout, one corner a session
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -7,7 +7,7 @@ source flow/kit.tcl
 source flow/$level.tcl
 set_thread_count $::env(THREADS)
 
-read_db $build_dir/13_fill.odb
+read_db $build_dir/14_eco.odb
 
 # The kit's rules hold a single model, so every corner gets the same wires. The file is still
 # written per corner, because the level above and sign-off ask for it by corner.
