@@ -14,7 +14,7 @@ TOP := $(BUILD)/sbm_top
   test-checks ci-bank floorplan-top macros-top pins-top power-top scan-swap-top gplace-top \
   scan-stitch-top place-top cts-top cts-repair-top groute-top route-top fill-top eco-top gds-top picture-top \
   picture-routed-top check-place-top check-floorplan-top early-top bumps-top \
-  check-bumps-top grid-top test-checks-top ci-top
+  check-bumps-top grid-top test-checks-top ci-top test-eco
 
 # Content keys: a stage is redone when the content of its inputs, the command that runs it, or
 # the key of the stage before it changes. Each stage leaves a stamp named by its key.
@@ -260,6 +260,23 @@ test-checks-top: place-top
 	@echo "sbm_top_bank_orientation: failed as it should"
 
 ci-top: check-place-top check-floorplan-top check-bumps-top early-top test-checks-top
+
+# The ECO stage on a copy of the filled bank, with the ring clock's uncertainty raised until some
+# endpoints fail. Its report must show failing endpoints before, changed cells, rerouted nets and
+# none failing after. The report check must first reject a report that claims a repair while a
+# row still fails.
+ECO_TEST := $(BUILD)/eco_test/sbm_bank
+test-eco: $(call stamp,sbm_bank,13_fill)
+	@mkdir -p $(BUILD)/eco_test
+	@if tclsh scripts/check_eco_report.tcl tests/cases/eco_report_hold_left.rpt > $(BUILD)/eco_test/report_case.log; then \
+	  echo "eco_report_hold_left: the report check passed a bad input"; exit 1; fi
+	@grep -q "FAIL, failing endpoints after the repair" $(BUILD)/eco_test/report_case.log
+	@echo "eco_report_hold_left: failed as it should"
+	rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)/logs $(ECO_TEST)/reports
+	cp $(BANK)/13_fill.odb $(ECO_TEST)/
+	ECO_CASE=tests/cases/eco_ring_uncertainty.tcl $(call layout_stage,sbm_bank,flow/14_eco.tcl,$(ECO_TEST),$(BANK)/synth/sbm_bank.v)
+	@cat $(ECO_TEST)/reports/14_eco.rpt
+	@tclsh scripts/check_eco_report.tcl $(ECO_TEST)/reports/14_eco.rpt
 
 # Testbench runs, and the checks of every landing
 .PHONY: ci
