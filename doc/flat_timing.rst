@@ -13,8 +13,9 @@ actually delivers to it.
 Parasitics
 ----------
 
-``make spef-bank`` and ``make spef-top`` extract each level's filled layout (``13_fill.odb``) with
-the kit's extraction rules and write the hand-off SPEF, one file per corner:
+``make spef-bank`` and ``make spef-top`` extract each level's final layout (``14_eco.odb``, the
+filled layout after the ECO stage) with the kit's extraction rules and write the hand-off SPEF,
+one file per corner:
 
 ==================================================== ==========================================
 File                                                 Contents
@@ -27,8 +28,8 @@ File                                                 Contents
 The ASAP7 rules hold a single RC model, so the three files of a level carry the same wires. They
 are still written per corner, because the level above and sign-off ask for them by corner. The
 extraction keeps coupling capacitance in the files, and the timer reads it as capacitance to
-ground. Each stage is keyed on the filled layout like the layout stages, so it is redone only
-when the layout changes.
+ground. Each stage is keyed on the ECO stage like the layout stages, so it is redone only when
+the layout changes.
 
 Running it
 ----------

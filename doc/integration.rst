@@ -18,12 +18,60 @@ synthesized netlist         ``build/sbm_top/synth/sbm_top.v``, ``build/sbm_bank/
 bank abstract (LEF)         ``build/sbm_bank/views/sbm_bank.lef``
 bank timing views           ``build/sbm_bank/views/sbm_bank_{SS,TT,FF}.lib``, each written in a
                             session of its own corner
-final netlist, DEF, GDS     ``build/<level>/final/`` once a level is routed
+final netlist, DEF, GDS     ``build/<level>/final/``, written by the ECO stage
 parasitics (SPEF)           ``build/<level>/final/<level>_<corner>.spef``, one file per corner
                             (``make spef-bank``, ``make spef-top``)
 constraints (SDC)           ``constraints/sbm_top.sdc`` and ``constraints/sbm_bank.sdc``, one file
                             per level with the ``func`` and ``shift`` modes
 =========================== ====================================================================
+
+Final layout and the ECO stage
+------------------------------
+
+The last layout stage of each level, ``flow/14_eco.tcl`` (``make eco-bank``, ``make eco-top``),
+starts from the filled layout and writes what leaves the flow: ``14_eco.odb`` and the final DEF
+and netlist. The SPEF, the GDS and the bank's views are made from its database, so a repair
+reaches the top and sign-off without a further step.
+
+The stage extracts the layout with the kit's rules and times setup and hold in both modes at SS
+and FF, each mode with its own constraints. When no endpoint fails, it writes the layout as it
+stands and its report says ``NO CHANGE``. Otherwise it removes the fill, repairs by resizing cells
+and inserting buffers (the hold cells ``HB*`` are allowed for hold only), and aims each repaired
+endpoint 5 ps past zero, because rerouting and extraction move slack by a few ps. The clock tree
+is left as built. Cells that were neither added nor resized are locked while the others are
+legalized, and only the nets whose pins changed or whose cells moved lose their wires and are
+routed again incrementally. Fill is then placed again, and the layout is extracted and timed
+again.
+
+The report, ``build/<level>/reports/14_eco.rpt``, gives the verdict, the number of resized
+cells, added buffers, removed cells and rerouted nets, and for each mode and corner the worst
+slack, total negative slack and failing endpoints of setup and hold before and after.
+``14_eco_changes.rpt`` lists the cells and nets by name.
+
+==========  ==========  ========  ========  ========  ========  ==========
+Level       Verdict     SS setup  SS hold   FF setup  FF hold   Changes
+==========  ==========  ========  ========  ========  ========  ==========
+sbm_bank    no change   +211.2    +46.6     +466.5    +13.9     none
+sbm_top     no change   +28.7     +21.2     +239.9    +3.4      none
+==========  ==========  ========  ========  ========  ========  ==========
+
+The table gives the worst slack in ps over both modes, from the ECO stage at commit ``a51a75b``
+(stamps ``14_eco.f9026a5`` of the bank and ``14_eco.a09bdbb`` of the top). The final DEF and
+netlists of both levels equal those that ``13_fill`` wrote at ``fb4b82c``. Sign-off's slack check
+on the same layouts gives setup +214.7 and hold +13.2 ps for the bank and +48.8 and +6.1 ps for
+the top. At the top the stage's own extraction is the more pessimistic, by 20 ps on the worst
+setup path (``u_spine.pair_rd_sub[6]``, mostly in the capture clock's latency) and by 3 ps on
+hold. At the bank the two agree within 4 ps, but the stage reads hold 0.7 ps better than
+sign-off, which the 5 ps repair margin covers.
+
+``make test-eco`` runs the stage on a copy of the filled bank in ``build/eco_test/``, with
+``tests/cases/eco_ring_uncertainty.tcl`` added to both modes. The case raises the ring clock's
+uncertainty, so that 3 setup endpoints fail at SS and 13 (func) and 14 (shift) hold endpoints
+fail at FF. The stage resized 18 cells, added 114 buffers, rerouted 252 nets without a router
+violation, and left the worst slack at +8.0 ps. The target fails unless
+``scripts/check_eco_report.tcl`` finds failing endpoints before, changed cells, rerouted nets and
+none failing after, and that script must first reject ``tests/cases/eco_report_hold_left.rpt``, a
+report that claims a repair while a row still fails.
 
 Clocks and resets
 -----------------

@@ -80,11 +80,13 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | Target | Does |
 |---|---|
 | `make signoff` | both levels from the checkout to GDS, both whole sign-off runs and every own check (outside CI) |
-| `make gds-bank`, `make gds-top` | a level through clock tree, routing, fill and GDS |
+| `make gds-bank`, `make gds-top` | a level through clock tree, routing, fill, the ECO stage and GDS |
+| `make eco-bank`, `make eco-top` | a level through the timing ECO stage, which prints its report (`doc/integration.rst`) |
 | `make views-bank`, `make spef-bank`, `make spef-top` | the bank's LEF and Liberty views, and each level's SPEF |
 | `make flat-timing` | flat timing of the top with each bank's netlist and parasitics |
 | `make scan-shift-top`, `make reset-x-check`, `make figures-top`, `make clock-table-top`, `make idle-power-ratio` | the own checks (`doc/own_checks.rst`) |
 | `make test-own-checks`, `make test-flat-timing` | each own check on its bad inputs from `tests/cases/` |
+| `make test-eco` | the ECO stage on a copy of the filled bank whose constraints make endpoints fail (outside CI) |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make bench-four-state` | the same runs under the four-state simulator |
 | `make model` | the Murphi model checks (outside CI) |
