@@ -270,6 +270,9 @@ include checks.mk
 # Hand-off parasitics, and flat timing across both levels
 include flat_timing.mk
 
+# Hand-off views of both levels
+include handoff.mk
+
 # Every level from the checkout to GDS, its whole sign-off, and the own checks. Everything runs,
 # and the target fails at the end if a sign-off run failed or an own check did. SIGNOFF OPEN, with
 # only pending items failed, exits 0, so the verdict lines must be read.
