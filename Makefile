@@ -270,7 +270,7 @@ include checks.mk
 # Hand-off parasitics, and flat timing across both levels
 include flat_timing.mk
 
-# Hand-off views of both levels
+# Hand-off views of both levels, and the check of the hand-off constraints
 include handoff.mk
 
 # Every level from the checkout to GDS, its whole sign-off, and the own checks. Everything runs,

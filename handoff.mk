@@ -1,4 +1,4 @@
-# Hand-off of both levels to chip integration
+# Hand-off of both levels to chip integration, and the check of the hand-off constraints
 include tools/handoff.mk
 HANDOFF := $(BUILD)/handoff
 
@@ -6,7 +6,7 @@ HANDOFF := $(BUILD)/handoff
 FINAL_STAGE ?= 13_fill
 HANDOFF_MODES := func shift
 
-.PHONY: views-top handoff
+.PHONY: views-top handoff check-handoff test-handoff
 
 # Top views, a session a corner, with the banks timed by their own views
 sbm_top_views_key := $(call key,flow/views_top.tcl $(LAYOUT_INPUTS) $(TOP_SETTINGS),$(value top_view_stage) \
@@ -49,3 +49,44 @@ $(eval $(call handoff_rule,sbm_bank,$(BANK_VIEW_STAGE)))
 $(eval $(call handoff_rule,sbm_top,$(FINAL_STAGE),$(call handoff_stamp,sbm_bank)))
 
 handoff: $(call handoff_stamp,sbm_bank) $(call handoff_stamp,sbm_top)
+
+# The hand-off SDC of one level and mode against the project's constraints, each read in a fresh
+# session on the hand-off netlist and parasitics at SS and at FF: $(call handoff_check,LEVEL,MODE,SDC,FIGURES_DIR)
+handoff_check = mkdir -p $(4); rm -f $(4)/$(1)_$(2)_*; \
+  for corner in SS FF; do \
+    $(call handoff_slack,$(1),$$corner,$(HANDOFF),constraints/$(1).sdc,1,$(2),$(4)/$(1)_$(2)_$${corner}_project); \
+    $(call handoff_slack,$(1),$$corner,$(HANDOFF),$(3),0,,$(4)/$(1)_$(2)_$${corner}_handoff); \
+  done; \
+  python3 scripts/check_handoff.py --level $(1) --mode $(2) --sdc $(3) --figures $(4)
+
+check-handoff: handoff
+	@failed=0; \
+	for level in sbm_bank sbm_top; do for mode in $(HANDOFF_MODES); do \
+	  ( $(call handoff_check,$${level},$${mode},$(HANDOFF)/$${level}/$${level}_$${mode}.sdc,$(HANDOFF)/check) ) || failed=1; \
+	done; done; \
+	exit $$failed
+
+# The check must fail on each bad hand-off SDC, given as NAME|LEVEL|MODE|SED_SCRIPT|EXPECTED. The
+# script edits a copy of the level's hand-off SDC; without one the SDC is missing.
+HANDOFF_CASES := \
+  "port_budget|sbm_bank|func|tests/cases/handoff_port_budget.sed|FAIL, setup at SS differs by" \
+  "unmatched_port|sbm_top|func|tests/cases/handoff_unmatched_port.sed|FAIL, handoff session at SS: .*cmd_valid_unknown" \
+  "sourced_helper|sbm_top|shift|tests/cases/handoff_sourced_helper.sed|FAIL, line [0-9]* does not stand alone" \
+  "missing|sbm_bank|shift||FAIL, no file"
+
+test-handoff: handoff
+	@failed=0; \
+	for entry in $(HANDOFF_CASES); do \
+	  name=$${entry%%|*}; rest=$${entry#*|}; level=$${rest%%|*}; rest=$${rest#*|}; mode=$${rest%%|*}; rest=$${rest#*|}; \
+	  script=$${rest%%|*}; expected=$${rest#*|}; \
+	  dir=$(HANDOFF)/cases/$$name; sdc=$$dir/$${level}_$$mode.sdc; rm -rf $$dir; mkdir -p $$dir; \
+	  if [ -n "$$script" ]; then sed -f $$script $(HANDOFF)/$$level/$${level}_$$mode.sdc > $$sdc; fi; \
+	  if ( $(call handoff_check,$${level},$${mode},$$sdc,$$dir) ) > $$dir/verdict.txt 2>&1; then \
+	    echo "$$name: the check PASSED a bad input"; failed=1; \
+	  elif grep -q -- "$$expected" $$dir/verdict.txt; then \
+	    echo "$$name: failed as it should: $$(grep -m 1 -- "$$expected" $$dir/verdict.txt)"; \
+	  else \
+	    echo "$$name: failed without '$$expected' (see $$dir/verdict.txt)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
