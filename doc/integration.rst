@@ -71,3 +71,79 @@ Liberty files are typical-only, so timing applies a 10% derate on them, and ever
 depends on them is an estimate. The project's behavioural models in ``models/`` are written from
 the LEF pins: the kit's model of the 128x64 has other ports, and its 256x128 model ORs writes
 into the stored word.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels from the final layout into
+``build/handoff/sbm_bank/`` and ``build/handoff/sbm_top/``. It depends on the layout stamps, so a
+clean checkout is first built through to GDS. The final layout is the stage that ``FINAL_STAGE``
+names in ``handoff.mk`` (``13_fill`` by default), and every view below follows it.
+
+=================== ============================== ================================================
+View                Make target that builds it     File in ``build/handoff/<level>/``
+=================== ============================== ================================================
+GDS                 ``gds-bank``, ``gds-top``      ``<level>.gds``, the top's with the bank's own
+                                                   GDS in place of its abstract
+abstract (LEF)      ``views-bank``, ``views-top``  ``<level>.lef``
+timing views        ``views-bank``, ``views-top``  ``<level>_SS.lib``, ``<level>_TT.lib``,
+                                                   ``<level>_FF.lib``
+final netlist       ``fill-bank``, ``fill-top``    ``<level>.v``
+parasitics (SPEF)   ``spef-bank``, ``spef-top``    ``<level>_SS.spef``, ``<level>_TT.spef``,
+                                                   ``<level>_FF.spef``
+constraints (SDC)   ``handoff``                    ``<level>_func.sdc``, ``<level>_shift.sdc``
+=================== ============================== ================================================
+
+Each timing view is written in a session of its own corner. With several corners loaded, a view
+would take the slow clock-to-output at every corner and hide hold misses at the level above. The
+views are timed in functional mode on extracted wires through the built clock tree, from the
+level's constraints without ``set_driving_cell``, because a timing model counts the input driver
+into every arc and the level above drives each pin with its own cells. The top's views time the
+banks through the banks' own views, as the top's layout stages do. A timing model leaves out
+exceptions with ``-to`` or ``-through`` points, so the views keep a clock-to-output arc at the
+scan outputs, which the functional constraints leave untimed. The three SPEF files of a level are
+the same, because the kit's extraction rules hold one model.
+
+The hand-off SDC stands alone. It sources no file and reads no environment variable, so another
+team's tools can read it without the sign-off helper. For each level and mode the project's
+constraints are read in a timing session at SS and another at FF, on the final netlist and SPEF
+with the clocks propagated, and each session writes the constraints as it resolved them. The port
+budgets in ``constraints/`` count from the mean clock arrival at the level's registers, which the
+helper resolves to the clock pin of the register nearest that mean. The hand-off file keeps that
+register by name as ``-reference_pin``, so that the budgets follow the clock tree at every corner.
+The ``-max`` delays name the register chosen at SS and the ``-min`` delays the one chosen at FF.
+Library cells are named without their corner's library (``*/SDFHx1_ASAP7_75t_L``), so the file
+reads at any corner. Its header names the constraints, the mode, the layout stage with its content
+key and the commit, and gives each clock's mean arrival at SS and FF. A tool without
+``-reference_pin`` can add that arrival to the input delays and take it off the output delays,
+and then loses the clock reconvergence credit on output paths.
+
+``make check-handoff`` reads every hand-off SDC in a fresh timing session on the hand-off
+netlist, SPEF and Liberty of the corner, and the project's constraints in another, at SS and at
+FF. It fails on any warning while the SDC is read (an unmatched object above all), on a line that
+sources a file or reads the environment, on a session without figures, and when the worst setup
+slack at SS or the worst hold slack at FF differs from the project's by more than 1 ps. ``make
+test-handoff`` shows it fail on a changed port budget, an unmatched port, a sourced helper and a
+missing file (``tests/cases/handoff_*.sed``). The figures below come from that check at commit
+``5011dc0``, on the layouts of ``13_fill``.
+
+======== ====== ============================ ============================
+Level    Mode   Worst setup at SS, hand-off  Worst hold at FF, hand-off
+                (project) in ps              (project) in ps
+======== ====== ============================ ============================
+sbm_bank func   211.182 (211.182)            14.156 (14.156)
+sbm_bank shift  551.543 (551.543)            13.857 (13.857)
+sbm_top  func   28.720 (28.720)              7.075 (7.075)
+sbm_top  shift  467.999 (467.999)            3.448 (3.448)
+======== ====== ============================ ============================
+
+Hold at SS and setup at FF are not judged, since there each side of a port budget refers to the
+register that the other corner chose. They differed by 0.15 ps at most, except setup at FF in the
+top's functional mode (241.097 ps against 237.808 ps).
+
+OpenSTA (``sta``) read the four hand-off files without a warning, and its worst setup slack at SS
+matched its own reading of the project's constraints within 0.05 ps. Its worst hold at FF
+differed by up to 3.3 ps (``sbm_bank`` shift), because with no LEF read the helper also counts
+the clock pins of the SRAMs, and at the top those of the banks, into the mean, and so chooses
+other reference registers. The hand-off files fix the registers that a session with the LEF
+chooses, as sign-off's does. This comparison was run once by hand and is not part of the check.
