@@ -1,9 +1,5 @@
 # How the hand-off runs the layout tool (laypnr) for its timing sessions
 
-# The top's views at one corner, from one stage's database: $(call top_view_stage,LEVEL,STAGE,CORNER,BUILD_DIR)
-top_view_stage = LEVEL=$(1) STAGE=$(2) CORNER=$(3) BUILD_DIR=$(4) THREADS=$(THREADS) \
-  laypnr -threads $(THREADS) -exit -no_splash -log $(4)/logs/views_$(3).log flow/views_top.tcl > /dev/null
-
 # The level's constraints as one mode and corner resolve them on the final layout:
 # $(call handoff_resolve,LEVEL,MODE,CORNER,HANDOFF_DIR,RESOLVED_PREFIX,LOG)
 handoff_resolve = LEVEL=$(1) SIGNOFF_MODE=$(2) CORNER=$(3) HANDOFF_DIR=$(4) HANDOFF_RESOLVED=$(5) THREADS=$(THREADS) \
