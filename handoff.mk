@@ -3,17 +3,17 @@ include tools/handoff.mk
 HANDOFF := $(BUILD)/handoff
 
 # The stage that writes each level's final folder. Views, constraints and copies follow it.
-FINAL_STAGE ?= 13_fill
+FINAL_STAGE ?= 14_eco
 HANDOFF_MODES := func shift
 
 .PHONY: views-top handoff check-handoff test-handoff
 
 # Top views, a session a corner, with the banks timed by their own views
-sbm_top_views_key := $(call key,flow/views_top.tcl $(LAYOUT_INPUTS) $(TOP_SETTINGS),$(value top_view_stage) \
+sbm_top_views_key := $(call key,flow/views.tcl $(LAYOUT_INPUTS) $(TOP_SETTINGS),$(value view_stage) \
   $(VIEW_CORNERS) $(THREADS) $(FINAL_STAGE) $(sbm_top_$(FINAL_STAGE)_key) $(sbm_bank_views_key))
 $(call stamp,sbm_top,views): $(call stamp,sbm_top,$(FINAL_STAGE)) $(call stamp,sbm_bank,views)
 	rm -rf $(TOP)/views $(TOP)/stamps/views.*
-	$(foreach corner,$(VIEW_CORNERS),$(call top_view_stage,sbm_top,$(FINAL_STAGE),$(corner),$(TOP)) &&) true
+	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,sbm_top,$(FINAL_STAGE),$(corner),$(TOP)) &&) true
 	touch $@
 
 views-top: $(call stamp,sbm_top,views)

@@ -18,10 +18,10 @@ if {![info exists stage_corners]} {
 set block_lefs {}
 set block_libs {}
 foreach block $block_cells {
-  set views [file join [file dirname $build_dir] $block views]
-  lappend block_lefs $views/$block.lef
+  set block_views [file join [file dirname $build_dir] $block views]
+  lappend block_lefs $block_views/$block.lef
   foreach stage_corner $stage_corners {
-    dict lappend block_libs $stage_corner $views/${block}_$stage_corner.lib
+    dict lappend block_libs $stage_corner $block_views/${block}_$stage_corner.lib
   }
 }
 
