@@ -35,19 +35,27 @@ flat_timing = verdict=$(FLAT)/$(3).verdict; log=$(FLAT)/$(3).log; rm -f $$verdic
   else grep -E '^(Error|\[ERROR)' $$log; echo "FLAT TIMING $(1) $(2): FAIL, no verdict (see $$log)"; fi; \
   [ $$status -eq 0 ] && grep -q ': PASS' $$verdict
 
+# Worst boundary slack of every bank instance, setup from the slow sessions and hold from the fast
+# ones: $(call flat_boundary,FOLDER,TABLE)
+FLAT_BANK_INSTANCES := $(shell echo 'source flow/sbm_top.tcl; puts [dict keys $$macros(banks)]' | tclsh)
+flat_boundary = tclsh scripts/flat_boundary_table.tcl $(1) $(2) '$(FLAT_BANK_INSTANCES)'
+
 flat-timing: $(call stamp,sbm_bank,spef) $(call stamp,sbm_top,spef)
 	@mkdir -p $(FLAT)
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  ( $(call flat_timing,$$corner,$$mode,$${corner}_$$mode,$(FLAT_BANK_NETLIST)) ) || failed=1; \
 	done; done; \
+	$(call flat_boundary,$(FLAT),$(FLAT)/boundary.rst) || failed=1; \
 	exit $$failed
 
 # Flat timing must fail on each bad input, for the fault that the input plants. A case runs at the
 # slow corner in functional mode as NAME|CASE_FILE|BANK_NETLIST|EXPECTED LINE, and its log is kept
-# in build/flat_timing/cases.
+# in build/flat_timing/cases. The boundary table is given the four sessions' files of a run that
+# lost one figure.
 FLAT_CASES := \
   "bank_path|tests/cases/flat_timing_bank_path.tcl|$(FLAT_BANK_NETLIST)|FAIL, drivers without parasitics: .*u_bank3 unannotated" \
+  "bank_hold_waived|tests/cases/flat_timing_bank_hold_waived.tcl|$(FLAT_BANK_NETLIST)|FAIL, no hold path into u_bank1" \
   "foreign_spef|tests/cases/flat_timing_foreign_spef.tcl|$(FLAT_BANK_NETLIST)|FAIL, .*reading [^ ]* at u_bank1" \
   "missing_netlist||$(BANK)/final/missing.v|FAIL, no file $(BANK)/final/missing.v" \
   "output_open|tests/cases/flat_timing_output_open.tcl|$(FLAT_BANK_NETLIST)|FAIL, check_setup: .*unconstrained endpoint.* eg0_valid" \
@@ -68,4 +76,12 @@ test-flat-timing: $(call stamp,sbm_bank,spef) $(call stamp,sbm_top,spef)
 	    echo "$$name: failed without '$$expected' (see $$log)"; failed=1; \
 	  fi; \
 	done; \
+	expected="FAIL, no hold figure out of u_bank1 at FF shift"; log=$(FLAT)/cases/boundary_hold_missing.out; \
+	if $(call flat_boundary,tests/cases/flat_boundary_hold_missing,$(FLAT)/cases/boundary_hold_missing.rst) > $$log 2>&1; then \
+	  echo "boundary_hold_missing: the boundary table PASSED a bad input"; failed=1; \
+	elif grep -q -- "$$expected" $$log; then \
+	  echo "boundary_hold_missing: failed as it should: $$(grep -m 1 -- "$$expected" $$log)"; \
+	else \
+	  echo "boundary_hold_missing: failed without '$$expected' (see $$log)"; failed=1; \
+	fi; \
 	exit $$failed

@@ -3,8 +3,9 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set verdict_file $::env(FLAT_VERDICT)
+set boundary_file [file rootname $verdict_file].boundary
 set label "FLAT TIMING $corner $mode"
-file delete $verdict_file
+file delete $verdict_file $boundary_file
 set_thread_count $::env(THREADS)
 
 proc verdict {text} {
@@ -219,19 +220,32 @@ foreach part [concat $design $bank_instances] {
   puts "endpoints in $part: [dict get $slacks setup] ps setup, [dict get $slacks hold] ps hold"
 }
 
-# Worst paths through each bank's pins, against the bank's port budgets
+# Worst boundary paths of each bank: from outside into the bank, and from the bank out to the top.
+# They go to a boundary file beside the verdict, one line each.
+set boundary {}
 foreach inst $bank_instances {
-  set bank_pins [get_pins $inst/*]
-  foreach {kind side} {setup max hold min} {
-    set path [lindex [find_timing_paths -path_delay $side -through $bank_pins -sort_by_slack -group_path_count 1] 0]
-    if {$path eq ""} {
-      fail "no $kind path through $inst"
+  set inside [dict get $endpoints $inst]
+  set outside [concat {*}[lmap {part part_pins} $endpoints { if {$part eq $inst} continue; set part_pins }]]
+  set directions [list \
+    in into [get_pins $inst/* -filter "direction == input"] $inside \
+    out "out of" [get_pins $inst/* -filter "direction == output"] $outside]
+  foreach {direction words bank_pins ends} $directions {
+    foreach {kind side} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $side -through $bank_pins -to $ends -sort_by_slack -group_path_count 1] 0]
+      if {$path eq ""} {
+        fail "no $kind path $words $inst"
+      }
+      set line [format "%s %s %s %.1f %s %s" $inst $direction $kind [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      puts "boundary $line"
+      lappend boundary $line
     }
-    puts [format "%s %s %.1f ps, %s to %s" $inst $kind [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
-  report_checks -path_delay min_max -through $bank_pins -fields {fanout cap slew} -digits 1 >> $paths_file
+  report_checks -path_delay min_max -through [get_pins $inst/*] -fields {fanout cap slew} -digits 1 >> $paths_file
 }
+set out [open $boundary_file w]
+puts $out [join $boundary \n]
+close $out
 
 verdict "[expr {$failed ? "FAIL" : "PASS"}], [join $figures {; }]"
 if {$failed} {
