@@ -274,7 +274,7 @@ include flat_timing.mk
 # and the target fails at the end if a sign-off run failed or an own check did. SIGNOFF OPEN, with
 # only pending items failed, exits 0, so the verdict lines must be read.
 SIGNOFF_CORES ?= 8
-OWN_CHECKS := flat-timing scan-shift-bank scan-shift-top reset-x-check reset-x-check-netlist \
+OWN_CHECKS := flat-timing flat-budgets scan-shift-bank scan-shift-top reset-x-check reset-x-check-netlist \
   figures-bank figures-top clock-table-top idle-power-ratio
 
 .PHONY: signoff

@@ -2,7 +2,7 @@
 include tools/flat_timing.mk
 FLAT := $(BUILD)/flat_timing
 
-.PHONY: spef-bank spef-top flat-timing test-flat-timing
+.PHONY: spef-bank spef-top flat-timing flat-budgets test-flat-timing
 
 # Parasitics of a level's filled layout, one file per corner in its final folder:
 # $(call spef_rule,LEVEL,SETTINGS)
@@ -49,10 +49,17 @@ flat-timing: $(call stamp,sbm_bank,spef) $(call stamp,sbm_top,spef)
 	$(call flat_boundary,$(FLAT),$(FLAT)/boundary.rst) || failed=1; \
 	exit $$failed
 
+# The top's side of every bank port budget in each placement, from the budget files that the
+# sessions of make flat-timing leave: $(call flat_budgets,FOLDER,TABLE)
+flat_budgets = tclsh scripts/flat_budget_table.tcl $(1) $(2) '$(FLAT_BANK_INSTANCES)'
+
+flat-budgets:
+	@$(call flat_budgets,$(FLAT),$(FLAT)/budgets.rst)
+
 # Flat timing must fail on each bad input, for the fault that the input plants. A case runs at the
 # slow corner in functional mode as NAME|CASE_FILE|BANK_NETLIST|EXPECTED LINE, and its log is kept
-# in build/flat_timing/cases. The boundary table is given the four sessions' files of a run that
-# lost one figure.
+# in build/flat_timing/cases. The boundary and budget tables are given the four sessions' files of
+# a run that lost one figure, as NAME|SCRIPT|FOLDER|EXPECTED LINE.
 FLAT_CASES := \
   "bank_path|tests/cases/flat_timing_bank_path.tcl|$(FLAT_BANK_NETLIST)|FAIL, drivers without parasitics: .*u_bank3 unannotated" \
   "bank_hold_waived|tests/cases/flat_timing_bank_hold_waived.tcl|$(FLAT_BANK_NETLIST)|FAIL, no hold path into u_bank1" \
@@ -60,6 +67,10 @@ FLAT_CASES := \
   "missing_netlist||$(BANK)/final/missing.v|FAIL, no file $(BANK)/final/missing.v" \
   "output_open|tests/cases/flat_timing_output_open.tcl|$(FLAT_BANK_NETLIST)|FAIL, check_setup: .*unconstrained endpoint.* eg0_valid" \
   "setup_uncertainty|tests/cases/flat_timing_setup_uncertainty.tcl|$(FLAT_BANK_NETLIST)|FAIL, setup -[0-9.]* ps, [1-9][0-9]* violating"
+
+FLAT_TABLE_CASES := \
+  "boundary_hold_missing|scripts/flat_boundary_table.tcl|tests/cases/flat_boundary_hold_missing|FAIL, no hold figure out of u_bank1 at FF shift" \
+  "budgets_scan_missing|scripts/flat_budget_table.tcl|tests/cases/flat_budgets_scan_missing|FAIL, no output -min figure of the scan pins of u_bank2"
 
 test-flat-timing: $(call stamp,sbm_bank,spef) $(call stamp,sbm_top,spef)
 	@mkdir -p $(FLAT)/cases
@@ -76,12 +87,15 @@ test-flat-timing: $(call stamp,sbm_bank,spef) $(call stamp,sbm_top,spef)
 	    echo "$$name: failed without '$$expected' (see $$log)"; failed=1; \
 	  fi; \
 	done; \
-	expected="FAIL, no hold figure out of u_bank1 at FF shift"; log=$(FLAT)/cases/boundary_hold_missing.out; \
-	if $(call flat_boundary,tests/cases/flat_boundary_hold_missing,$(FLAT)/cases/boundary_hold_missing.rst) > $$log 2>&1; then \
-	  echo "boundary_hold_missing: the boundary table PASSED a bad input"; failed=1; \
-	elif grep -q -- "$$expected" $$log; then \
-	  echo "boundary_hold_missing: failed as it should: $$(grep -m 1 -- "$$expected" $$log)"; \
-	else \
-	  echo "boundary_hold_missing: failed without '$$expected' (see $$log)"; failed=1; \
-	fi; \
+	for entry in $(FLAT_TABLE_CASES); do \
+	  name=$${entry%%|*}; rest=$${entry#*|}; script=$${rest%%|*}; rest=$${rest#*|}; \
+	  folder=$${rest%%|*}; expected=$${rest#*|}; log=$(FLAT)/cases/$$name.out; \
+	  if tclsh $$script $$folder $(FLAT)/cases/$$name.rst '$(FLAT_BANK_INSTANCES)' > $$log 2>&1; then \
+	    echo "$$name: $$script PASSED a bad input"; failed=1; \
+	  elif grep -q -- "$$expected" $$log; then \
+	    echo "$$name: failed as it should: $$(grep -m 1 -- "$$expected" $$log)"; \
+	  else \
+	    echo "$$name: failed without '$$expected' (see $$log)"; failed=1; \
+	  fi; \
+	done; \
 	exit $$failed

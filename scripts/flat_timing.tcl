@@ -4,8 +4,9 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set verdict_file $::env(FLAT_VERDICT)
 set boundary_file [file rootname $verdict_file].boundary
+set budget_file [file rootname $verdict_file].budgets
 set label "FLAT TIMING $corner $mode"
-file delete $verdict_file $boundary_file
+file delete $verdict_file $boundary_file $budget_file
 set_thread_count $::env(THREADS)
 
 proc verdict {text} {
@@ -245,6 +246,129 @@ foreach inst $bank_instances {
 }
 set out [open $boundary_file w]
 puts $out [join $boundary \n]
+close $out
+
+# The top's side of each bank port budget. At every bank pin the top's side is put as the delay that
+# the bank's constraints would need there, counted from the mean clock arrival at the instance's own
+# registers as sign-off counts it: for an input the latest and earliest arrival at the bank's first
+# cells, for an output the time that the top needs before the capturing edge and after it. The
+# budgets and uncertainties are those of constraints/sbm_bank.sdc, in ps. Scan groups count in
+# shift mode alone, since functional mode false-paths the scan outputs.
+set bank_budgets {
+  core clk {rst_n wake wr_* rd0_* rd1_* ret0_* ret1_*} {200 0 200 -30} {func shift}
+  ring ring_clk {ring_rst_n bank_id* ring_in_* ring_out_*} {200 0 200 -30} {func shift}
+  scan clk {scan_en scan_in* scan_out*} {3000 0 3000 -30} shift
+  ring_scan ring_clk {ring_scan_in ring_scan_out} {3000 0 3000 -30} shift
+}
+set setup_uncertainty 28.0
+set hold_uncertainty 8.0
+
+# Mean of the registers' clock arrivals, midway between early and late. SRAMs and clock gates are
+# not registers of the tree.
+proc mean_arrival {inst clock macros} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    if {![string match $inst/* [get_full_name $pin]]} continue
+    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell_name in $macros || [string match ICG* $cell_name]} continue
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] &&
+        [string is double -strict $early] && [string is double -strict $late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    fail "no clock arrival at the $clock registers of $inst"
+  }
+  expr {$sum / $count}
+}
+
+# Early and late times of rising and falling data launched by the clock's rising edge, from a
+# report_arrival or report_required line. Either list is empty where no path is timed.
+proc edge_times {text clock} {
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+    return {{} {}}
+  }
+  set early [lmap time [list $rise_early $fall_early] { if {![string is double -strict $time]} continue; set time }]
+  set late [lmap time [list $rise_late $fall_late] { if {![string is double -strict $time]} continue; set time }]
+  list $early $late
+}
+
+set budget_lines {}
+foreach inst $bank_instances {
+  foreach clock {clk ring_clk} {
+    set mean($clock) [mean_arrival $inst $clock [concat $bank_macros $macro_cells]]
+    set period($clock) [get_property [get_clocks $clock] period]
+  }
+  set worst {}
+  foreach bank_pin [get_pins $inst/*] {
+    set port [string range [get_full_name $bank_pin] [string length $inst/] end]
+    set group ""
+    foreach {name clock patterns budget modes} $bank_budgets {
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+          set group $name
+        }
+      }
+      if {$group ne ""} break
+    }
+    if {$group eq "" || $mode ni $modes} continue
+    set direction [get_property $bank_pin direction]
+    set leaf_pins [lmap pin [get_pins -of_objects [[$bank_pin term] net]] {
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne $direction} continue
+      set pin
+    }]
+    set reference $mean($clock)
+    foreach pin $leaf_pins {
+      set pin_figures {}
+      if {$direction eq "input"} {
+        with_output_to_variable text { report_arrival -digits 3 $pin }
+        lassign [edge_times $text $clock] early late
+        if {[llength $late]} {
+          lappend pin_figures max [expr {[tcl::mathfunc::max {*}$late] - $reference}]
+        }
+        if {[llength $early]} {
+          lappend pin_figures min [expr {[tcl::mathfunc::min {*}$early] - $reference}]
+        }
+      } else {
+        with_output_to_variable text { report_required -digits 3 $pin }
+        lassign [edge_times $text $clock] hold setup
+        if {[llength $setup]} {
+          lappend pin_figures max [expr {$period($clock) + $reference - $setup_uncertainty - [tcl::mathfunc::min {*}$setup]}]
+        }
+        if {[llength $hold]} {
+          lappend pin_figures min [expr {$reference + $hold_uncertainty - [tcl::mathfunc::max {*}$hold]}]
+        }
+      }
+      foreach {side figure} $pin_figures {
+        set key [list $group $direction $side]
+        if {![dict exists $worst $key] ||
+            ($side eq "max" ? $figure > [lindex [dict get $worst $key] 0] : $figure < [lindex [dict get $worst $key] 0])} {
+          dict set worst $key [list $figure $port]
+        }
+      }
+    }
+  }
+
+  # Every group and side of this mode needs a figure
+  foreach {name clock patterns budget modes} $bank_budgets {
+    if {$mode ni $modes} continue
+    foreach {direction side limit} [list input max [lindex $budget 0] input min [lindex $budget 1] \
+        output max [lindex $budget 2] output min [lindex $budget 3]] {
+      if {![dict exists $worst [list $name $direction $side]]} {
+        fail "no $direction -$side figure of the $name pins of $inst"
+      }
+      lassign [dict get $worst [list $name $direction $side]] figure port
+      set line [format "%s %s %s %s %.1f %s %s" $inst $name $direction $side $figure $limit $port]
+      puts "budget $line"
+      lappend budget_lines $line
+    }
+  }
+}
+set out [open $budget_file w]
+puts $out [join $budget_lines \n]
 close $out
 
 verdict "[expr {$failed ? "FAIL" : "PASS"}], [join $figures {; }]"
