@@ -44,7 +44,11 @@ Running it
    marked as built, so the clocks are propagated and the port budgets count from the mean clock
    arrival,
 5. reports the worst setup and hold slack, the number of violating endpoints and the worst path
-   of each, in one line per corner and mode.
+   of each, in one line per corner and mode,
+6. finds, for each bank instance, the worst setup and hold path into the bank (through its input
+   pins to an endpoint inside it) and out of it (through its output pins to an endpoint outside
+   it), and
+7. measures the top's side of the bank's port budgets at every bank pin (below).
 
 The top's constraints derate only the top's own SRAMs by 10%. The bank's SRAMs have a typical
 view only as well, so the script gives them the same 10% that the bank's constraints give them,
@@ -63,14 +67,49 @@ A session fails on any of the following:
   ``ring_rst_n`` are bounded by ``set_max_delay`` alone and carry no input delay, and the unused
   command bits ``cmd_data[35:0]``, which have no load, are listed by the layout tool as
   endpoints although no path ends there,
-* negative setup or hold slack, at either corner.
+* negative setup or hold slack, at either corner,
+* a bank instance without a setup or a hold path into it or out of it,
+* a group of bank pins without a figure for the top's side of one of its budgets.
 
 Each session writes its verdict to ``build/flat_timing/CORNER_MODE.verdict``, its log (with the
-worst slack at the endpoints of each part and the worst path through each bank's pins) to
-``CORNER_MODE.log``, and its paths to ``CORNER_MODE.paths``.
+worst slack at the endpoints of each part) to ``CORNER_MODE.log``, its paths (with the worst
+paths through each bank's pins) to ``CORNER_MODE.paths``, its worst boundary paths to
+``CORNER_MODE.boundary`` and the top's side of each budget to ``CORNER_MODE.budgets``. After the
+four sessions, ``scripts/flat_boundary_table.tcl`` gathers the boundary slack into
+``build/flat_timing/boundary.rst``, with setup from the slow sessions and hold from the fast ones,
+and fails when a bank instance lacks a figure or one is negative.
 
-``make test-flat-timing`` runs the slow corner in functional mode on bad inputs and expects each
-to fail for its own reason:
+Bank port budgets
+-----------------
+
+A positive boundary slack shows that a path closes with both sides as built. It doesn't show that
+each side stays inside its budget, because a bank that is faster than its budget hides a top that
+is slower than its own. The sessions therefore also put the top's side of every bank pin in the
+terms of the bank's constraints, counted from the mean clock arrival at the instance's own
+registers (midway between early and late, without SRAMs and clock gates, as sign-off counts it):
+
+=========== ================================================================================
+Delay       The top's side
+=========== ================================================================================
+input -max  latest arrival at the bank's first cells, less the mean
+input -min  earliest arrival at the bank's first cells, less the mean
+output -max the period plus the mean, less the setup uncertainty and the earliest setup
+            required time at the bank's output driver
+output -min the mean plus the hold uncertainty, less the latest hold required time at the
+            output driver
+=========== ================================================================================
+
+A budget holds where the ``-max`` figure is at most the constraint's and the ``-min`` figure at
+least the constraint's. The budgets and uncertainties are those of ``constraints/sbm_bank.sdc``,
+and the script carries them as a list beside the pin groups. The scan groups count in shift mode
+alone. ``make flat-budgets`` gathers the four sessions' files with
+``scripts/flat_budget_table.tcl`` into ``build/flat_timing/budgets.rst``, setup sides from the slow
+sessions and hold sides from the fast ones, and fails on an exceeded budget or a missing figure.
+It is a separate own check, apart from ``make flat-timing``, because the flat run can be clean
+while a budget is exceeded.
+
+``make test-flat-timing`` runs the slow corner in functional mode on bad inputs, and both tables
+on the files of a run that lost one figure, and expects each to fail for its own reason:
 
 ===================== ========================================================== ===============================================
 Case                  Input                                                      Result
@@ -80,7 +119,12 @@ Case                  Input                                                     
 ``missing_netlist``   no bank netlist                                            fails: no file
 ``output_open``       ``eg0_valid`` without output delays                        fails: ``check_setup`` finds an unconstrained
                                                                                  endpoint
-``setup_uncertainty`` core setup uncertainty raised to 60 ps                     fails: setup -1.9 ps, 2 violating endpoints
+``setup_uncertainty`` core setup uncertainty raised to 60 ps                     fails: setup -3.3 ps, 1 violating endpoint
+``bank_hold_waived``  hold false-pathed through every input of ``u_bank1``       fails: no hold path into ``u_bank1``
+``boundary_hold_``    the boundary files of a run, less the hold figure out of   fails: no hold figure out of ``u_bank1`` at FF
+``missing``           ``u_bank1`` at FF shift                                    shift
+``budgets_scan_``     the budget files of a run, less the ``-min`` figure of     fails: no ``-min`` figure of the scan pins of
+``missing``           ``u_bank2``'s scan outputs                                 ``u_bank2``
 ===================== ========================================================== ===============================================
 
 Results
@@ -111,6 +155,61 @@ FF     shift  +627.3  +3.4   0         ``u_clock_reset.bank_ring_rst_n`` to ``u_
 
 The smallest margin is hold at FF, 3.4 ps on a scan hop in shift mode and 5.1 ps on a ring input
 in functional mode.
+
+The same four sessions were run again with the scripts of commit ``572713c``, on the same layouts,
+and gave the same verdicts to the tenth of a ps. They also wrote the boundary slack of each bank
+instance and the top's side of each bank budget. ``u_bank0`` and ``u_bank1`` are placed as
+built, and ``u_bank2`` and ``u_bank3`` are mirrored about the x-axis.
+
+.. table:: Worst boundary slack of each bank instance in ps, flat
+
+   ========  ===============  ==============  ===============  =============  ==============
+   Instance  Direction        Setup, SS func  Setup, SS shift  Hold, FF func  Hold, FF shift
+   ========  ===============  ==============  ===============  =============  ==============
+   u_bank0   into the bank    +189.7          +269.6           +69.7          +69.7
+   u_bank0   out of the bank  +142.7          +7122.7          +74.6          +74.6
+   u_bank1   into the bank    +177.0          +505.8           +148.0         +139.6
+   u_bank1   out of the bank  +109.9          +7186.0          +77.7          +77.7
+   u_bank2   into the bank    +186.3          +266.3           +67.4          +67.4
+   u_bank2   out of the bank  +140.0          +7141.9          +67.0          +67.0
+   u_bank3   into the bank    +175.7          +500.6           +153.1         +145.6
+   u_bank3   out of the bank  +162.3          +7111.6          +69.6          +69.6
+   ========  ===============  ==============  ===============  =============  ==============
+
+Every boundary path closes in every placement and mode. The least setup slack, 109.9 ps, is
+``u_bank1/wr_credit`` into the ingress credit counter, and the least hold slack, 67.0 ps, is a
+return data bit of ``u_bank2`` into the spine. In shift mode the worst path out of a bank ends at
+a scan output, so its slack is large. ``make flat-budgets`` then gave:
+
+.. table:: The top's side of the bank's port budgets in ps, as the delay that the bank's constraints would need
+
+   =========  ===========  ======  =======  =======  =======  =======  ========================  =======
+   Group      Delay        Budget  u_bank0  u_bank1  u_bank2  u_bank3  Worst pin                 Result
+   =========  ===========  ======  =======  =======  =======  =======  ========================  =======
+   core       input -max   200     496.7    555.2    498.9    556.7    u_bank3/wr_data[21]       exceeds
+   core       input -min   0       25.7     98.0     22.8     107.4    u_bank2/wr_data[222]      within
+   core       output -max  200     492.7    529.8    494.9    490.1    u_bank1/wr_credit         exceeds
+   core       output -min  -30     10.9     3.5      7.2      4.4      u_bank1/ret0_data[255]    within
+   ring       input -max   200     565.6    674.0    829.4    649.6    u_bank2/ring_in_data[7]   exceeds
+   ring       input -min   0       163.0    114.1    211.9    118.2    u_bank1/ring_rst_n        within
+   ring       output -max  200     930.8    992.1    914.5    239.5    u_bank1/ring_out_valid    exceeds
+   ring       output -min  -30     218.1    219.9    219.6    28.4     u_bank3/ring_out_data[7]  within
+   ring scan  input -max   3000    2348.6   2310.1   2379.7   2323.7   u_bank2/ring_scan_in      within
+   ring scan  input -min   0       139.3    115.5    147.3    121.5    u_bank1/ring_scan_in      within
+   ring scan  output -max  3000    2488.8   2340.6   2406.7   2414.2   u_bank0/ring_scan_out     within
+   ring scan  output -min  -30     219.6    141.6    192.0    174.8    u_bank1/ring_scan_out     within
+   scan       input -max   3000    2438.4   2384.8   2420.3   2378.5   u_bank0/scan_in[3]        within
+   scan       input -min   0       118.7    106.2    128.9    129.1    u_bank1/scan_in[1]        within
+   scan       output -max  3000    2446.5   2390.3   2439.5   2519.6   u_bank3/scan_out[0]       within
+   scan       output -min  -30     168.5    156.0    174.0    167.2    u_bank1/scan_out[1]       within
+   =========  ===========  ======  =======  =======  =======  =======  ========================  =======
+
+The hold and scan budgets hold in every placement. The setup budgets of the core and ring ports
+don't: the top's side needs up to 556.7 ps on a core input and 529.8 ps on a core output, against
+200. The causes are in :doc:`plan` under the bank port budgets. The ring figures include the next
+bank, because the ring runs from bank to bank. The ring clock's 4 ns leave those paths large
+slack (3122.8 ps at SS on the path through ``u_bank1/ring_in_data[2]``, the pin with the largest
+figure of that bank). The miss stands in ``signoff/pending`` as ``bank_port_budgets``.
 
 First pass
 ~~~~~~~~~~
@@ -185,3 +284,8 @@ Not run or not checked
   this choice alone can move a port path by several ps.
 * The SRAMs are timed with their typical view at SS and FF.
 * Only the slow corner in functional mode is run on the bad inputs.
+* The budget figures are taken at the bank's first cells and output drivers, so they count the
+  few ps of the bank's own wire between its pin and that cell against the top.
+* The budget check carries the bank's budgets and uncertainties as a copy of the values in
+  ``constraints/sbm_bank.sdc``. A change there must be made in ``scripts/flat_timing.tcl`` too,
+  and nothing checks that the two agree.

@@ -148,7 +148,8 @@ read at SS and FF, so its figures are estimates.
 ========================  ======================================================================  ======
 Check                     Figure                                                                  Result
 ========================  ======================================================================  ======
-flat-timing               setup +28.7 ps at SS, hold +3.4 ps at FF, both modes (``flat_timing.rst``) PASS
+flat-timing               setup +28.7 ps at SS, hold +3.4 ps at FF, both modes
+                          (``flat_timing.rst``)                                                   PASS
 scan-shift-bank           5 chains, 5070 flops                                                    PASS
 scan-shift-top            25 chains, 26554 flops (6274 in the top, 5070 in each bank)             PASS
 reset-x-check             16 outputs known in 196 core and 45 ring samples, readies up after
@@ -162,10 +163,13 @@ clock-table-bank          insertion at most 288 ps, skew at most 65 ps          
 clock-table-top           insertion at most 507 ps, top partition skew 62 ps at SS,
                           hierarchy skew 69 ps                                                    PASS
 idle-power-ratio          8.2% (idle 6.617 mW over load 80.780 mW)                                PASS
+flat-budgets              setup budgets of the bank's core and ring ports exceeded, up to
+                          556.7 ps against 200 on a core input (``flat_timing.rst``)              FAIL
 ========================  ======================================================================  ======
 
 ``make test-own-checks`` passed on these databases. Each of its 13 cases failed with its expected
-line, and ``make test-flat-timing`` failed each of its five cases as it should. The spine case
+line. ``make test-flat-timing`` failed each of its five cases as it should then, and each of its
+eight cases when it was run again with the scripts of commit ``572713c``. The spine case
 clears the port nets' ``dont_touch`` before it removes cells (``9fd4082``), since the top keeps its
 port buffers' nets from repair.
 
@@ -186,43 +190,9 @@ of the area outside the banks, because the banks and the 1.5:1 outline set the d
 logic. On the first pass, with all three SRAMs north of the spine, the south half held 19 cells,
 a plain channel of 239.9 um, and the top's registers and SRAMs spanned 84 ps at SS against 80.
 
-.. table:: Clock insertion delay and skew of sbm_bank in ps, from the clock port to each sink,
-   late arrivals with the OCV derate
-
-   ================================  =====  =============  ========  =============  ========  ============  ======
-   Group                             Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits        Result
-   ================================  =====  =============  ========  =============  ========  ============  ======
-   sbm_bank clk registers            5000   260 to 288     28        151 to 169     19        600, skew 80  PASS
-   sbm_bank clk registers and SRAMs  5008   222 to 288     65        136 to 169     34        600, skew 80  PASS
-   sub-bank 0 SRAMs                  2      224 to 224     1         137 to 137     0         600, skew 80  PASS
-   sub-bank 1 SRAMs                  2      228 to 229     1         139 to 139     0         600, skew 80  PASS
-   sub-bank 2 SRAMs                  2      227 to 227     1         137 to 138     0         600, skew 80  PASS
-   sub-bank 3 SRAMs                  2      222 to 223     1         136 to 136     0         600, skew 80  PASS
-   sbm_bank ring_clk registers       80     66 to 68       1         37 to 39       1         600, skew 80  PASS
-   ================================  =====  =============  ========  =============  ========  ============  ======
-
-.. table:: Clock insertion delay and skew of sbm_top in ps, from the clock port to each sink,
-   late arrivals with the OCV derate
-
-   ===============================  =====  =============  ========  =============  ========  =============  ======
-   Group                            Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits         Result
-   ===============================  =====  =============  ========  =============  ========  =============  ======
-   sbm_top clk registers            6135   451 to 502     51        268 to 311     43        600, skew 80   PASS
-   sbm_top clk registers and SRAMs  6140   440 to 502     62        268 to 311     43        600, skew 80   PASS
-   fakeram_32x46 SRAMs              1      461 to 461     0         277 to 277     0         600, skew 80   PASS
-   fakeregfile_128x64 SRAMs         4      440 to 442     2         274 to 276     2         600, skew 80   PASS
-   u_bank0 clk                      5008   438 to 504     65        278 to 312     34        600, skew 80   PASS
-   u_bank1 clk                      5008   441 to 506     65        277 to 311     34        600, skew 80   PASS
-   u_bank2 clk                      5008   438 to 503     65        278 to 312     34        600, skew 80   PASS
-   u_bank3 clk                      5008   441 to 507     65        277 to 311     34        600, skew 80   PASS
-   hierarchy clk, every sink        26172  438 to 507     69        268 to 312     45        600, skew 100  PASS
-   sbm_top ring_clk registers       159    314 to 324     9         195 to 201     6         600, skew 80   PASS
-   u_bank0 ring_clk                 80     328 to 329     1         204 to 205     1         600, skew 80   PASS
-   u_bank1 ring_clk                 80     330 to 331     1         201 to 202     1         600, skew 80   PASS
-   u_bank2 ring_clk                 80     328 to 329     1         204 to 205     1         600, skew 80   PASS
-   u_bank3 ring_clk                 80     330 to 331     1         201 to 202     1         600, skew 80   PASS
-   hierarchy ring_clk, every sink   479    314 to 331     17        195 to 205     10        600, skew 100  PASS
-   ===============================  =====  =============  ========  =============  ========  =============  ======
+The clock table itself, for both levels and both corners, stands in :doc:`plan` under the clocks.
+``make clock-table-top`` was run again with the scripts of commit ``fb4b82c`` on the same layouts
+and gave the same figures.
 
 The power ratio comes from these windows of the workload run (load 3017 to 4798 ns, idle 5271 to
 7271 ns):
@@ -237,6 +207,37 @@ top             24.681        3.278
 ``u_bank3``     14.147        0.835
 all             80.780        6.617
 ==============  ============  ===========
+
+In the load window the ingress writes four planes and XORs eight passes into a fifth, while each
+egress port streams twelve planes and the two streams meet at a sub-bank. The idle window starts
+100 cycles after the last port went idle and lasts 2 us. The ring clock runs in both windows, but
+no packet is sent in the idle one. ``make idle-power-ratio`` was run again with the scripts of
+commit ``fb4b82c`` on the same layouts and gave the same figures to the last digit.
+
+At idle every root gate is closed, so only the free-running branches and the ring clock toggle.
+The table gives the sinks behind each gate and the share of core clock edges that passed the gate
+in each window. The sinks were counted once by tracing each gate's output through the clock
+buffers of the filled databases, and the shares are the toggle counts of the gate outputs in the
+run's own activity files. The counts are not a check of their own.
+
+=====================  ================================  ===============================  ======  ======
+Branch                 Gate                              Sinks                            Load    Idle
+=====================  ================================  ===============================  ======  ======
+ingress                ``u_clock_reset.g_gate[0]``       1212 registers                   91.7%   0%
+egress 0               ``u_clock_reset.g_gate[1]``       864 registers                    97.9%   0%
+egress 1               ``u_clock_reset.g_gate[2]``       864 registers                    97.8%   0%
+spine                  ``u_clock_reset.g_gate[3]``       1618 registers                   99.8%   0%
+reference unit         ``u_control.u_reference_gate``    134 registers, 2 register files  23.7%   0%
+each bank              ``u_clock.u_gate``                4622 registers, 8 SRAMs          99.7%   0%
+top, free-running      none                              1443 registers, context SRAM     100%    100%
+each bank, free        none                              378 registers                    100%    100%
+=====================  ================================  ===============================  ======  ======
+
+The gates stop 23,180 of the 26,135 core registers of the hierarchy and 34 of the 35 SRAMs. What
+runs free is the port capture registers, the wake logic, the reset synchronizers and registered
+resets, the configuration crossings and the core's copy of the configuration, and the context
+SRAM. The ring registers (159 in the top and 80 in each bank) run on ``ring_clk`` in both windows.
+The bank shares are those of ``u_bank0``.
 
 What was not run
 ----------------

@@ -215,14 +215,17 @@ Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
 Every signal that crosses a bank's edge runs from a register on one side to a register on the
-other. Each bank input is captured in a bank register and each output comes from one, and the
-top side of each path is a spine register placed next to the bank. A budget is therefore one
-register and a short wire on the top side, counted from the mean clock arrival at the bank's
-registers, as sign-off counts it.
+other. The bank captures each input in a register at its port and drives each output from a
+register. We planned the top side of each path as a spine register placed next to the bank, so
+that a budget is one register and a short wire. Like the top's budgets, a bank budget counts from
+the mean clock arrival at the bank's own registers, as sign-off counts it. It therefore holds
+three things on the top's side: the difference between the clock arrival at the top's register
+and that mean, the register's clock to output (or its setup time), and the wire between them.
 
 The figures are at the slow corner with the 5% derate, from the kit's Liberty (an LVT SDFHx1
-driving 8 fF, one BUFx4 and 40 um of wire). The spine registers are balanced to within 30 ps of
-the bank's input registers, so each side allows 30 ps of clock offset.
+driving 8 fF, one BUFx4 and 40 um of wire). The top's tree drives each bank's clock pin early by
+the bank's own insertion delay, and we allowed 30 ps between a spine register and the mean of the
+bank's registers.
 
 ========================================== ========= =========
 Top side                                   Input     Output
@@ -240,27 +243,44 @@ and from its clock to an output pin. For hold, the earliest change of the top's 
 after its clock (fast corner, early derate), less the 30 ps offset, so the inputs take
 ``-min 0``. A spine register clocked 30 ps late needs the bank's output held for about 32 ps
 after the mean, so the outputs take ``-min -30``, which with the 8 ps hold uncertainty asks for
-38 ps.
+38 ps. The ring ports take the same figures at 4 ns. The scan ports are wired straight to the
+top's scan ports, so they take the top's 2 ns scan budget plus up to 1 ns for the top's wiring,
+3 ns each way, which leaves the bank about 7 ns of the 10 ns shift period. Banks 2 and 3 are
+banks 0 and 1 mirrored about the x-axis, which moves no pin along the pin edge, so one set of
+budgets serves all four placements.
 
-The same budgets hold in all four placements. Banks 2 and 3 are banks 0 and 1 mirrored about
-the x-axis, which moves no pin along the pin edge and changes no distance inside the bank.
-Every bank's pin edge faces the spine, so each port's spine register stands at the same distance
-from its pin. The ring ports face a register of the top next to the bank as well and take the
-same 200 ps at 4 ns. The scan ports are wired straight to the top's scan ports, so they take the
-top's 2 ns scan budget plus up to 1 ns for the top's wiring, 3 ns each way, which leaves the
-bank about 7 ns of the 10 ns shift period. At placement the worst bank input path had 565 ps of
-slack and the worst output path 387 ps.
+The routed top does not keep to the setup half of this plan. Flat timing measures the top's side
+at every bank pin in all four placements (:doc:`integration`), and it needs up to 557 ps on a
+core input and 530 ps on a core output, against 200. There are three causes:
+
+* One spine register feeds the same bit of both banks of a pair, north and south of the spine,
+  so it can't stand next to either bank. ``u_spine.pair_wr_data[277]`` reaches
+  ``u_bank3/wr_data[21]`` through an inverter and six buffers, 426 ps after its output.
+* ``wr_credit`` and ``retN_valid`` are not captured next to the bank. They run into the ingress
+  credit counters and the egress pop logic, where an adder or the pop decision follows before the
+  register (``u_bank1/wr_credit`` to ``u_ingress.credit[5]`` takes 472 ps after the bank's output
+  buffer).
+* The ring runs from bank to bank, so the far side of a bank's ring port is the next bank, not a
+  register of the top.
+
+Every boundary path still closes flat, with at least 109.9 ps of setup slack, because the banks
+use far less than their 715 ps: about 150 ps on the inputs and 280 ps on the outputs. The hold
+and scan budgets hold with margin. A mirrored bank sees the top's side of the bank above it on
+its core inputs within 2.2 ps, the east pair sees about 58 ps more there than the west pair, and
+the core outputs differ by up to 40 ps between the four placements. New setup budgets must be
+derived from these figures. They change the bank's constraints and so rebuild both levels, and
+until then the miss stands in the pending list.
 
 Clocks
 ------
 
-========== ============== =================================== ================================
-Clock      Source         Period                              Reaches
-========== ============== =================================== ================================
+========== ============== ==================================== ================================
+Clock      Source         Period                               Reaches
+========== ============== ==================================== ================================
 clk        port ``clk``   943 ps (``func``), 10 ns (``shift``) core logic and every SRAM
-ring_clk   port           4 ns (``func``), 10 ns (``shift``)  ring nodes in the top and banks
+ring_clk   port           4 ns (``func``), 10 ns (``shift``)   ring nodes in the top and banks
            ``ring_clk``
-========== ============== =================================== ================================
+========== ============== ==================================== ================================
 
 The two clocks are asynchronous. Configuration crosses from the ring to the core as held values
 with a four-phase request and acknowledge, and status crosses back the same way. The crossings
@@ -278,6 +298,58 @@ Insertion delay is limited to 600 ps from the ``clk`` port to every flop and SRA
 80 ps of skew within a partition and 100 ps across the hierarchy. The top's tree drives each
 bank's clock pin early by the bank's own insertion delay, so that a bank's flops and the spine
 registers next to it are balanced to within about 30 ps.
+
+Measured insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables come from ``make clock-table-top`` on the filled layouts of commit ``85b701f`` (RTL
+``54b5fd0``), run with the scripts of commit ``fb4b82c``. Arrivals are the late ones with the 5% OCV
+derate, from the clock port to each sink. A bank instance's rows add the bank's own arrivals,
+timed on the bank alone, to the arrival at the instance's clock pin. The SRAMs have typical-only
+timing views, which are read at SS and FF, so every figure here is an estimate.
+
+.. table:: Clock insertion delay and skew of sbm_bank in ps, from the clock port to each sink,
+   late arrivals with the OCV derate
+
+   ================================  =====  =============  ========  =============  ========  ============  ======
+   Group                             Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits        Result
+   ================================  =====  =============  ========  =============  ========  ============  ======
+   sbm_bank clk registers            5000   260 to 288     28        151 to 169     19        600, skew 80  PASS
+   sbm_bank clk registers and SRAMs  5008   222 to 288     65        136 to 169     34        600, skew 80  PASS
+   sub-bank 0 SRAMs                  2      224 to 224     1         137 to 137     0         600, skew 80  PASS
+   sub-bank 1 SRAMs                  2      228 to 229     1         139 to 139     0         600, skew 80  PASS
+   sub-bank 2 SRAMs                  2      227 to 227     1         137 to 138     0         600, skew 80  PASS
+   sub-bank 3 SRAMs                  2      222 to 223     1         136 to 136     0         600, skew 80  PASS
+   sbm_bank ring_clk registers       80     66 to 68       1         37 to 39       1         600, skew 80  PASS
+   ================================  =====  =============  ========  =============  ========  ============  ======
+
+.. table:: Clock insertion delay and skew of sbm_top in ps, from the clock port to each sink,
+   late arrivals with the OCV derate
+
+   ===============================  =====  =============  ========  =============  ========  =============  ======
+   Group                            Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits         Result
+   ===============================  =====  =============  ========  =============  ========  =============  ======
+   sbm_top clk registers            6135   451 to 502     51        268 to 311     43        600, skew 80   PASS
+   sbm_top clk registers and SRAMs  6140   440 to 502     62        268 to 311     43        600, skew 80   PASS
+   fakeram_32x46 SRAMs              1      461 to 461     0         277 to 277     0         600, skew 80   PASS
+   fakeregfile_128x64 SRAMs         4      440 to 442     2         274 to 276     2         600, skew 80   PASS
+   u_bank0 clk                      5008   438 to 504     65        278 to 312     34        600, skew 80   PASS
+   u_bank1 clk                      5008   441 to 506     65        277 to 311     34        600, skew 80   PASS
+   u_bank2 clk                      5008   438 to 503     65        278 to 312     34        600, skew 80   PASS
+   u_bank3 clk                      5008   441 to 507     65        277 to 311     34        600, skew 80   PASS
+   hierarchy clk, every sink        26172  438 to 507     69        268 to 312     45        600, skew 100  PASS
+   sbm_top ring_clk registers       159    314 to 324     9         195 to 201     6         600, skew 80   PASS
+   u_bank0 ring_clk                 80     328 to 329     1         204 to 205     1         600, skew 80   PASS
+   u_bank1 ring_clk                 80     330 to 331     1         201 to 202     1         600, skew 80   PASS
+   u_bank2 ring_clk                 80     328 to 329     1         204 to 205     1         600, skew 80   PASS
+   u_bank3 ring_clk                 80     330 to 331     1         201 to 202     1         600, skew 80   PASS
+   hierarchy ring_clk, every sink   479    314 to 331     17        195 to 205     10        600, skew 100  PASS
+   ===============================  =====  =============  ========  =============  ========  =============  ======
+
+The largest insertion delay is 507 ps (``u_bank3`` at SS), 93 ps inside the limit. The widest
+skew in a partition is the bank's 65 ps, where the SRAM groups lead the registers by design, and
+the whole hierarchy spans 69 ps at SS. The four bank instances agree within 4 ps, mirrored or
+not.
 
 Hold
 ----
