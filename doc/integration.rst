@@ -1,8 +1,12 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``sbm_top`` in the controller. The behaviour at the
-ports is specified in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
+These notes are for the chip team that places ``sbm_top`` in the controller. The block is a
+rectangle of 573.7 x 393.7 um that holds four hardened banks (``u_bank0`` to ``u_bank3``) around a
+horizontal spine, with the top's own logic in the spine and in a middle column. Every port is
+registered inside the block, and no path runs from an input to an output without a register. The
+behaviour at the ports is specified in :doc:`interface`, and the floorplan and clocking in
+:doc:`plan`.
 
 Deliverables
 ------------
@@ -25,49 +29,228 @@ constraints (SDC)           ``constraints/sbm_top.sdc`` and ``constraints/sbm_ba
                             per level with the ``func`` and ``shift`` modes
 =========================== ====================================================================
 
-Clocks and resets
------------------
+Pins
+----
 
-``clk`` (943 ps) and ``ring_clk`` (4 ns) are asynchronous to each other. The block synchronizes
-both resets itself, so ``rst_n`` and ``ring_rst_n`` may be driven from any domain. Both must be
-asserted at power-up. A reset of one domain alone leaves the other running, as the specification
-describes.
+The pins sit on three edges, grouped by interface in data-flow order. Exact positions are in the
+final DEF and in the abstract.
 
-The top's clock pin is on the north edge of the middle column. The block's insertion delay from
-that pin to every flop and SRAM clock pin is designed to stay under 600 ps; the chip's tree
-drives the pin directly.
+=============== ================================================ ============================= =========
+Interface       Ports                                            Edge                          Layers
+=============== ================================================ ============================= =========
+ingress         ``ig_*`` (274 pins), controls north of the data  west end of the spine         M4, M6
+egress          ``eg0_*`` then ``eg1_*`` (554 pins), each port's east end of the spine         M4, M6
+                controls north of its data
+scan, ring      ``scan_*`` and ``ring_scan_*``, then             north edge of the middle      M5
+and resets      ``ring_rst_n``, ``ring_clk``, ``ring_in_*``,     column, west of ``clk``
+                ``ring_out_*`` and ``rst_n``
+core clock      ``clk``                                          north edge, at the middle of  M5
+                                                                 the die (x = 286.9 um)
+commands        ``cmd_*``                                        north edge, east of ``clk``   M5
+supply          ``VDD``, ``VSS``                                 M9 straps over the whole die  M9
+=============== ================================================ ============================= =========
+
+The west and east pins lie between y = 169.0 um and 224.8 um, within the spine, so the chip's
+buses to the channel fabric and to the decoders arrive at mid height. The north pins run from
+x = 169.9 um (``scan_en``) eastwards. The block routes its signals up to M7 and covers the die
+with its M8 and M9 mesh, so the chip has no routing layer over it.
+
+Clocks
+------
+
+``clk`` (943 ps in functional mode) and ``ring_clk`` (4 ns) are asynchronous to each other, and
+both run at 10 ns in shift mode. The chip's tree must drive each clock pin directly. No clock
+leaves the block.
+
+The block's own trees add insertion delay that the chip must allow for. A rising edge at ``clk``
+reaches the block's registers and SRAMs 438 to 507 ps later at SS and 268 to 312 ps later at FF
+(late arrivals with the 5% derate), and at ``ring_clk`` 314 to 331 ps and 195 to 205 ps. The
+full clock table, by partition, bank instance and SRAM group, is in :doc:`plan` under the clocks.
+The port budgets below count from the mean arrival at the block's registers, midway between early
+and late. On the layouts of commit ``85b701f``, timed flat as in :doc:`flat_timing`, that mean is
+455 ps at SS and 282 ps at FF for ``clk``, and 295 ps and 184 ps for ``ring_clk``, over the
+registers of both levels. These four means were read once from the flat sessions and are not a
+check. A chip register that talks
+to the block should therefore be clocked about that much after the edge at the block's clock pin,
+or the chip's side of each budget must absorb the difference. With ``-min 0`` on every input, a
+chip register clocked by the edge at the pin itself would have to keep its data for about 290 ps
+at FF, the mean and the 8 ps hold uncertainty.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are asserted
+asynchronously, released synchronously inside the block, and must both be asserted at power-up.
+The chip may drive them from any domain. Every ready and valid that the block drives falls as
+soon as its domain's reset is asserted, and the block ignores the valids of a domain in reset.
+
+A core reset alone closes every context, frees every slot, drops queued work and clears the drop,
+error and bank counters. The stored beat data stays but is no longer reachable. After ``rst_n``
+rises the block clears its context and count memories, and ``cmd_ready``, ``ig_ready`` and
+``egN_req_ready`` rise within 300 cycles. The ring and the core's copy of the configuration are
+kept, and ring packets pass as usual during the core reset.
+
+A ring reset alone returns the ring registers to their reset values and loses the packets in the
+ring. The core's copy of the configuration returns to the reset values too, so the reserves
+become 18 slots each, but core traffic goes on without a break. The status registers read their
+reset values until the first status transfer, at most 24 ring cycles after the reset ends. A
+packet whose header enters at the third ring edge after ``ring_rst_n`` rises is served normally.
+
+The exact rules, and the cases that the testbench checks, are in :doc:`interface` under resets.
 
 Port timing
 -----------
 
-The port budgets are the specification's: 425 ps each way on the ingress (west) edge, 380 ps each
-way on the egress (east) edge, 470 ps each way on the command port and 2 ns on the ring, counted
-from the mean clock arrival at the block's port registers. Every port is registered inside the
-block, and no path runs from an input to an output without a register.
+Top
+~~~
+
+The top's budgets are the specification's, counted from the mean clock arrival at the block's
+port registers in both modes. Every input is driven by ``BUFx2_ASAP7_75t_R`` in the constraints
+and every output drives 10 fF.
+
+=================== ========================================== ========== ============= =============
+Edge                Ports                                      Clock      Input, ps     Output, ps
+=================== ========================================== ========== ============= =============
+west, ingress       ``ig_*``                                   clk        425, min 0    425, min 0
+east, egress        ``eg0_*``, ``eg1_*``                       clk        380, min 0    380, min 0
+north, commands     ``cmd_*``                                  clk        470, min 0    470, min 0
+north, ring         ``ring_in_*``, ``ring_out_*``              ring_clk   2000, min 0   2000, min 0
+north, scan         ``scan_*``, ``ring_scan_*``                clk,       2000, min 0   2000, min 0
+                                                               ring_clk
+=================== ========================================== ========== ============= =============
+
+The specification gives the west and east figures in one direction only. The block applies each
+to the return direction as well. The two resets have no input delay. Each is bounded by
+``set_max_delay 943 -ignore_clock_latency`` to its synchronizers and has no hold check. In
+functional mode the scan outputs are false paths, since they only echo a register that is timed
+on its own paths.
+
+Bank partition
+~~~~~~~~~~~~~~
+
+The bank's budgets are set in ``constraints/sbm_bank.sdc`` and held as limits in
+``signoff/sbm_bank.toml``, so sign-off fails a bank whose constraints loosen them. They count from
+the mean clock arrival at the bank's own registers. A setup figure (``-max``) is the time that
+the top takes after that mean for an input, or needs before the next edge for an output. A hold
+figure (``-min``) is the earliest change of an input after the mean, or, negated, the time for
+which the top needs an output held after it. The 28 ps setup and 8 ps hold uncertainties come
+on top. Both modes set the same figures, in ps:
+
+========================================= ==== ========= ======= ======= ======= =======
+Pins                                      Dir  Clock     Setup,  Hold,   Setup,  Hold,
+                                                         func    func    shift   shift
+========================================= ==== ========= ======= ======= ======= =======
+``rst_n``, ``wake``, ``wr_*``, ``rd0_*``,  in  clk       200     0       200     0
+``rd1_*``, ``retN_pop``
+``wr_credit``, ``retN_valid``,             out clk       200     -30     200     -30
+``retN_data``
+``ring_rst_n``, ``bank_id``,               in  ring_clk  200     0       200     0
+``ring_in_*``
+``ring_out_*``                             out ring_clk  200     -30     200     -30
+``scan_en``, ``scan_in``                   in  clk       3000    0       3000    0
+``scan_out``                               out clk       false   false   3000    -30
+``ring_scan_in``                           in  ring_clk  3000    0       3000    0
+``ring_scan_out``                          out ring_clk  false   false   3000    -30
+========================================= ==== ========= ======= ======= ======= =======
+
+In functional mode ``scan_en`` is held at 0, so the scan inputs carry no check, and the scan
+outputs are false paths. How the figures were derived, and why the setup figures don't describe
+the routed top, is in :doc:`plan` under the bank port budgets.
+
+Boundary slack in the four placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing (:doc:`flat_timing`) times the top with each bank's routed netlist and extracted
+parasitics at its instance. The table gives the worst slack of the paths into each bank and out of
+it, setup at SS and hold at FF, from ``make flat-timing`` run with the scripts of commit
+``572713c`` on the filled layouts of commit ``85b701f`` (RTL ``54b5fd0``). ``u_bank0`` and
+``u_bank1`` are placed as built, and ``u_bank2`` and ``u_bank3`` are mirrored about the x-axis.
+
+.. table:: Worst boundary slack of each bank instance in ps, flat
+
+   ========  ===============  ==============  ===============  =============  ==============
+   Instance  Direction        Setup, SS func  Setup, SS shift  Hold, FF func  Hold, FF shift
+   ========  ===============  ==============  ===============  =============  ==============
+   u_bank0   into the bank    +189.7          +269.6           +69.7          +69.7
+   u_bank0   out of the bank  +142.7          +7122.7          +74.6          +74.6
+   u_bank1   into the bank    +177.0          +505.8           +148.0         +139.6
+   u_bank1   out of the bank  +109.9          +7186.0          +77.7          +77.7
+   u_bank2   into the bank    +186.3          +266.3           +67.4          +67.4
+   u_bank2   out of the bank  +140.0          +7141.9          +67.0          +67.0
+   u_bank3   into the bank    +175.7          +500.6           +153.1         +145.6
+   u_bank3   out of the bank  +162.3          +7111.6          +69.6          +69.6
+   ========  ===============  ==============  ===============  =============  ==============
+
+Every boundary path closes in every placement, mirrored ones included, with at least 109.9 ps of
+setup slack and 67.0 ps of hold slack. The same run measures the top's side of each bank budget
+at every bank pin (``make flat-budgets``). The hold budgets and the scan budgets hold in all four
+placements. The setup budgets of the core and ring ports don't: the top's side needs up to
+556.7 ps on a core input (``u_bank3/wr_data[21]``) and 529.8 ps on a core output
+(``u_bank1/wr_credit``), against 200, and the ring ports, which run from bank to bank, up to
+992.1 ps. The boundary still closes because each bank uses far less than its 715 ps. This is
+open (below), and the full table is in :doc:`flat_timing`.
 
 Scan
 ----
 
-In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 10 ns. There are twenty core
-chains and five ring chains, each on its own port: ``scan_in[3:0]`` and ``ring_scan_in[0]`` are
-the top's own chains, and bank ``i`` has ``scan_in[4 + 4i +: 4]`` and ``ring_scan_in[1 + i]``.
+In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns. There are twenty core chains
+and five ring chains, each between its own pair of ports, and no chain crosses a partition or a
+clock domain. The chain lengths come from the flow's chain reports of the final layouts.
+
+=================== ============================================ ========= ===============
+Chains              Ports                                        Clock     Flops per chain
+=================== ============================================ ========= ===============
+top, core           ``scan_in[3:0]`` to ``scan_out[3:0]``        clk       1530 or 1531
+top, ring           ``ring_scan_in[0]`` to ``ring_scan_out[0]``  ring_clk  152
+bank ``i``, core    ``scan_in[4 + 4i +: 4]`` to the same         clk       1248 or 1249
+                    ``scan_out`` bits
+bank ``i``, ring    ``ring_scan_in[1 + i]`` to                   ring_clk  75
+                    ``ring_scan_out[1 + i]``
+=================== ============================================ ========= ===============
+
 The scan flops of ASAP7 have only an inverted output, and the flow ends each chain so that
-``scan_out`` repeats ``scan_in`` after the chain's length. The chain lengths are in
-``build/<level>/reports/scan_chains.rpt``.
+``scan_out`` repeats ``scan_in`` after the chain's length. ``make scan-shift-top`` shifts all 25
+chains, 26,554 flops in all, through the top's port buffers.
 
 Power
 -----
 
-The top's supply is a mesh on M8 and M9, fed at bumps 50 um apart on each rail
-(``signoff/sbm_top.bumps.toml``). Each bank's supply pins are its M6 straps, which the top
-reaches through M7. The static drop limit of 3% per rail is shared as 0.5% inside a bank and 2.5%
-at the top.
+The supply pins are ``VDD`` and ``VSS`` on the top's M9 straps. The chip feeds them at bumps 50 um
+apart on each rail, with pads of 16 um and the VSS bumps offset by half a pitch both ways
+(``signoff/sbm_top.bumps.toml`` lists the source points). The mesh runs on M8 and M9 and drops to
+the banks' supply pins, which are their M6 straps, through M7. The analysis assumes 0.7 V and
+the specification's SRAM powers (3.0 mW per 256x128 macro, 1.5 mW per register file and 0.8 mW
+for the 32x46), with which the block draws 158 mW.
+
+The specification limits static drop to 3% per rail, shared between the levels because their
+drops add. We gave 2.5% to the top and 0.5% to a bank. Sign-off measured 2.19% on VSS and 1.84% on
+VDD at the top, from the bumps, and 0.18% in the bank, so the block's worst drop is 2.37% on VSS
+and 2.02% on VDD. The chip may spend the rest of the 3% between its supply and the block's bumps:
+0.63% (4.4 mV) on VSS and 0.98% (6.9 mV) on VDD. These figures rest on the assumed SRAM powers and
+on sign-off's power estimate, so they are estimates.
 
 SRAM models
 -----------
 
 The macros are the kit's ``fakeram_256x128``, ``fakeregfile_128x64`` and ``fakeram_32x46``. Their
 Liberty files are typical-only, so timing applies a 10% derate on them, and every figure that
-depends on them is an estimate. The project's behavioural models in ``models/`` are written from
-the LEF pins: the kit's model of the 128x64 has other ports, and its 256x128 model ORs writes
-into the stored word.
+depends on them (the clock table, flat timing through an SRAM, the IR drop) is an estimate. The
+project's behavioural models in ``models/`` are written from the LEF pins: the kit's model of the
+128x64 has other ports, and its 256x128 model ORs writes into the stored word. The SRAMs have no
+layout in the kit and are empty boxes in the GDS.
+
+Open items
+----------
+
+* The top's mutant score is under the bar: its testbench catches 23 of 30 mutants against 26. It
+  stands in ``signoff/pending``, and the design is not signed off.
+* Hold margins are small. Flat timing at FF leaves 3.4 ps in shift mode (a scan hop from
+  ``u_spine.pair_rd_slot[19]`` into the allocator) and 5.1 ps in functional mode (``ring_in_data[7]``
+  into the top's ring port register). The top's own sign-off gives 6.1 ps and 7.4 ps, and the
+  bank's 13.2 ps.
+* The bank's setup budgets on the core and ring ports are exceeded by the routed top, as above.
+  New budgets need the bank's constraints changed and both levels rebuilt. The miss stands in
+  ``signoff/pending`` as ``bank_port_budgets``.
+* The ring runs from bank to bank, and the bank's ring budgets assume a register of the top on the
+  far side. Two banks' 200 ps budgets don't add up to a bank-to-bank hop, so the hop is covered
+  only by flat timing.
