@@ -18,7 +18,9 @@ unit's two register files south of it.
 
 The design is **not signed off**. Both levels are routed to GDS. `sbm_bank` gives SIGNOFF PASS,
 and `sbm_top` gives SIGNOFF OPEN: 28 checks pass, and only its mutant score, which stands in the
-pending list, is under the bar. The project's own checks pass on both levels. RTL is frozen at
+pending list, is under the bar. The project's own checks pass on both levels, except the bank
+budget check (`make flat-budgets`): the routed top needs more than the bank's 200 ps setup budgets
+on the core and ring ports, although every boundary path closes flat. RTL is frozen at
 commit `54b5fd0`: a later RTL change needs a reason from a report, a review or a failing test.
 
 The figures come from commit `85b701f` (the RTL of `54b5fd0`). Its layouts were built from a
@@ -32,6 +34,8 @@ on typical-only abstract models and are estimates.
 | Core clock, bank | 943 ps, SS setup and FF hold | setup +214.7 ps, hold +13.2 ps | bank sign-off |
 | Core clock, top | 943 ps, SS setup and FF hold | setup +48.8 ps, hold +6.1 ps (shift), +7.4 ps (functional) | top sign-off |
 | Flat timing across both levels | no negative slack, both modes | setup +28.7 ps (SS), hold +3.4 ps (FF) | `make flat-timing` |
+| Bank boundary, each of the four placements | no negative slack | setup at least +109.9 ps (SS), hold at least +67.0 ps (FF) | `make flat-timing` |
+| Bank port budgets, all four placements | the top's side within each budget | hold and scan budgets held, setup exceeded: 556.7 ps on a core input against 200 | `make flat-budgets` |
 | Plane time (`plane_cycles`) | 144 cycles | 144 | bench `+test=workload`, sign-off's bench check |
 | First beat (`first_beat_cycles`) | 10 cycles | 10 | bench `+test=workload`, sign-off's bench check |
 | Cells, bank | about 22,000 (estimate) | 18,065 synthesized, 20,673 placed, 21,330 routed | `runs/bank_queue_depth.rst`, bank layout |
@@ -52,6 +56,34 @@ on typical-only abstract models and are estimates.
 | Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (with the bank's own bench) | bank sign-off |
 | Mutants, top | 26 of 30, 14 of 20 in control | 23 of 30, 15 of 20 | top sign-off |
 
+### Clock table
+
+Insertion delay from the clock port to the registers and SRAMs, and skew, in ps, with the OCV
+derate. `make clock-table-top` ran with the scripts of commit `fb4b82c` on the layouts of
+`85b701f`. The SRAMs have typical-only timing views, so these are estimates. The full table is in
+`doc/plan.rst`.
+
+| Group | Insertion, SS | Skew, SS | Insertion, FF | Skew, FF | Limit |
+|---|---|---|---|---|---|
+| `sbm_top` registers and SRAMs | 440 to 502 | 62 | 268 to 311 | 43 | 600, skew 80 |
+| context SRAM, register files | 461; 440 to 442 | 0; 2 | 277; 274 to 276 | 0; 2 | 600, skew 80 |
+| `u_bank0` to `u_bank3` | 438 to 507 | 65 each | 277 to 312 | 34 each | 600, skew 80 |
+| bank SRAMs, by sub-bank (bank alone) | 222 to 229 | 1 | 136 to 139 | 0 | 600, skew 80 |
+| whole hierarchy, `clk` | 438 to 507 | 69 | 268 to 312 | 45 | 600, skew 100 |
+| whole hierarchy, `ring_clk` | 314 to 331 | 17 | 195 to 205 | 10 | 600, skew 100 |
+
+### Idle power
+
+`make idle-power-ratio` ran with the scripts of commit `fb4b82c` on the layouts of `85b701f`. It
+simulates the testbench's workload on both levels' netlists and takes standard-cell power at
+typical, without the SRAMs, from the activity of two windows: load from 3017 to 4798 ns (ingress
+writes and XOR passes while both decoders stream) and idle from 5271 to 7271 ns (every port idle,
+the ring quiet). Load is 80.780 mW and idle 6.617 mW, 8.2%. At idle the root gates of the
+ingress, both egress units, the spine, the reference unit and each bank are closed, which stops
+23,180 of the 26,135 core registers and 34 of the 35 SRAMs. The port capture registers, wake
+logic, reset synchronizers, configuration crossings, the context SRAM and the ring keep running
+(`doc/own_checks.rst`).
+
 Open items stand in `signoff/pending`:
 
 - `sbm_top:mutants:all`: 23 of 30 caught. The survivors need a second stored bank queue entry or
@@ -60,6 +92,11 @@ Open items stand in `signoff/pending`:
   of the RTL, not proved; one is not analysed yet).
 - `locked_cells_figure`: the locked size figures are twice the specification's cell estimates,
   so the size check is judged against the locked figures.
+- `bank_port_budgets`: the top's side of the bank's setup budgets measures up to 556.7 ps on the
+  core inputs and 529.8 ps on the core outputs against 200, because a spine register feeds both
+  banks of a pair and the credit and return-valid outputs run into counters and pop logic. New
+  budgets change the bank's constraints and rebuild both levels (`doc/plan.rst`, bank port
+  budgets).
 
 The bank's own bench does not count at a release, where the top's bench alone catches 23 of 30
 of the bank's mutants, under the bar. A release run would therefore fail both levels' mutant
@@ -82,7 +119,8 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make signoff` | both levels from the checkout to GDS, both whole sign-off runs and every own check (outside CI) |
 | `make gds-bank`, `make gds-top` | a level through clock tree, routing, fill and GDS |
 | `make views-bank`, `make spef-bank`, `make spef-top` | the bank's LEF and Liberty views, and each level's SPEF |
-| `make flat-timing` | flat timing of the top with each bank's netlist and parasitics |
+| `make flat-timing` | flat timing of the top with each bank's netlist and parasitics, and the boundary slack of each bank |
+| `make flat-budgets` | the top's side of each bank port budget, from the flat sessions' files |
 | `make scan-shift-top`, `make reset-x-check`, `make figures-top`, `make clock-table-top`, `make idle-power-ratio` | the own checks (`doc/own_checks.rst`) |
 | `make test-own-checks`, `make test-flat-timing` | each own check on its bad inputs from `tests/cases/` |
 | `make bench` | the twelve testbench runs in Verilator |
@@ -91,8 +129,10 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 
 `make signoff` ran as one command in a clean clone of commit `8143c8b`, with the same layouts
 and figures as above, in 93 minutes: `SIGNOFF PASS sbm_bank`, `SIGNOFF OPEN sbm_top` (open:
-mutants) and every own check passed. Sign-off's lock check has nothing to compare in such a
-clone, so it ran as not applicable there; it passes in the working repository and in CI.
+mutants) and every own check passed. The bank budget check was added after that run and fails,
+so `make signoff` now ends with `failed: flat-budgets` until the budgets are re-derived. Sign-off's
+lock check has nothing to compare in such a clone, so it ran as not applicable there; it passes
+in the working repository and in CI.
 
 `build/` holds every result and is never committed.
 
@@ -107,7 +147,7 @@ missing.
 
 - `doc/plan.rst`: the design plan, with the floorplan, clocks, power grid and the derived sizes
 - `doc/interface.rst`: the specification of every port and register
-- `doc/integration.rst`: views, clocks and resets, port timing, scan, power and SRAM models
+- `doc/integration.rst`: views, pins, clocks and resets, port budgets of both levels, scan, power and the IR-drop share, SRAM models and open items
 - `doc/design_review.rst`: the review findings and the test or run that covers each
 - `doc/own_checks.rst`, `doc/flat_timing.rst`: the project's own checks and their figures
 - `model/README.rst`: the model checks
