@@ -306,7 +306,7 @@ SHARE of a plane of a released context                     SOURCE_INVALID
 EXTEND when free equals exactly the quota                  OK (the rule is ≥)
 EXTEND when free is one below the quota                    NO_SLOTS
 both egress ports request the same plane                   both stream it in full
-ingress beat and a command that changes its plane         see Ingress
+ingress beat and a command that changes its plane          see Ingress
 ========================================================== =================================================
 
 Register ring
