@@ -70,7 +70,8 @@ FLAT_CASES := \
 
 FLAT_TABLE_CASES := \
   "boundary_hold_missing|scripts/flat_boundary_table.tcl|tests/cases/flat_boundary_hold_missing|FAIL, no hold figure out of u_bank1 at FF shift" \
-  "budgets_scan_missing|scripts/flat_budget_table.tcl|tests/cases/flat_budgets_scan_missing|FAIL, no output -min figure of the scan pins of u_bank2"
+  "budgets_scan_missing|scripts/flat_budget_table.tcl|tests/cases/flat_budgets_scan_missing|FAIL, no output -min figure of the scan pins of u_bank2" \
+  "budgets_exceeded|scripts/flat_budget_table.tcl|tests/cases/flat_budgets_exceeded|FAIL, [0-9]* of [0-9]* budgets exceeded: .*core_wdata input -max 556.7 ps"
 
 test-flat-timing: $(call stamp,sbm_bank,spef) $(call stamp,sbm_top,spef)
 	@mkdir -p $(FLAT)/cases

@@ -42,21 +42,30 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# Core ports, facing a spine register next to the bank
-set core_inputs [get_ports {rst_n wake wr_valid wr_xor wr_slot* wr_sub* wr_data* rd0_* rd1_* ret0_pop ret1_pop}]
-set core_outputs [get_ports {wr_credit ret0_valid ret0_data* ret1_valid ret1_data*}]
-set_input_delay {*}$core_clock -max 200 $core_inputs
-set_input_delay {*}$core_clock -min 0 $core_inputs
-set_output_delay {*}$core_clock -max 200 $core_outputs
-set_output_delay {*}$core_clock -min -30 $core_outputs
+# Core ports. The setup budgets give the top what the routed top needs in every placement, with
+# the rest of the period left to the bank (doc/plan.rst, bank port budgets).
+set write_data_inputs [get_ports wr_data*]
+set control_inputs [get_ports {rst_n wake wr_valid wr_xor wr_slot* wr_sub* rd0_* rd1_* ret0_pop ret1_pop}]
+set control_outputs [get_ports {wr_credit ret0_valid ret1_valid}]
+set return_data_outputs [get_ports {ret0_data* ret1_data*}]
+set_input_delay {*}$core_clock -max 620 $write_data_inputs
+set_input_delay {*}$core_clock -min 0 $write_data_inputs
+set_input_delay {*}$core_clock -max 600 $control_inputs
+set_input_delay {*}$core_clock -min 0 $control_inputs
+set_output_delay {*}$core_clock -max 650 $control_outputs
+set_output_delay {*}$core_clock -min -30 $control_outputs
+set_output_delay {*}$core_clock -max 470 $return_data_outputs
+set_output_delay {*}$core_clock -min -30 $return_data_outputs
 
-# Register ring, facing a register of the top next to the bank as well. ring_rst_n also clears
-# the core's copy of the ring reset through a synchronizer, which the crossing bound covers.
-set ring_inputs [get_ports {ring_rst_n bank_id* ring_in_valid ring_in_data*}]
+# Register ring. The ring runs from node to node through the top, and ring_rst_n also clears the
+# core's copy of the ring reset through a synchronizer, which the crossing bound covers.
+set ring_inputs [get_ports {bank_id* ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
-set_input_delay {*}$ring_clock -max 200 $ring_inputs
+set_input_delay {*}$ring_clock -max 700 [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -max 1500 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
-set_output_delay {*}$ring_clock -max 200 $ring_outputs
+set_output_delay {*}$ring_clock -max 1500 $ring_outputs
 set_output_delay {*}$ring_clock -min -30 $ring_outputs
 
 # Scan ports, wired straight to the top's own scan ports

@@ -370,11 +370,11 @@ clock to output of the spine register      103 ps
 wire and one buffer, up to 40 um           50 ps     50 ps
 setup of the spine register                          29 ps
 total                                      183 ps    109 ps
-budget (``-max``)                          200 ps    200 ps
+first budget (``-max``)                    200 ps    200 ps
 ========================================== ========= =========
 
-The bank then has 943 - 28 - 200 = 715 ps from an input pin to its register, setup included,
-and from its clock to an output pin. For hold, the earliest change of the top's data is 45 ps
+With these first budgets the bank had 943 - 28 - 200 = 715 ps from an input pin to its register,
+setup included, and from its clock to an output pin. For hold, the earliest change of the top's data is 45 ps
 after its clock (fast corner, early derate), less the 30 ps offset, so the inputs take
 ``-min 0``. A spine register clocked 30 ps late needs the bank's output held for about 32 ps
 after the mean, so the outputs take ``-min -30``, which with the 8 ps hold uncertainty asks for
@@ -385,8 +385,9 @@ banks 0 and 1 mirrored about the x-axis, which moves no pin along the pin edge, 
 budgets serves all four placements.
 
 The routed top does not keep to the setup half of this plan. Flat timing measures the top's side
-at every bank pin in all four placements (``doc/integration.rst``), and it needs up to 557 ps on a
-core input and 530 ps on a core output, against 200. There are three causes:
+at every bank pin in all four placements (``make flat-budgets``, ``doc/flat_timing.rst``). On the
+layouts of commit ``85b701f`` it needed up to 557 ps on a core input and 530 ps on a core output,
+against 200. There are three causes:
 
 * One spine register feeds the same bit of both banks of a pair, north and south of the spine,
   so it can't stand next to either bank. ``u_spine.pair_wr_data[277]`` reaches
@@ -398,13 +399,38 @@ core input and 530 ps on a core output, against 200. There are three causes:
 * The ring runs from bank to bank, so the far side of a bank's ring port is the next bank, not a
   register of the top.
 
-Every boundary path still closes flat, with at least 109.9 ps of setup slack, because the banks
-use far less than their 715 ps: about 150 ps on the inputs and 280 ps on the outputs. The hold
-and scan budgets hold with margin. A mirrored bank sees the top's side of the bank above it on
-its core inputs within 2.2 ps, the east pair sees about 58 ps more there than the west pair, and
-the core outputs differ by up to 40 ps between the four placements. New setup budgets must be
-derived from these figures. They change the bank's constraints and so rebuild both levels, and
-until then the miss stands in the pending list.
+The setup budgets were therefore derived again, by pin group, from what each side uses. The bank
+used far less than its 715 ps (its own timing with the 200 ps budgets left 365 to 445 ps of slack
+on the core ports), so each group's spare time was split between the two sides. A first split
+(600, 570, 580 and 470 ps on the core groups, 650 ps on ``ring_rst_n``) was built through both
+levels, and the top's side then grew by up to 73 ps on some groups, so the budgets were raised
+once more where the bank still had room:
+
+================================= ============== ============== ========= =========
+Pin group                         Top side,      Top side,      Bank side Budget
+                                  ``85b701f``    first split    at 200 ps (``-max``)
+================================= ============== ============== ========= =========
+``wr_data`` inputs                556.7 ps       569.7 ps       270 ps    620 ps
+other core inputs                 510.9 ps       545.4 ps       283 ps    600 ps
+``wr_credit``, ``retN_valid``     529.8 ps       591.2 ps       288 ps    650 ps
+``retN_data``                     370.8 ps       388.4 ps       350 ps    470 ps
+``ring_rst_n`` (to the core)      568.7 ps       641.7 ps       192 ps    700 ps
+ring data in                      829.4 ps       773.2 ps       475 ps    1,500 ps
+ring data out                     992.1 ps       1,071.4 ps     189 ps    1,500 ps
+================================= ============== ============== ========= =========
+
+The bank side is what the bank's own timing used with the first budgets: the 915 ps left after
+the setup uncertainty, less 200 ps, less its slack. The ring data budgets are set against the
+4 ns ring period. The hold budgets and the scan budgets hold with margin in every placement and
+are unchanged.
+
+These budgets are met by the bank, but the top's side is not held to them. The top is timed
+against the banks' own timing views, so its repair stops once a boundary path closes and it
+spends whatever the bank leaves. On the layouts built with the budgets above, the top used
+691.9 ps on ``u_bank3/wr_data[34]`` and 684.8 ps on ``u_bank2/ret0_valid``, over the budget,
+while every boundary path closed flat with at least 30.6 ps of setup slack. Holding the top to
+the budgets needs them as constraints in the top's own flow, which it does not have yet, so the
+miss stands in the pending list as ``bank_port_budgets``.
 
 Clocks
 ------

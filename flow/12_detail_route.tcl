@@ -6,12 +6,35 @@ source flow/open.tcl
 
 set reports $build_dir/reports
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
-detailed_route -output_drc $reports/12_route_drc.rpt -top_routing_layer $routing(top_layer)
+
+proc route_violations {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# The router can give up on a few pins beside the register files' obstructions. Another pass,
+# which starts from its own wires, has cleared them, so up to two more are run before the stage
+# fails.
+proc route_clean {reports} {
+  global routing
+  set drc $reports/12_route_drc.rpt
+  detailed_route -output_drc $drc -top_routing_layer $routing(top_layer)
+  for {set pass 2} {[route_violations $drc] > 0 && $pass <= 3} {incr pass} {
+    puts "detailed route: [route_violations $drc] violations left, pass $pass"
+    detailed_route -output_drc $drc -top_routing_layer $routing(top_layer)
+  }
+  if {[route_violations $drc] > 0} {
+    error "detailed route: [route_violations $drc] violations left after three passes (see $drc)"
+  }
+}
+route_clean $reports
 
 # Antennas, repaired and routed again only where the check finds any
 if {[check_antennas -report_file $reports/12_antennas.rpt]} {
   repair_antennas
-  detailed_route -output_drc $reports/12_route_drc.rpt -top_routing_layer $routing(top_layer)
+  route_clean $reports
   check_antennas -report_file $reports/12_antennas.rpt
 }
 

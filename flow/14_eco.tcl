@@ -175,6 +175,12 @@ if {$failing_before > 0} {
     detailed_route -output_drc $reports/14_route_drc.rpt -top_routing_layer $routing(top_layer)
     check_antennas -report_file $reports/14_antennas.rpt
   }
+  set channel [open $reports/14_route_drc.rpt]
+  set left [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  if {$left > 0} {
+    error "ECO: $left routing violations left (see $reports/14_route_drc.rpt)"
+  }
 
   filler_placement $fill(cells)
   check_placement

@@ -255,8 +255,11 @@ close $out
 # budgets and uncertainties are those of constraints/sbm_bank.sdc, in ps. Scan groups count in
 # shift mode alone, since functional mode false-paths the scan outputs.
 set bank_budgets {
-  core clk {rst_n wake wr_* rd0_* rd1_* ret0_* ret1_*} {200 0 200 -30} {func shift}
-  ring ring_clk {ring_rst_n bank_id* ring_in_* ring_out_*} {200 0 200 -30} {func shift}
+  write_data clk {wr_data*} {620 0 - -} {func shift}
+  control clk {rst_n wake wr_valid wr_xor wr_slot* wr_sub* rd0_* rd1_* ret0_pop ret1_pop wr_credit ret0_valid ret1_valid} {600 0 650 -30} {func shift}
+  return_data clk {ret0_data* ret1_data*} {- - 470 -30} {func shift}
+  ring_reset ring_clk {ring_rst_n} {700 0 - -} {func shift}
+  ring ring_clk {bank_id* ring_in_* ring_out_*} {1500 0 1500 -30} {func shift}
   scan clk {scan_en scan_in* scan_out*} {3000 0 3000 -30} shift
   ring_scan ring_clk {ring_scan_in ring_scan_out} {3000 0 3000 -30} shift
 }
@@ -357,6 +360,7 @@ foreach inst $bank_instances {
     if {$mode ni $modes} continue
     foreach {direction side limit} [list input max [lindex $budget 0] input min [lindex $budget 1] \
         output max [lindex $budget 2] output min [lindex $budget 3]] {
+      if {$limit eq "-"} continue
       if {![dict exists $worst [list $name $direction $side]]} {
         fail "no $direction -$side figure of the $name pins of $inst"
       }

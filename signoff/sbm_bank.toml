@@ -34,19 +34,38 @@ ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones and are stitched into chains after synthesis"
 
-# Port budgets, counted from the mean clock arrival: every boundary path runs between a bank
-# register and a register of the top next to the bank
+# Port budgets, counted from the mean clock arrival: the top's side of each boundary path is what
+# the routed top needs in every placement, and the bank keeps the rest of the period
 [[timing.port]]
-name = ["rst_n", "wake", "wr_*", "rd0_*", "rd1_*", "ret0_*", "ret1_*"]
+name = ["wr_data*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.2]
-output_ns = [-0.03, 0.2]
+input_ns = [0.0, 0.62]
 
 [[timing.port]]
-name = ["ring_rst_n", "bank_id*", "ring_in_*", "ring_out_*"]
+name = ["rst_n", "wake", "wr_valid", "wr_xor", "wr_slot*", "wr_sub*", "rd0_*", "rd1_*", "ret0_pop", "ret1_pop"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.2]
-output_ns = [-0.03, 0.2]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["wr_credit", "ret0_valid", "ret1_valid"]
+modes = ["func", "shift"]
+output_ns = [-0.03, 0.65]
+
+[[timing.port]]
+name = ["ret0_data*", "ret1_data*"]
+modes = ["func", "shift"]
+output_ns = [-0.03, 0.47]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["bank_id*", "ring_in_*", "ring_out_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 1.5]
+output_ns = [-0.03, 1.5]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
