@@ -105,6 +105,83 @@ placed bank, within 2 to 6, as the value that brings the placed count nearest 22
 falling below the depth at which the sustained workload keeps every plane at 144 cycles. The
 trial-netlist run record in ``runs/`` gives the synthesized and placed counts.
 
+Bank queue occupancy
+--------------------
+
+Each bank has five queues of ``BANK_QUEUE_DEPTH`` (5) entries: the write queue, a read queue per
+egress port and a return FIFO per egress port. The credits bound what the top can put in them,
+but the top's own traffic fills some far less. A request queue's port register is its tail, so
+an entry is stored only when a request is not granted in the cycle it arrives. The figures
+below count stored entries.
+
+============================ ========= ===================================== ========================
+Queue                        Deepest   Limited by                            Reached in
+============================ ========= ===================================== ========================
+read queue, older stream     0         reads of the older stream win         every run with streams
+read queue, younger stream   1         one read per bank every fourth cycle  ``+test=workload``,
+                                                                             ``+test=xor``
+return FIFO                  5         read credits of the bank and port     ``+test=xor``,
+                                                                             ``+test=release``
+write queue, bank 0          5         write credits of the bank             ``+test=xor``
+============================ ========= ===================================== ========================
+
+Read queues
+~~~~~~~~~~~
+
+An egress port issues at most one read per cycle, in beat order, and beat ``b`` goes to bank
+``b[1:0]``, so a bank sees a read of one port at most every fourth cycle. The older stream's
+read wins its sub-bank over everything else, so it is granted in the cycle it arrives and is
+never stored. A younger read is stored only when the older stream's read of the same sub-bank
+arrives in the same cycle. In the next cycle the older stream has no read for that bank, so the
+stored read is granted at once. Top-level traffic therefore never stores a second entry in a
+read queue.
+
+The read queues still have five entries, because the bank is specified and signed off at its
+own ports. There a read credit allows five reads in flight per port whatever order they come
+in, and the bank's own testbench fills the queues. One entry would tie the hardened bank to the
+beat-order issue of this top.
+
+Return FIFOs
+~~~~~~~~~~~~
+
+When a decoder stops taking beats, its egress port stops popping but goes on reading as long as
+it holds read credits. Every bank then returns five beats for that port, and each return FIFO
+fills to its depth.
+
+Write queue
+~~~~~~~~~~~
+
+The ingress sends at most one write per cycle. The beats of a pass come in order, so a pass
+writes a bank at most every fourth cycle. Every stored beat 0 starts a new pass, though, so
+one-beat passes of beat 0 write sub-bank 0 of bank 0 in every cycle. Banks 1, 2 and 3 can get at
+most one write every 2, 3 and 4 cycles (passes of beats 0 to 1, 0 to 2 and 0 to 3).
+
+A write waits while stream reads hold its sub-bank, while an XOR is in its read stage and while
+an XOR write-back is pending. An XOR of a different beat of the same sub-bank also waits for the
+pending write-back. An XOR followed by a write or by an XOR of another beat therefore holds the
+queue for three cycles (XOR at ``t``, write-back at ``t + 2``, next grant at ``t + 3``). Writes and
+XORs of beat 0 of two planes in turn, one per cycle, fill the queue until bank 0's five write
+credits are all out.
+
+A write granted in cycle ``g`` returns its credit in cycle ``g + 1``, the ingress sends the next
+write in ``g + 2``, and that write is stored at edge ``g + 5`` if it is not granted. All five
+credits are stored entries only when the head waits five cycles without a grant. That happens
+when a write-back is pending just as two streams that meet at sub-bank 0 read it in two
+consecutive cycles (the younger one a cycle late): XOR at ``t``, write-back held at ``t + 2``
+and ``t + 3``, granted at ``t + 4``, next grant at ``t + 5``. With all five credits in the queue
+no sixth write can arrive.
+
+The xor run reaches these depths with a burst of 48 one-beat passes of beat 0, writes and XORs
+in turn to two planes, followed by 16 XOR passes of beats 0 to 2 and a full write pass. Both
+decoders stream a third plane with requests 12 to 17 cycles apart, so that their reads meet at
+one sub-bank, and stop for 60 cycles after beat 40. The offsets move the reads against the
+burst, and at one of them bank 0 holds five writes. The bench sees the burst through the ports:
+``ig_ready`` falls because bank 0 runs out of write credits, the bank counters count every write,
+XOR and waiting request, and every plane streams with all of its beats. A simulation of the xor
+run at commit ``cd99c37`` with a monitor on the banks' valid bits, outside the bench, saw five
+stored writes in bank 0, one stored read in each younger read queue and five beats in every
+return FIFO. The same burst backs up bank 2 to two entries.
+
 Latency
 -------
 
