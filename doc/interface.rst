@@ -379,7 +379,8 @@ Resets
 ------
 
 Both resets must be asserted at power-up. Each is asserted asynchronously and released
-synchronously inside the block.
+synchronously inside the block. Each must stay asserted for at least four cycles of its own clock,
+with that clock running, so that every register behind it, the banks' included, sees the reset.
 
 No port accepts or offers a transfer while the logic behind it is in reset. Every ready and every
 valid that the block drives falls as soon as its domain's reset is asserted, not at the next edge:

@@ -407,11 +407,13 @@ module sbm_ingress
   // Issue stage
   assign issue = issue_valid && issue_credit;
 
+  // The issue stage loads only when a beat leaves the check stage. An empty check stage also
+  // advances, and must not drop a beat that still waits here for its write credit.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-    end else if (check_advance) begin
-      issue_valid <= check_valid && store;
+    end else if (check_leave) begin
+      issue_valid <= store;
     end else if (issue) begin
       issue_valid <= 1'b0;
     end
