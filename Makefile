@@ -300,6 +300,9 @@ include handoff.mk
 # and the target fails at the end if a sign-off run failed or an own check did. SIGNOFF OPEN, with
 # only pending items failed, exits 0, so the verdict lines must be read.
 SIGNOFF_CORES ?= 8
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv instead of comparing them,
+# after a change that moves them
+SIGNOFF_RECORD ?=
 OWN_CHECKS := flat-timing flat-budgets scan-shift-bank scan-shift-top reset-x-check reset-x-check-netlist \
   figures-bank figures-top clock-table-top idle-power-ratio
 
@@ -307,7 +310,7 @@ OWN_CHECKS := flat-timing flat-budgets scan-shift-bank scan-shift-top reset-x-ch
 signoff: gds-bank views-bank spef-bank gds-top spef-top
 	@failed=; \
 	for level in sbm_bank sbm_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
