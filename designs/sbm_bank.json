@@ -45,48 +45,27 @@
     }
   ],
   "bench": {
-    "top": "sbm_tb",
+    "top": "sbm_bank_tb",
     "files": [
-      "rtl/sbm_allocator.sv",
-      "rtl/sbm_clock_reset.sv",
-      "rtl/sbm_command.sv",
-      "rtl/sbm_context_table.sv",
-      "rtl/sbm_control.sv",
-      "rtl/sbm_egress.sv",
-      "rtl/sbm_holders.sv",
-      "rtl/sbm_ingress.sv",
-      "rtl/sbm_reference_unit.sv",
-      "rtl/sbm_regfile_128x64.sv",
-      "rtl/sbm_spine.sv",
-      "rtl/sbm_sram_32x46.sv",
-      "rtl/sbm_sweep.sv",
-      "rtl/sbm_top.sv",
-      "rtl/sbm_top_registers.sv",
-      "rtl/sbm_walk_queue.sv",
-      "tb/sbm_ref_model.sv",
-      "tb/sbm_bench_if.sv",
-      "tb/sbm_bench.sv",
-      "tb/sbm_tb.sv"
+      "tb/sbm_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 20,
     "plusargs": [
       "+test=workload",
+      "+test=queues",
+      "+test=returns",
       "+test=xor",
-      "+test=commands",
-      "+test=release",
-      "+test=drops",
-      "+test=idle",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring",
+      "+test=ring +bank=2",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=2 +bank=3",
+      "+test=random +seed=3 +bank=1 +resets",
+      "+test=random +seed=4 +resets"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_bank0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/sbm_ref_model.sv",

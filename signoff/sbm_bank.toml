@@ -28,6 +28,14 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram_32x46"
 model = ["models/fakeram_32x46.sv"]
 
+# Power over the workload's streams, the bank's share of every top port streaming one beat per
+# cycle. The port-rate part before them drives the bank ports two to four times harder than the top
+# ever can, because the top sends the beats of a plane to the banks in turn.
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
@@ -81,9 +89,16 @@ scheme = "qualified"
 from = ["u_registers.u_status_crossing.held"]
 reason = "held status word: the ring copy loads it only once the synchronized request is seen, and it does not change until the acknowledge returns"
 
-# The bank alone, driven at its own ports: full request queues, XOR runs and resets of each domain
+# The top's bench, which tests the four banks where they stand
 [[extra_bench]]
-top = "sbm_bank_tb"
-files = ["tb/sbm_bank_tb.sv"]
+top = "sbm_tb"
+files = [
+  "rtl/sbm_allocator.sv", "rtl/sbm_clock_reset.sv", "rtl/sbm_command.sv", "rtl/sbm_context_table.sv",
+  "rtl/sbm_control.sv", "rtl/sbm_egress.sv", "rtl/sbm_holders.sv", "rtl/sbm_ingress.sv",
+  "rtl/sbm_reference_unit.sv", "rtl/sbm_regfile_128x64.sv", "rtl/sbm_spine.sv", "rtl/sbm_sram_32x46.sv",
+  "rtl/sbm_sweep.sv", "rtl/sbm_top.sv", "rtl/sbm_top_registers.sv", "rtl/sbm_walk_queue.sv",
+  "tb/sbm_ref_model.sv", "tb/sbm_bench_if.sv", "tb/sbm_bench.sv", "tb/sbm_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=queues", "+test=xor", "+test=resets", "+test=ring +bank=2", "+test=random +seed=1", "+test=random +seed=2 +bank=3"]
+plusargs = ["+test=workload", "+test=xor", "+test=commands", "+test=release", "+test=drops", "+test=idle",
+            "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=random +seed=1", "+test=random +seed=2",
+            "+test=random +seed=3"]
