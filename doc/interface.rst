@@ -452,6 +452,11 @@ The bank registers ``retN_pop``, so the next entry shows at the port from the se
 a pop, and the top must not pop one port of a bank on two consecutive edges. In a stream the
 banks take turns, so each port of a bank is popped at most every fourth cycle.
 
+A read that finds its queue empty and its sub-bank free reads the SRAM in the cycle after the
+bank takes it in, and its beat heads an empty return FIFO from the third edge after the one that
+took it in. When two reads meet at a free sub-bank, the younger stream's read is served one cycle
+later and its beat comes one cycle after the older one's.
+
 Writes take effect in their arrival order. A write has taken effect once its ``wr_credit`` pulse
 is seen, and a read that arrives after that returns the new value. A read that arrives together
 with a write of the same beat returns the old value, because reads win the sub-bank first. A
@@ -462,3 +467,7 @@ The top never reads a beat across a core reset, since the reset frees every slot
 Each cycle a sub-bank serves one access, chosen in this order: the older stream's read, the
 younger stream's read, the read half of an XOR, then a write or the write half of an XOR. A
 read or XOR of a beat whose XOR write-back is still pending gets the pending value.
+
+The bank takes ``ring_rst_n`` into the core through a synchronizer that asserts asynchronously.
+The core's copy of CONTROL is therefore back at 0x01 from the first ``clk`` edge after
+``ring_rst_n`` falls, and every access served in the cycle after that edge, or later, is counted.
