@@ -16,10 +16,12 @@ unit's two register files south of it.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. `sbm_bank` gives SIGNOFF PASS,
-and `sbm_top` gives SIGNOFF OPEN: 28 checks pass, and only its mutant score, which stands in the
-pending list, is under the bar. The project's own checks pass on both levels. RTL is frozen at
-commit `54b5fd0`: a later RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off**. Both levels are routed to GDS. `sbm_bank` gave SIGNOFF PASS
+while the top's bench was its design bench. Its own bench now is, and the IR drop at that bench's
+workload power is over the bank's share, which stands in the pending list. `sbm_top` gives
+SIGNOFF OPEN: 28 checks pass, and only its mutant score, also pending, is under the bar. The
+project's own checks pass on both levels. RTL is frozen at commit `54b5fd0`: a later RTL change
+needs a reason from a report, a review or a failing test.
 
 The figures come from commit `85b701f` (the RTL of `54b5fd0`). Its layouts were built from a
 clean build folder, the bank's on `e56a62b` with the same scripts. Both whole sign-off runs
@@ -43,13 +45,13 @@ on typical-only abstract models and are estimates.
 | Hold buffers | under 10% of cell area | bank 1.36%, top 6.85% | `make figures-bank figures-top` |
 | Insertion delay | at most 600 ps | bank 288 ps, hierarchy 507 ps (SS) | `make clock-table-top` |
 | Skew | 80 ps in a partition, 100 ps across | bank 65 ps, top 62 ps, hierarchy 69 ps (SS) | `make clock-table-top` |
-| Static IR drop, bank share | 0.5% | 0.18% | bank sign-off |
+| Static IR drop, bank share | 0.5% | 0.18% on the top's workload, 0.62% (VSS) on the bank's own | bank sign-off, `runs/sbm_bank_design_bench.rst` |
 | Static IR drop, top share | 2.5% | 2.19% (VSS), 1.84% (VDD) | top sign-off |
 | Idle to load standard-cell power | at most 15% | 8.2% | `make idle-power-ratio` |
 | Scan chains | every chain shifts | 25 chains, 26,554 flops | `make scan-shift-top` |
 | Control outputs after reset | none unknown | none, RTL and netlists | `make reset-x-check reset-x-check-netlist` |
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 98.9% and 96.1% | sign-off's coverage check |
-| Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (with the bank's own bench) | bank sign-off |
+| Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (the bank's own bench) | `runs/sbm_bank_design_bench.rst` |
 | Mutants, top | 26 of 30, 14 of 20 in control | 23 of 30, 15 of 20 | top sign-off |
 
 Open items stand in `signoff/pending`:
@@ -58,13 +60,16 @@ Open items stand in `signoff/pending`:
   a credit kept over a core reset, which the top's credit rules never produce, or only hold clock
   gates open, delay an operation by a cycle, or leave state that no output shows (from a reading
   of the RTL, not proved; one is not analysed yet).
+- `sbm_bank:ir`: 0.62% on VSS against the bank's 0.5% share. The bank's power now comes from its
+  own workload, whose streams keep its root clock gate open (63.1 mW, against 35.6 mW averaged
+  over the top's whole workload run before). The top's IR drop, which takes each bank at that
+  power, has not been run again.
 - `locked_cells_figure`: the locked size figures are twice the specification's cell estimates,
   so the size check is judged against the locked figures.
 
-The bank's own bench does not count at a release, where the top's bench alone catches 23 of 30
-of the bank's mutants, under the bar. A release run would therefore fail both levels' mutant
-checks until better top-level tests reach the survivors. The top's synthesized netlist holds
-22,985 cells against an estimate of 16,000, and its clock tree, repair and hold cells bring the
+The bank's design bench is its own testbench, `tb/sbm_bank_tb.sv`, which drives the bank's ports
+and alone catches 28 of 30 of the bank's mutants. The top's bench runs as the bank's extra bench.
+The top's synthesized netlist holds 22,985 cells against an estimate of 16,000, and its clock tree, repair and hold cells bring the
 routed top to 37,277. The design is neither padded nor cut to meet the estimates.
 
 ## Using the repository
@@ -85,7 +90,8 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make flat-timing` | flat timing of the top with each bank's netlist and parasitics |
 | `make scan-shift-top`, `make reset-x-check`, `make figures-top`, `make clock-table-top`, `make idle-power-ratio` | the own checks (`doc/own_checks.rst`) |
 | `make test-own-checks`, `make test-flat-timing` | each own check on its bad inputs from `tests/cases/` |
-| `make bench` | the twelve testbench runs in Verilator |
+| `make bench` | the twelve testbench runs of the top in Verilator |
+| `make bench-bank` | the bank testbench's runs in Verilator |
 | `make bench-four-state` | the same runs under the four-state simulator |
 | `make model` | the Murphi model checks (outside CI) |
 
