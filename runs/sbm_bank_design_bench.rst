@@ -25,7 +25,7 @@ Bench runs
 ----------
 
 The bench has eleven runs, all with a watchdog, ending in ``BENCH PASS``. Together they take
-0.16 s of simulation in Verilator (``rtl_simulation_s``).
+0.142 s of simulation in Verilator (``rtl_simulation_s``).
 
 ======================================== ==========================================================
 Run                                      What it checks
@@ -60,11 +60,11 @@ Results
 -------
 
 ``signoff run signoff/sbm_bank.toml --only design,bench,coverage,mutants -j 4`` on commit
-``19bafa2`` (``build/signoff_bank_fn``) passed all four checks::
+``faa3056`` (``build/signoff_bank_fn``) passed all four checks::
 
-    PASS  coverage     3 of 3 items passed, 371 s
+    PASS  coverage     3 of 3 items passed, 338 s
             note: lines: 100.0% by the design's own bench alone, which is what binds at a release
-    PASS  mutants      2 of 2 items passed, 455 s
+    PASS  mutants      2 of 2 items passed, 437 s
             pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
             pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
             note: all: 93.3% by the design's own bench alone, which is what binds at a release
@@ -72,7 +72,7 @@ Results
 
 ================================ ========================= ========================= =========================
 Figure                           top's bench alone         bank's bench alone,       bank's bench alone,
-                                 (``e56a62b``)             ``fb4b82c``               ``19bafa2``
+                                 (``e56a62b``)             ``fb4b82c``               ``faa3056``
 ================================ ========================= ========================= =========================
 mutants, all (bar 26 of 30)      23                        27                        28
 mutants, control (bar 14 of 20)  14                        14                        16
@@ -81,15 +81,17 @@ coverage, lines and branches     not recorded              100% and 100%        
 
 The six survivors show at no port. Five only hold the bank's root clock gate open: 9 (the
 reset-held flop stuck at 1), 15 (the gate's test enable stuck at 1), 97 and 103 (return port 1
-reported busy at all times) and 104 (the gate's enable stuck at 1). With the gate closed every
-gated register would keep its value anyway, because the enable covers every valid bit, the
-write credit and the registered reset, and a legal top never pops an empty return FIFO. 99 keeps
-the SRAMs of sub-bank 1 enabled in every cycle, which adds reads that no return or XOR stage
-takes, since both select SRAM data only in the cycle after a granted access of that sub-bank.
-This comes from a reading of the RTL, not from a proof.
+reported busy at all times) and 104 (the gate's enable stuck at 1). While the enable is low no
+valid bit, write credit or reset is pending, so an extra edge only changes the free entries of
+the queues and the idle fields of the XOR and return stages, which are loaded again before they
+are used. A legal top never pops an empty return FIFO. 99 keeps the SRAMs of sub-bank 1 enabled
+in every cycle, which adds reads that no return or XOR stage takes, since both select SRAM data
+only in the cycle after a granted access of that sub-bank. This comes from a reading of the RTL,
+not from a proof.
 
-``--only gatesim`` (``build/signoff_bank_gs``) passed every run on the synthesized and the final
-netlist of the signed-off layout, from three random starts and from all ones (22 of 22 items).
+``--only gatesim`` on ``faa3056`` (``build/signoff_bank_gs``) passed every run on the
+synthesized and the final netlist of the signed-off layout, from three random starts and from all
+ones (22 of 22 items).
 
 Power and IR drop
 -----------------
