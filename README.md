@@ -47,13 +47,13 @@ on typical-only abstract models and are estimates.
 | Hold buffers | under 10% of cell area | bank 1.36%, top 6.85% | `make figures-bank figures-top` |
 | Insertion delay | at most 600 ps | bank 288 ps, hierarchy 507 ps (SS) | `make clock-table-top` |
 | Skew | 80 ps in a partition, 100 ps across | bank 65 ps, top 62 ps, hierarchy 69 ps (SS) | `make clock-table-top` |
-| Static IR drop, bank share | 0.5% | 0.18% | bank sign-off |
+| Static IR drop, bank share | 0.5% | 0.18% on the top's workload, 0.62% (VSS) on the bank's own | bank sign-off, `runs/sbm_bank_design_bench.rst` |
 | Static IR drop, top share | 2.5% | 2.19% (VSS), 1.84% (VDD) | top sign-off |
 | Idle to load standard-cell power | at most 15% | 8.2% | `make idle-power-ratio` |
 | Scan chains | every chain shifts | 25 chains, 26,554 flops | `make scan-shift-top` |
 | Control outputs after reset | none unknown | none, RTL and netlists | `make reset-x-check reset-x-check-netlist` |
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 98.9% and 96.1% | sign-off's coverage check |
-| Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (with the bank's own bench) | bank sign-off |
+| Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (the bank's own bench) | `runs/sbm_bank_design_bench.rst` |
 | Mutants, top | 26 of 30, 14 of 20 in control | 23 of 30, 15 of 20 | top sign-off |
 
 ### Clock table
@@ -91,10 +91,9 @@ Open items stand in `signoff/pending`:
   gates open, delay an operation by a cycle, or leave state that no output shows (from a reading
   of the RTL, not proved; one is not analysed yet).
 
-The bank's own bench does not count at a release, where the top's bench alone catches 23 of 30
-of the bank's mutants, under the bar. A release run would therefore fail both levels' mutant
-checks until better top-level tests reach the survivors. The top's synthesized netlist holds
-22,985 cells against an estimate of 16,000, and its clock tree, repair and hold cells bring the
+The bank's design bench is its own testbench, `tb/sbm_bank_tb.sv`, which drives the bank's ports
+and alone catches 28 of 30 of the bank's mutants. The top's bench runs as the bank's extra bench.
+The top's synthesized netlist holds 22,985 cells against an estimate of 16,000, and its clock tree, repair and hold cells bring the
 routed top to 37,277. The design is neither padded nor cut to meet the estimates.
 
 ## Using the repository
