@@ -34,7 +34,7 @@ set pins(order) {
 set power(rail_width) 0.018
 set power(m5_width) 0.12
 set power(m5_spacing) 0.072
-set power(m5_pitch) 5.4
+set power(m5_pitch) 2.7
 set power(m5_offset) 0.3
 set power(m6_width) 0.288
 set power(m6_spacing) 0.096

@@ -88,3 +88,9 @@ scheme = "other"
 from = ["u_clock_reset.bank_ring_rst_n"]
 to = ["u_bank*.ring_rst_n"]
 reason = "registered ring reset into each bank, which synchronizes it to clk inside the partition (crossing listed and checked in the bank's configuration)"
+
+# Power and IR drop over the sustained-load window of the workload run, which excludes its idle
+# phase
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
