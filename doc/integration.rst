@@ -188,22 +188,24 @@ on top. Both modes set the same figures, in ps:
 Pins                                      Dir  Clock     Setup,  Hold,   Setup,  Hold,
                                                          func    func    shift   shift
 ========================================= ==== ========= ======= ======= ======= =======
-``rst_n``, ``wake``, ``wr_*``, ``rd0_*``,  in  clk       200     0       200     0
-``rd1_*``, ``retN_pop``
-``wr_credit``, ``retN_valid``,             out clk       200     -30     200     -30
-``retN_data``
-``ring_rst_n``, ``bank_id``,               in  ring_clk  200     0       200     0
-``ring_in_*``
-``ring_out_*``                             out ring_clk  200     -30     200     -30
-``scan_en``, ``scan_in``                   in  clk       3000    0       3000    0
-``scan_out``                               out clk       false   false   3000    -30
-``ring_scan_in``                           in  ring_clk  3000    0       3000    0
-``ring_scan_out``                          out ring_clk  false   false   3000    -30
+``wr_data``                               in   clk       620     0       620     0
+``rst_n``, ``wake``, ``wr_valid``,        in   clk       600     0       600     0
+``wr_xor``, ``wr_slot``, ``wr_sub``,
+``rd0_*``, ``rd1_*``, ``retN_pop``
+``wr_credit``, ``retN_valid``             out  clk       650     -30     650     -30
+``retN_data``                             out  clk       470     -30     470     -30
+``ring_rst_n``                            in   ring_clk  700     0       700     0
+``bank_id``, ``ring_in_*``                in   ring_clk  1500    0       1500    0
+``ring_out_*``                            out  ring_clk  1500    -30     1500    -30
+``scan_en``, ``scan_in``                  in   clk       3000    0       3000    0
+``scan_out``                              out  clk       false   false   3000    -30
+``ring_scan_in``                          in   ring_clk  3000    0       3000    0
+``ring_scan_out``                         out  ring_clk  false   false   3000    -30
 ========================================= ==== ========= ======= ======= ======= =======
 
 In functional mode ``scan_en`` is held at 0, so the scan inputs carry no check, and the scan
-outputs are false paths. How the figures were derived, and why the setup figures don't describe
-the routed top, is in ``doc/plan.rst`` under the bank port budgets.
+outputs are false paths. How the figures were derived from what each side of the boundary uses,
+and why the top is not yet held to its side, is in ``doc/plan.rst`` under the bank port budgets.
 
 Boundary slack in the four placements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

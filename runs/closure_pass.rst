@@ -1,0 +1,93 @@
+Closure pass from a clean checkout
+==================================
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_RECORD=--record`` ran as one command in a fresh clone of
+commit ``09382e7`` with an empty build folder, beside the project's lock, from 21:19 to 22:34
+(75 minutes). It built both levels to GDS through the ECO stage, ran both whole sign-off runs and
+every own check, and wrote ``runs/signoff.csv``. ``make handoff check-handoff`` followed, then
+``signoff run --release`` on each level in the same build.
+
+Results
+-------
+
+::
+
+    SIGNOFF PASS sbm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL sbm_top (not signed off): 27 passed; failed: ir; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+    FLAT TIMING SS func: PASS, setup 13.6 ps, 0 violating, u_ingress.capture[269]$_DFF_P_/QN to u_ingress.check_ok$_DFFE_PP_/D; hold 23.1 ps
+    FLAT TIMING SS shift: PASS, setup 404.7 ps, 0 violating; hold 23.1 ps
+    FLAT TIMING FF func: PASS, setup 223.8 ps, 0 violating; hold 4.0 ps, 0 violating, ring_in_data[4] to u_registers.port_data[4]$_DFF_P_/D
+    FLAT TIMING FF shift: PASS, setup 680.8 ps, 0 violating; hold 4.0 ps
+    FLAT TIMING BOUNDARY: PASS, 4 instances, setup at least 63.7 ps, hold at least 56.6 ps
+    BANK PORT BUDGETS: FAIL, 1 of 22 budgets exceeded: write_data input -max 657.9 ps at u_bank1/wr_data[223] against 620
+    SCAN SHIFT sbm_bank: PASS, 5 chains, 5070 flip-flops
+    SCAN SHIFT sbm_top: PASS, 25 chains, 26554 flip-flops
+    RESET X CHECK: PASS, 16 outputs known in 196 core samples (sweep 132 cycles, 64 idle) and 45 ring samples
+    LAYOUT FIGURES sbm_bank: PASS, SLVT 0.0%, hold buffers 1.48%, utilization 55.6%
+    LAYOUT FIGURES sbm_top: PASS, SLVT 0.0%, hold buffers 9.79%, utilization 51.8%, no plain channel
+    CLOCK TABLE sbm_bank: PASS, 7 groups at both corners, insertion at most 292 ps
+    CLOCK TABLE sbm_top: PASS, 15 groups at both corners, insertion at most 533 ps
+    IDLE POWER RATIO: PASS, 8.4% (idle 6.724 mW over load 80.094 mW), limit 15%
+    make signoff: failed: sbm_top flat-budgets
+
+The reset check ran on the RTL and on the netlists, and the hand-off check passed for both
+levels and modes (the hand-off SDC's worst setup at SS and hold at FF equal the project's).
+
+Worst paths from sign-off:
+
+======== ============== ======== ==================================================================
+Level    Check          Slack    Path
+======== ============== ======== ==================================================================
+sbm_bank setup, SS      +73.9 ps ``wr_data[63]`` to ``port_wr_data[63]``
+sbm_bank hold, FF func  +15.1 ps ``rd1_sub[1]`` to ``port_rd1_sub[1]``
+sbm_bank hold, FF shift +13.1 ps ``u_read0_queue.entry[3][0]`` to ``u_read0_queue.entry[3][12]/SI``
+sbm_top  setup, SS      +29.5 ps ``eg0_ready`` to ``g_egress[0].u_egress.skid_count[1]``
+sbm_top  hold, FF       +9.4 ps  ``ring_in_data[4]`` to ``u_registers.port_data[4]``
+======== ============== ======== ==================================================================
+
+The ECO stage repaired one setup endpoint of the top at -0.4 ps (81 cells resized, 217 buffers
+added, 580 nets rerouted, worst setup +13.6 ps and hold +10.1 ps after it) and left the bank
+unchanged. Its hold repair aims 5 ps past zero, and most of its buffers are hold cells, which
+brings the top's hold buffers to 9.79% of cell area, close to the 10% limit.
+
+The top's IR drop
+-----------------
+
+The top's IR check failed: 3.58% on VSS and 2.92% on VDD at the banks' own nodes, against its
+2.5% share. Each bank now counts at the power of its own design bench's sustained-load window,
+62.9 mW, where it counted at 35.6 mW averaged over the top's whole workload run. The top's grid
+was sized at that lower figure. The next change is a denser M7 over the banks (pitch 10.8 to
+5.4 um), which gives each bank twice the M6 to M7 connections (``runs/sbm_top_grid.rst``).
+
+Boundary paths in each placement
+--------------------------------
+
+Every boundary path closes flat in all four placements (``doc/integration.rst``). The worst of
+each, at SS in functional mode and at FF:
+
+======== ================ ========== ================================================================
+Instance Check            Slack      Path
+======== ================ ========== ================================================================
+u_bank0  into, setup      +183.2 ps  ``u_clock_reset.bank_rst_n`` to ``u_bank0/u_clock.bank_rst_n``
+u_bank0  out of, hold     +61.5 ps   ``u_bank0/u_return0.entry[0][155]`` to ``u_spine.return_even_data[155]``
+u_bank1  into, setup      +63.7 ps   ``u_spine.pair_wr_data[324]`` to ``u_bank1/port_wr_data[68]``
+u_bank1  out of, hold     +56.6 ps   ``u_bank1/u_return0.entry[0][123]`` to ``u_spine.return_odd_data[123]``
+u_bank2  out of, setup    +116.3 ps  ``u_bank2/u_return0.entry_valid[0]`` to ``g_egress[0].u_egress.pop_index[7]``
+u_bank2  out of, hold     +57.5 ps   ``u_bank2/u_return1.entry[0][218]`` to ``u_spine.return_even_data[474]``
+u_bank3  into, setup      +67.1 ps   ``u_spine.pair_wr_data[324]`` to ``u_bank3/port_wr_data[68]``
+u_bank3  out of, hold     +60.8 ps   ``u_bank3/u_return1.entry[0][71]`` to ``u_spine.return_odd_data[327]``
+======== ================ ========== ================================================================
+
+The east pair's write data sets the setup figure of banks 1 and 3. One spine register drives the
+same bit of both banks of a pair, and placement pulls the east pair's write registers west
+toward the ingress, so the wire to the banks' ``wr_data`` pins is long and buffered. This is also
+the one bank budget that the top exceeds (657.9 ps against 620). The hold figures out of each
+bank are set by the return data into the spine's return registers, which hold buffers delay.
+The smallest hold margins of the flat run lie at the top's own ports (``ring_in_data`` into the
+ring port register, +4.0 ps at FF), not at a bank boundary.
+
+What was not run
+----------------
+
+``make test-own-checks``, ``make test-flat-timing``, ``make test-handoff`` and ``make test-eco``
+were not run on this commit. Each ran on the layouts of its own commit when it was written.
