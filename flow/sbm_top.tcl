@@ -75,7 +75,7 @@ set power(m6_spacing) 0.096
 set power(m6_pitch) 5.4
 set power(m6_offset) 0.513
 set power(m7_width) 0.544
-set power(m7_pitch) 10.8
+set power(m7_pitch) 5.4
 set power(m7_offset) 2.0
 set power(m8_width) 1.6
 set power(m8_pitch) 10.8
