@@ -212,33 +212,32 @@ Boundary slack in the four placements
 
 Flat timing (``doc/flat_timing.rst``) times the top with each bank's routed netlist and extracted
 parasitics at its instance. The table gives the worst slack of the paths into each bank and out of
-it, setup at SS and hold at FF, from ``make flat-timing`` run with the scripts of commit
-``572713c`` on the filled layouts of commit ``85b701f`` (RTL ``54b5fd0``). ``u_bank0`` and
-``u_bank1`` are placed as built, and ``u_bank2`` and ``u_bank3`` are mirrored about the x-axis.
+it, setup at SS and hold at FF, from the clean pass of commit ``09382e7``
+(``runs/closure_pass.rst``). ``u_bank0`` and ``u_bank1`` are placed as built, and ``u_bank2`` and
+``u_bank3`` are mirrored about the x-axis.
 
 .. table:: Worst boundary slack of each bank instance in ps, flat
 
    ========  ===============  ==============  ===============  =============  ==============
    Instance  Direction        Setup, SS func  Setup, SS shift  Hold, FF func  Hold, FF shift
    ========  ===============  ==============  ===============  =============  ==============
-   u_bank0   into the bank    +189.7          +269.6           +69.7          +69.7
-   u_bank0   out of the bank  +142.7          +7122.7          +74.6          +74.6
-   u_bank1   into the bank    +177.0          +505.8           +148.0         +139.6
-   u_bank1   out of the bank  +109.9          +7186.0          +77.7          +77.7
-   u_bank2   into the bank    +186.3          +266.3           +67.4          +67.4
-   u_bank2   out of the bank  +140.0          +7141.9          +67.0          +67.0
-   u_bank3   into the bank    +175.7          +500.6           +153.1         +145.6
-   u_bank3   out of the bank  +162.3          +7111.6          +69.6          +69.6
+   u_bank0   into the bank    +183.2          +411.0           +72.1          +72.1
+   u_bank0   out of the bank  +169.8          +7087.3          +61.5          +61.5
+   u_bank1   into the bank    +63.7           +530.1           +145.2         +133.9
+   u_bank1   out of the bank  +147.9          +7233.1          +56.6          +56.6
+   u_bank2   into the bank    +179.3          +404.7           +73.9          +73.9
+   u_bank2   out of the bank  +116.3          +7158.3          +57.5          +57.5
+   u_bank3   into the bank    +67.1           +526.0           +151.9         +151.9
+   u_bank3   out of the bank  +119.2          +7092.6          +60.8          +60.8
    ========  ===============  ==============  ===============  =============  ==============
 
-Every boundary path closes in every placement, mirrored ones included, with at least 109.9 ps of
-setup slack and 67.0 ps of hold slack. The same run measures the top's side of each bank budget
-at every bank pin (``make flat-budgets``). The hold budgets and the scan budgets hold in all four
-placements. The setup budgets of the core and ring ports don't: the top's side needs up to
-556.7 ps on a core input (``u_bank3/wr_data[21]``) and 529.8 ps on a core output
-(``u_bank1/wr_credit``), against 200, and the ring ports, which run from bank to bank, up to
-992.1 ps. The boundary still closes because each bank uses far less than its 715 ps. This is
-open (below), and the full table is in ``doc/flat_timing.rst``.
+Every boundary path closes in every placement, mirrored ones included, with at least 63.7 ps of
+setup slack and 56.6 ps of hold slack. The same run measures the top's side of each bank budget at
+every bank pin (``make flat-budgets``). The hold, scan and ring budgets hold in all four
+placements, and so do the setup budgets of every core group but one: the east pair's write data
+needs up to 657.9 ps (``u_bank1/wr_data[223]``) against 620. The boundary still closes because the
+bank uses less than its side. This is open (below), and the full table is in
+``doc/flat_timing.rst``.
 
 Scan
 ----
@@ -268,16 +267,17 @@ Power
 The supply pins are ``VDD`` and ``VSS`` on the top's M9 straps. The chip feeds them at bumps 50 um
 apart on each rail, with pads of 16 um and the VSS bumps offset by half a pitch both ways
 (``signoff/sbm_top.bumps.toml`` lists the source points). The mesh runs on M8 and M9 and drops to
-the banks' supply pins, which are their M6 straps, through M7. The analysis assumes 0.7 V and
-the specification's SRAM powers (3.0 mW per 256x128 macro, 1.5 mW per register file and 0.8 mW
-for the 32x46), with which the block draws 158 mW.
+the banks' supply pins, which are their M6 straps, through M7 straps every 5.4 um. The analysis
+assumes 0.7 V and takes power over the sustained-load window of the workload run. There sign-off
+puts the block at 285 mW, of which each bank draws 62.9 mW (48.2 mW in its eight SRAMs), with the
+SRAM powers that their Liberty and the specification's figures give.
 
 The specification limits static drop to 3% per rail, shared between the levels because their
-drops add. We gave 2.5% to the top and 0.5% to a bank. Sign-off measured 2.19% on VSS and 1.84% on
-VDD at the top, from the bumps, and 0.18% in the bank, so the block's worst drop is 2.37% on VSS
-and 2.02% on VDD. The chip may spend the rest of the 3% between its supply and the block's bumps:
-0.63% (4.4 mV) on VSS and 0.98% (6.9 mV) on VDD. These figures rest on the assumed SRAM powers and
-on sign-off's power estimate, so they are estimates.
+drops add. We gave 2.5% to the top and 0.5% to a bank. Sign-off's IR check measured 2.43% on VSS
+and 1.99% on VDD at the top, from the bumps (``runs/sbm_top_grid.rst``), and 0.22% in the bank, so
+the block's worst drop is 2.65% on VSS and 2.21% on VDD. The chip may spend the rest of the 3%
+between its supply and the block's bumps: 0.35% (2.4 mV) on VSS and 0.79% (5.5 mV) on VDD. These
+figures rest on the SRAM models and on sign-off's power estimate, so they are estimates.
 
 SRAM models
 -----------
@@ -369,15 +369,19 @@ chooses, as sign-off's does. This comparison was run once by hand and is not par
 Open items
 ----------
 
-* The top's mutant score is under the bar: its testbench catches 23 of 30 mutants against 26. It
-  stands in ``signoff/pending``, and the design is not signed off.
-* Hold margins are small. Flat timing at FF leaves 3.4 ps in shift mode (a scan hop from
-  ``u_spine.pair_rd_slot[19]`` into the allocator) and 5.1 ps in functional mode (``ring_in_data[7]``
-  into the top's ring port register). The top's own sign-off gives 6.1 ps and 7.4 ps, and the
-  bank's 13.2 ps.
-* The bank's setup budgets on the core and ring ports are exceeded by the routed top, as above.
-  New budgets need the bank's constraints changed and both levels rebuilt. The miss stands in
-  ``signoff/pending`` as ``bank_port_budgets``.
-* The ring runs from bank to bank, and the bank's ring budgets assume a register of the top on the
-  far side. Two banks' 200 ps budgets don't add up to a bank-to-bank hop, so the hop is covered
-  only by flat timing.
+* The top's mutant score is under the bar: its testbench catches 23 of 30 mutants against 26,
+  and 16 of 20 in control logic against 14. The survivors and the reason for each stand in
+  ``signoff/pending``.
+* In the clean pass of ``09382e7`` the top's IR drop was 3.58% on VSS against its 2.5% share,
+  with each bank at its sustained-load power of 62.9 mW. The grid now has M7 straps every 5.4 um
+  over the whole top, and sign-off's power and IR checks read 2.43% on it, with 0.07 points to
+  spare (``runs/sbm_top_grid.rst``). A whole sign-off on that grid has not run yet.
+* The top is not held to the bank's setup budgets. The east pair's write data needs 657.9 ps
+  against 620, although every boundary path closes (``bank_port_budgets`` in the pending list).
+* A stream can miss XORs that still wait in a bank's write queue under a long write backlog,
+  against the interface's five-cycle rule (``backlog_visibility``, ``runs/backlog_faults.rst``).
+* Hold margins are small at the top's own ports: +9.4 ps at FF in sign-off and +4.0 ps flat,
+  on ``ring_in_data`` into the ring port register. Hold buffers take 9.79% of the top's cell
+  area, against the limit of 10%.
+* The ring runs from bank to bank, and each bank's ring budget counts to the next node. Only flat
+  timing covers a whole bank-to-bank hop.

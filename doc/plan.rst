@@ -503,10 +503,10 @@ are unchanged.
 
 These budgets are met by the bank, but the top's side is not held to them. The top is timed
 against the banks' own timing views, so its repair stops once a boundary path closes and it
-spends whatever the bank leaves. On the layouts built with the budgets above, the top used
-691.9 ps on ``u_bank3/wr_data[34]`` and 684.8 ps on ``u_bank2/ret0_valid``, over the budget,
-while every boundary path closed flat with at least 30.6 ps of setup slack. Holding the top to
-the budgets needs them as constraints in the top's own flow, which it does not have yet, so the
+spends whatever the bank leaves. In the clean pass of commit ``09382e7`` the top used 657.9 ps on
+``u_bank1/wr_data[223]``, over its 620 ps, while every boundary path closed flat with at least
+63.7 ps of setup slack (``runs/closure_pass.rst``). Holding the top to the budgets needs them as
+constraints in the top's own flow, which it does not have yet, so the
 miss stands in the pending list as ``bank_port_budgets``.
 
 Clocks
