@@ -27,6 +27,11 @@ top, second sign-off     sbm_top  e56a62b   sign-off          +43.5   0      +5.
 top, third pass          sbm_top  85b701f   global route      +40.5   0      +11.4 0        -     116,051     ``sbm_top_third_pass.rst``
 top, third pass          sbm_top  85b701f   GDS               +28.9   0      +7.0  -        0     116,051     ``sbm_top_third_pass.rst``
 top, third sign-off      sbm_top  85b701f   sign-off          +48.8   0      +6.1  -        -     116,051     ``sbm_top_third_pass.rst``
+bank, group budgets      sbm_bank aae26cd   GDS               +39.9   0      +13.0 -        0     -           ``plan.rst``, port budgets
+bank, M5 every 2.7 um    sbm_bank 09382e7   GDS               +72.9   0      +13.6 -        0     -           ``sbm_bank_grid.rst``
+clean pass               sbm_bank 09382e7   sign-off          +73.9   0      +13.1 -        0     14,995      ``closure_pass.rst``
+clean pass               sbm_top  09382e7   sign-off          +29.5   0      +9.4  -        0     116,257     ``closure_pass.rst``
+top, M7 every 5.4 um     sbm_top  2f4cdbd   GDS               +34.8   0      +3.9  -        0     116,008     ``sbm_top_grid.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
 The trial global route of the top was run by hand on the placed database, outside the flow,
@@ -36,4 +41,6 @@ rebuild on ``544ffdd`` gave the same figures. GDS rows give the routed, extracte
 and sign-off rows sign-off's own slack.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of the last whole
-sign-off run of each level: ``sbm_bank`` on ``e56a62b`` and ``sbm_top`` on ``85b701f``.
+sign-off run of each level, both from the clean pass of ``09382e7``. The GDS rows of this pass's
+changes give the ECO stage's worst slack on the final layout, and the first of them was built with
+the first split of the budgets, before they were raised (``doc/plan.rst``).

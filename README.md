@@ -16,85 +16,97 @@ unit's two register files south of it.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. `sbm_bank` gives SIGNOFF PASS,
-and `sbm_top` gives SIGNOFF OPEN: 28 checks pass, and only its mutant score, which stands in the
-pending list, is under the bar. The project's own checks pass on both levels, except the bank
-budget check (`make flat-budgets`): the routed top needs more than the bank's 200 ps setup budgets
-on the core and ring ports, although every boundary path closes flat. RTL is frozen at
-commit `54b5fd0`: a later RTL change needs a reason from a report, a review or a failing test.
+Release 1.0 is commit `09382e7`. The design is **not signed off**: `sbm_bank` gives SIGNOFF PASS,
+and `sbm_top` does not, because its IR drop was over its share and its mutant score is under the
+bar. The figures below come from one run on that commit: `make signoff` as one command in a clean
+clone with an empty build folder (75 minutes), then `make handoff check-handoff` and `signoff run
+--release` on each level (`runs/closure_pass.rst`).
 
-The figures come from commit `85b701f` (the RTL of `54b5fd0`). Its layouts were built from a
-clean build folder, the bank's on `e56a62b` with the same scripts. Both whole sign-off runs
-(`runs/sbm_bank_first_pass.rst`, `runs/sbm_top_third_pass.rst`) and the own checks
-(`doc/own_checks.rst`, `doc/flat_timing.rst`) ran on these layouts. Figures for the SRAMs rest
-on typical-only abstract models and are estimates.
+| Run on `09382e7` | Verdict |
+|---|---|
+| `make signoff`, `sbm_bank` | SIGNOFF PASS, 28 passed |
+| `make signoff`, `sbm_top` | SIGNOFF FAIL: 27 passed, failed: ir, open: mutants |
+| `make signoff`, own checks | all pass but `flat-budgets` (one bank budget exceeded) |
+| `make handoff check-handoff` | every view built, every hand-off SDC within 1 ps of the project's constraints |
+| `signoff run --release`, `sbm_bank` | SIGNOFF PASS, 29 passed |
+| `signoff run --release`, `sbm_top` | RELEASE_TOP_VERDICT |
 
-| Target | Limit | Measured | Run |
+After the release, commit `2f4cdbd` set the top's M7 power straps to every 5.4 um, and sign-off's
+power and IR checks on the rebuilt top read 2.43% on VSS against the 2.5% share
+(`runs/sbm_top_grid.rst`). A whole sign-off has not run on that grid. Figures for the SRAMs rest
+on typical-only models and are estimates.
+
+| Target | Limit | Measured on `09382e7` | Run |
 |---|---|---|---|
-| Core clock, bank | 943 ps, SS setup and FF hold | setup +214.7 ps, hold +13.2 ps | bank sign-off |
-| Core clock, top | 943 ps, SS setup and FF hold | setup +48.8 ps, hold +6.1 ps (shift), +7.4 ps (functional) | top sign-off |
-| Flat timing across both levels | no negative slack, both modes | setup +28.7 ps (SS), hold +3.4 ps (FF) | `make flat-timing` |
-| Bank boundary, each of the four placements | no negative slack | setup at least +109.9 ps (SS), hold at least +67.0 ps (FF) | `make flat-timing` |
-| Bank port budgets, all four placements | the top's side within each budget | hold and scan budgets held, setup exceeded: 556.7 ps on a core input against 200 | `make flat-budgets` |
-| Plane time (`plane_cycles`) | 144 cycles | 144 | bench `+test=workload`, sign-off's bench check |
-| First beat (`first_beat_cycles`) | 10 cycles | 10 | bench `+test=workload`, sign-off's bench check |
-| Cells, bank | about 22,000 (estimate) | 18,065 synthesized, 20,673 placed, 21,330 routed | `runs/bank_queue_depth.rst`, bank layout |
-| Cells, top | about 16,000 (estimate) | 22,985 synthesized, 29,756 placed, 37,277 routed | top layout, `make figures-top` |
-| Bank starting utilization | 53% | 53.0% | bank floorplan report |
-| Top outline | about 1.5:1 | 573.7 x 393.7 um, 1.46:1 | top floorplan report |
+| Core clock, bank | 943 ps, SS setup and FF hold | setup +73.9 ps, hold +13.1 ps | bank sign-off |
+| Core clock, top | 943 ps, SS setup and FF hold | setup +29.5 ps, hold +9.4 ps | top sign-off |
+| Flat timing across both levels | no negative slack, both modes, SS and FF | setup +13.6 ps (SS), hold +4.0 ps (FF) | `make flat-timing` |
+| Bank boundary, each of the four placements | no negative slack | setup at least +63.7 ps, hold at least +56.6 ps | `make flat-timing` |
+| Bank port budgets, all four placements | the top's side within each budget | 21 of 22 held; east pair's write data 657.9 ps against 620 | `make flat-budgets` |
+| Plane time (`plane_cycles`) | 144 cycles | 144 | top bench `+test=workload` |
+| First beat (`first_beat_cycles`) | 10 cycles | 10 | top bench `+test=workload` |
+| Cells, bank | about 22,000 (estimate) | 18,111 synthesized, 21,404 in the final layout | bank sign-off |
+| Cells, top | about 16,000 (estimate) | 22,910 synthesized, 41,312 in the final layout | top sign-off, `doc/plan.rst` |
+| Die area, bank | at most 28,000 um2 | 27,483 um2 (165.8 x 165.8 um) | bank sign-off |
+| Die area, top | at most 229,000 um2 | 225,841 um2 (573.7 x 393.7 um, 1.46:1) | top sign-off |
 | Plain channels between partitions | at most 12 um | none | `make figures-top` |
 | SLVT share of cells | at most 35% | 0% at both levels | `make figures-bank figures-top` |
-| Hold buffers | under 10% of cell area | bank 1.36%, top 6.85% | `make figures-bank figures-top` |
-| Insertion delay | at most 600 ps | bank 288 ps, hierarchy 507 ps (SS) | `make clock-table-top` |
-| Skew | 80 ps in a partition, 100 ps across | bank 65 ps, top 62 ps, hierarchy 69 ps (SS) | `make clock-table-top` |
-| Static IR drop, bank share | 0.5% | 0.18% on the top's workload, 0.62% (VSS) on the bank's own | bank sign-off, `runs/sbm_bank_design_bench.rst` |
-| Static IR drop, top share | 2.5% | 2.19% (VSS), 1.84% (VDD) | top sign-off |
-| Idle to load standard-cell power | at most 15% | 8.2% | `make idle-power-ratio` |
+| Hold buffers | under 10% of cell area | bank 1.48%, top 9.79% | `make figures-bank figures-top` |
+| Insertion delay | at most 600 ps | bank 292 ps, hierarchy 533 ps (SS) | `make clock-table-top` |
+| Skew | 80 ps in a partition, 100 ps across | bank 65 ps, top 71 ps, hierarchy 77 ps (SS) | `make clock-table-top` |
+| Static IR drop, bank share | 0.5% | 0.22% at 62.9 mW | bank sign-off |
+| Static IR drop, top share | 2.5% | 3.58% (VSS), 2.92% (VDD) at 285 mW; 2.43% and 1.99% on the grid of `2f4cdbd` | top sign-off, `runs/sbm_top_grid.rst` |
+| Idle to load standard-cell power | at most 15% | 8.4% (6.72 mW over 80.09 mW) | `make idle-power-ratio` |
 | Scan chains | every chain shifts | 25 chains, 26,554 flops | `make scan-shift-top` |
 | Control outputs after reset | none unknown | none, RTL and netlists | `make reset-x-check reset-x-check-netlist` |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 98.9% and 96.1% | sign-off's coverage check |
-| Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (the bank's own bench) | `runs/sbm_bank_design_bench.rst` |
-| Mutants, top | 26 of 30, 14 of 20 in control | 23 of 30, 15 of 20 | top sign-off |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.8% and 99.3% | sign-off's coverage check |
+| Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 by its design bench | bank sign-off |
+| Mutants, top | 26 of 30, 14 of 20 in control | 23 of 30, 16 of 20 | top sign-off |
 
 ### Clock table
 
-Insertion delay from the clock port to the registers and SRAMs, and skew, in ps, with the OCV
-derate. `make clock-table-top` ran with the scripts of commit `fb4b82c` on the layouts of
-`85b701f`. The SRAMs have typical-only timing views, so these are estimates. The full table is in
-`doc/plan.rst`.
+Insertion delay from the clock port to each sink and skew, in ps, late arrivals with the OCV
+derate, from `make clock-table-top` in the clean pass of `09382e7`. The SRAMs have typical-only
+timing views, so these are estimates. The full table is in `doc/plan.rst`.
 
 | Group | Insertion, SS | Skew, SS | Insertion, FF | Skew, FF | Limit |
 |---|---|---|---|---|---|
-| `sbm_top` registers and SRAMs | 440 to 502 | 62 | 268 to 311 | 43 | 600, skew 80 |
-| context SRAM, register files | 461; 440 to 442 | 0; 2 | 277; 274 to 276 | 0; 2 | 600, skew 80 |
-| `u_bank0` to `u_bank3` | 438 to 507 | 65 each | 277 to 312 | 34 each | 600, skew 80 |
-| bank SRAMs, by sub-bank (bank alone) | 222 to 229 | 1 | 136 to 139 | 0 | 600, skew 80 |
-| whole hierarchy, `clk` | 438 to 507 | 69 | 268 to 312 | 45 | 600, skew 100 |
-| whole hierarchy, `ring_clk` | 314 to 331 | 17 | 195 to 205 | 10 | 600, skew 100 |
+| `sbm_top` registers and SRAMs | 462 to 533 | 71 | 281 to 323 | 42 | 600, skew 80 |
+| context SRAM; register files | 462; 510 to 513 | 0; 2 | 281; 321 to 323 | 0; 2 | 600, skew 80 |
+| each of `u_bank0` to `u_bank3` | 457 to 526 | 65 | 282 to 317 | 31 | 600, skew 80 |
+| bank SRAMs by sub-bank (bank alone) | 227 to 233 | 1 | 137 to 143 | 0 | 600, skew 80 |
+| whole hierarchy, `clk` | 457 to 533 | 77 | 281 to 323 | 42 | 600, skew 100 |
+| whole hierarchy, `ring_clk` | 297 to 313 | 16 | 184 to 196 | 12 | 600, skew 100 |
 
 ### Idle power
 
-`make idle-power-ratio` ran with the scripts of commit `fb4b82c` on the layouts of `85b701f`. It
-simulates the testbench's workload on both levels' netlists and takes standard-cell power at
-typical, without the SRAMs, from the activity of two windows: load from 3017 to 4798 ns (ingress
-writes and XOR passes while both decoders stream) and idle from 5271 to 7271 ns (every port idle,
-the ring quiet). Load is 80.780 mW and idle 6.617 mW, 8.2%. At idle the root gates of the
-ingress, both egress units, the spine, the reference unit and each bank are closed, which stops
-23,180 of the 26,135 core registers and 34 of the 35 SRAMs. The port capture registers, wake
-logic, reset synchronizers, configuration crossings, the context SRAM and the ring keep running
-(`doc/own_checks.rst`).
+`make idle-power-ratio` simulates the testbench's workload on both levels' netlists and takes
+standard-cell power at typical, without the SRAMs, over two windows of that run: load from 3017 to
+4798 ns (ingress writes and XOR passes while both decoders stream) and idle from 5271 to 7271 ns
+(every port idle, the ring quiet). In the clean pass of `09382e7` load was 80.09 mW and idle
+6.72 mW, 8.4%. At idle the root gates of the ingress, both egress units, the spine, the reference
+unit and each bank are closed. The port capture registers, wake logic, reset synchronizers,
+configuration crossings, the context SRAM and the ring keep running (`doc/own_checks.rst`).
 
-Open items stand in `signoff/pending`:
+### Open items
 
-- `sbm_top:mutants:all`: 23 of 30 caught. The survivors need a second stored bank queue entry or
-  a credit kept over a core reset, which the top's credit rules never produce, or only hold clock
-  gates open, delay an operation by a cycle, or leave state that no output shows (from a reading
-  of the RTL, not proved; one is not analysed yet).
+These stand in `signoff/pending`, each with its figure and cause:
 
-The bank's design bench is its own testbench, `tb/sbm_bank_tb.sv`, which drives the bank's ports
-and alone catches 28 of 30 of the bank's mutants. The top's bench runs as the bank's extra bench.
-The top's synthesized netlist holds 22,985 cells against an estimate of 16,000, and its clock tree, repair and hold cells bring the
-routed top to 37,277. The design is neither padded nor cut to meet the estimates.
+- `sbm_top:mutants:all`: the top's bench catches 23 of 30 mutants (bar 26). From a reading of the
+  RTL, no port shows the survivors: three only hold clock gates open, and the rest need queue
+  depths or reset timing that the top can't produce, or change no value that the specification
+  fixes.
+- `bank_port_budgets`: the bank meets its budgets, but the top is not yet held to its side, and
+  needs 657.9 ps against 620 on the east pair's write data. Every boundary path closes flat.
+- `backlog_visibility`: under a long write backlog a stream can miss XORs still queued in a bank,
+  against the interface's five-cycle rule (`make bench-backlog`, `runs/backlog_faults.rst`).
+
+The top's IR drop failed in the release run and passes on the later grid by sign-off's own power
+and IR checks alone, so it needs the next whole run. The top's hold margin is small at its own
+ports (+9.4 ps in sign-off, +4.0 ps flat), and its hold buffers take 9.79% of cell area against
+the 10% limit. The top's cell count is explained in `doc/plan.rst`: the beat path takes half of
+the synthesized cells, and layout adds repair and hold buffers along the spine. The design is
+neither padded nor cut to meet the estimates.
 
 ## Using the repository
 
@@ -112,21 +124,21 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make gds-bank`, `make gds-top` | a level through clock tree, routing, fill, the ECO stage and GDS |
 | `make eco-bank`, `make eco-top` | a level through the timing ECO stage, which prints its report (`doc/integration.rst`) |
 | `make views-bank`, `make spef-bank`, `make spef-top` | the bank's LEF and Liberty views, and each level's SPEF |
+| `make handoff`, `make check-handoff` | every hand-off view of both levels in `build/handoff/`, and the check of the hand-off SDC |
+| `make test-handoff` | the hand-off check on its bad inputs |
 | `make flat-timing` | flat timing of the top with each bank's netlist and parasitics, and the boundary slack of each bank |
 | `make flat-budgets` | the top's side of each bank port budget, from the flat sessions' files |
 | `make scan-shift-top`, `make reset-x-check`, `make figures-top`, `make clock-table-top`, `make idle-power-ratio` | the own checks (`doc/own_checks.rst`) |
 | `make test-own-checks`, `make test-flat-timing` | each own check on its bad inputs from `tests/cases/` |
 | `make test-eco` | the ECO stage on a copy of the filled bank whose constraints make endpoints fail (outside CI) |
-| `make bench` | the twelve testbench runs in Verilator |
+| `make bench` | the twelve top testbench runs in Verilator |
+| `make bench-bank` | the bank testbench's runs |
+| `make bench-backlog` | the backlog run, which fails on one listed case |
 | `make bench-four-state` | the same runs under the four-state simulator |
 | `make model` | the Murphi model checks (outside CI) |
 
-`make signoff` ran as one command in a clean clone of commit `8143c8b`, with the same layouts
-and figures as above, in 93 minutes: `SIGNOFF PASS sbm_bank`, `SIGNOFF OPEN sbm_top` (open:
-mutants) and every own check passed. The bank budget check was added after that run and fails,
-so `make signoff` now ends with `failed: flat-budgets` until the budgets are re-derived. Sign-off's
-lock check has nothing to compare in such a clone, so it ran as not applicable there; it passes
-in the working repository and in CI.
+`make signoff SIGNOFF_RECORD=--record` writes the figures of a run whose layouts moved them to
+`runs/signoff.csv`, as the clean pass of `09382e7` did.
 
 `build/` holds every result and is never committed.
 
