@@ -212,6 +212,43 @@ bank, because the ring runs from bank to bank. The ring clock's 4 ns leave those
 slack (3122.8 ps at SS on the path through ``u_bank1/ring_in_data[2]``, the pin with the largest
 figure of that bank). The miss stands in ``signoff/pending`` as ``bank_port_budgets``.
 
+The setup budgets were then derived again by pin group from these figures (``doc/plan.rst``,
+bank port budgets). In the clean pass of commit ``09382e7`` (``runs/closure_pass.rst``) ``make
+flat-budgets`` gave:
+
+.. table:: The top's side of the bank's port budgets in ps, as the delay that the bank's constraints would need
+
+   ===========  ===========  ======  =======  =======  =======  =======  ========================  =======
+   Group        Delay        Budget  u_bank0  u_bank1  u_bank2  u_bank3  Worst pin                 Result
+   ===========  ===========  ======  =======  =======  =======  =======  ========================  =======
+   control      input -max   600     555.7    543.8    559.2    540.0    u_bank2/rst_n             within
+   control      input -min   0       114.6    101.4    119.2    107.9    u_bank1/rd0_valid         within
+   control      output -max  650     558.3    573.4    615.2    594.4    u_bank2/ret0_valid        within
+   control      output -min  -30     83.3     132.7    103.3    148.7    u_bank0/ret1_valid        within
+   return data  output -max  470     390.3    261.8    372.5    282.2    u_bank0/ret1_data[204]    within
+   return data  output -min  -30     7.7      2.3      5.4      -1.6     u_bank3/ret1_data[235]    within
+   ring         input -max   1500    525.5    675.2    828.3    686.6    u_bank2/ring_in_data[3]   within
+   ring         input -min   0       152.1    211.6    200.0    228.2    u_bank0/ring_in_data[6]   within
+   ring         output -max  1500    986.5    851.9    940.5    309.0    u_bank0/ring_out_valid    within
+   ring         output -min  -30     205.8    200.1    224.6    28.0     u_bank3/ring_out_data[7]  within
+   ring reset   input -max   700     489.8    366.1    494.7    371.5    u_bank2/ring_rst_n        within
+   ring reset   input -min   0       190.3    131.9    194.2    134.2    u_bank1/ring_rst_n        within
+   ring scan    input -max   3000    2391.9   2294.1   2401.6   2333.2   u_bank2/ring_scan_in      within
+   ring scan    input -min   0       152.1    108.5    159.4    129.5    u_bank1/ring_scan_in      within
+   ring scan    output -max  3000    2361.1   2382.2   2433.1   2413.0   u_bank2/ring_scan_out     within
+   ring scan    output -min  -30     158.3    176.2    180.0    180.9    u_bank0/ring_scan_out     within
+   scan         input -max   3000    2398.5   2373.6   2462.9   2385.9   u_bank2/scan_in[1]        within
+   scan         input -min   0       120.9    111.0    130.2    126.0    u_bank1/scan_in[2]        within
+   scan         output -max  3000    2531.4   2382.4   2453.3   2526.3   u_bank0/scan_out[1]       within
+   scan         output -min  -30     156.4    151.2    174.0    145.8    u_bank3/scan_out[3]       within
+   write data   input -max   620     347.6    657.9    352.0    654.6    u_bank1/wr_data[223]      exceeds
+   write data   input -min   0       30.3     160.7    28.9     157.1    u_bank2/wr_data[246]      within
+   ===========  ===========  ======  =======  =======  =======  =======  ========================  =======
+
+Every budget holds but the setup budget of the write data, where the east pair needs 657.9 ps
+against 620 ps. The top is timed against the banks' own views, so it is not held to its side of a
+budget, and this miss stays in ``signoff/pending`` as ``bank_port_budgets``.
+
 First pass
 ~~~~~~~~~~
 
