@@ -80,7 +80,8 @@ test-handoff: handoff
 	  name=$${entry%%|*}; rest=$${entry#*|}; level=$${rest%%|*}; rest=$${rest#*|}; mode=$${rest%%|*}; rest=$${rest#*|}; \
 	  script=$${rest%%|*}; expected=$${rest#*|}; \
 	  dir=$(HANDOFF)/cases/$$name; sdc=$$dir/$${level}_$$mode.sdc; rm -rf $$dir; mkdir -p $$dir; \
-	  if [ -n "$$script" ]; then sed -f $$script $(HANDOFF)/$$level/$${level}_$$mode.sdc > $$sdc; fi; \
+	  if [ -n "$$script" ]; then sed -f $$script $(HANDOFF)/$$level/$${level}_$$mode.sdc > $$sdc; \
+	    if cmp -s $(HANDOFF)/$$level/$${level}_$$mode.sdc $$sdc; then echo "$$name: $$script changes nothing"; failed=1; continue; fi; fi; \
 	  if ( $(call handoff_check,$${level},$${mode},$$sdc,$$dir) ) > $$dir/verdict.txt 2>&1; then \
 	    echo "$$name: the check PASSED a bad input"; failed=1; \
 	  elif grep -q -- "$$expected" $$dir/verdict.txt; then \
