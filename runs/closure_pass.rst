@@ -86,8 +86,24 @@ bank are set by the return data into the spine's return registers, which hold bu
 The smallest hold margins of the flat run lie at the top's own ports (``ring_in_data`` into the
 ring port register, +4.0 ps at FF), not at a bank boundary.
 
-What was not run
-----------------
+Tests of the own checks
+-----------------------
 
-``make test-own-checks``, ``make test-flat-timing``, ``make test-handoff`` and ``make test-eco``
-were not run on this commit. Each ran on the layouts of its own commit when it was written.
+``make test-flat-timing test-handoff test-eco test-own-checks`` ran afterwards in the same clone.
+Every case of ``test-flat-timing`` (9) and ``test-own-checks`` (13) failed as it should. Two
+tests did not pass:
+
+::
+
+    port_budget: the check PASSED a bad input
+    ECO REPORT: FAIL, failing endpoints after the repair, sbm_bank FAILING: 204 failing endpoints before, 180 after (worst -1207.1 ps)
+
+Both cases had been written against the bank's first budgets. The hand-off case replaced a
+``wr_valid`` budget of exactly 200 ps, which no longer exists, so it changed nothing and the
+check rightly passed the file. The ECO case raised the ring clock's setup uncertainty to 3.25 ns,
+which under the new 1.5 ns ring budgets left ring paths 1.2 ns short, beyond sizing and
+buffering. Commit ``99f175c`` makes the hand-off case replace whatever budget it finds, fails any
+case that leaves its file unchanged, and sets the ECO case to 2.06 ns. On the same layouts the
+hand-off case then failed as it should (setup differs by -481.3 ps), the unchanged old case was
+reported as changing nothing, and the ECO repaired 27 failing endpoints (3 setup, 24 hold) to
+none, with a worst slack of +7.9 ps.
