@@ -132,9 +132,9 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make test-own-checks`, `make test-flat-timing` | each own check on its bad inputs from `tests/cases/` |
 | `make test-eco` | the ECO stage on a copy of the filled bank whose constraints make endpoints fail (outside CI) |
 | `make bench` | the twelve top testbench runs in Verilator |
+| `make bench-four-state` | the same runs under the four-state simulator |
 | `make bench-bank` | the bank testbench's runs |
 | `make bench-backlog` | the backlog run, which fails on one listed case |
-| `make bench-four-state` | the same runs under the four-state simulator |
 | `make model` | the Murphi model checks (outside CI) |
 
 `make signoff SIGNOFF_RECORD=--record` writes the figures of a run whose layouts moved them to
