@@ -30,6 +30,14 @@ Results
     IDLE POWER RATIO: PASS, 8.4% (idle 6.724 mW over load 80.094 mW), limit 15%
     make signoff: failed: sbm_top flat-budgets
 
+The release runs, in the same build, with the release bars (extra benches don't count, and
+nothing may stand open):
+
+::
+
+    SIGNOFF PASS sbm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sbm_top (not signed off): 28 passed; failed: mutants, ir; not applicable: frozen, antenna, rebuilt, faults
+
 The reset check ran on the RTL and on the netlists, and the hand-off check passed for both
 levels and modes (the hand-off SDC's worst setup at SS and hold at FF equal the project's).
 

@@ -29,7 +29,7 @@ clone with an empty build folder (75 minutes), then `make handoff check-handoff`
 | `make signoff`, own checks | all pass but `flat-budgets` (one bank budget exceeded) |
 | `make handoff check-handoff` | every view built, every hand-off SDC within 1 ps of the project's constraints |
 | `signoff run --release`, `sbm_bank` | SIGNOFF PASS, 29 passed |
-| `signoff run --release`, `sbm_top` | RELEASE_TOP_VERDICT |
+| `signoff run --release`, `sbm_top` | SIGNOFF FAIL: 28 passed, failed: mutants, ir |
 
 After the release, commit `2f4cdbd` set the top's M7 power straps to every 5.4 um, and sign-off's
 power and IR checks on the rebuilt top read 2.43% on VSS against the 2.5% share
