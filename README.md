@@ -16,7 +16,7 @@ unit's two register files south of it.
 
 ## Status
 
-Release 1.0 is commit `09382e7`. The design is **not signed off**: `sbm_bank` gives SIGNOFF PASS,
+Release 1.0 is commit `09382e7` (tag `release-1.0`). The design is **not signed off**: `sbm_bank` gives SIGNOFF PASS,
 and `sbm_top` does not, because its IR drop was over its share and its mutant score is under the
 bar. The figures below come from one run on that commit: `make signoff` as one command in a clean
 clone with an empty build folder (75 minutes), then `make handoff check-handoff` and `signoff run
