@@ -254,7 +254,8 @@ Each egress port answers one request at a time. ``egN_req_ready`` is high while 
 idle, and drops for the whole answer once a request is accepted. It rises again after the
 answer's last beat is transferred, at most 16 cycles later.
 
-A request is checked at most 3 cycles after its acceptance. If its context is open and its plane
+A request is checked at most 3 cycles after its acceptance, unless it waits for an ingress
+backlog as described below. If its context is open and its plane
 is allocated and complete, the port streams the plane: 144 beats, ``egN_beat`` 0 to 143 in order,
 ``egN_error`` 0, and ``egN_last`` 1 on beat 143 alone. Otherwise the answer is one beat with
 ``egN_error`` 1, ``egN_last`` 1, ``egN_beat`` 0 and ``egN_data`` 0, and the ERROR_BEATS counter
@@ -264,14 +265,19 @@ Throughout a stream the port holds the plane, so the data that it returns is the
 stored when the request was checked, whatever commands follow. A request accepted 5 or more
 cycles after beat 143 of a write pass was accepted finds the plane complete. For an earlier
 request either answer is correct. Each beat of a stream reflects every write and XOR of that
-beat accepted 5 or more cycles before the request was accepted. A write or XOR pass to a plane
+beat accepted 5 or more cycles before the request was accepted. While bank queues hold the
+ingress back, the request's check waits until the ingress has written or dropped every beat
+accepted 5 or more cycles before the request, so these rules hold under any write backlog. The
+check and the first beat then come later than their bounds without contention. A write or XOR pass to a plane
 while it streams is allowed. The order is then free for each beat: the stream returns the beat
 either as it was before that pass's write of it or after, never a mix of bits.
 
 Without contention the first beat is valid on ``egN_valid`` at most 9 cycles after the request is
 accepted, so the decoder captures it at most 10 cycles after (``first_beat_cycles``). While the
 decoder keeps ``egN_ready`` high, the beats of a stream come one per cycle with no gap, also
-while the ingress port and the other egress port are busy.
+while the ingress port and the other egress port are busy. A gap can open only where a read of
+the stream waits in its bank behind queued writes of the same beat, which takes a write backlog
+on that beat.
 
 When both ports stream and their reads meet at one bank sub-bank, the stream whose request was
 accepted first (egress 0 if both were accepted in one cycle) keeps its rate. The other stream's
@@ -459,15 +465,20 @@ took it in. When two reads meet at a free sub-bank, the younger stream's read is
 later and its beat comes one cycle after the older one's.
 
 Writes take effect in their arrival order. A write has taken effect once its ``wr_credit`` pulse
-is seen, and a read that arrives after that returns the new value. A read that arrives together
-with a write of the same beat returns the old value, because reads win the sub-bank first. A
+is seen. A read returns its beat with every write and XOR of that beat that arrived at the bank
+in an earlier cycle: while such a write still waits in the write queue, the read waits behind it
+and leaves its sub-bank to the queue. A read that arrives together with a write of the same beat
+returns the old value if the read is served in the cycle after it arrived, since reads win the
+sub-bank first, and the new value if it waits longer. A
 core reset empties the queues and drops a pending XOR write-back, so a beat keeps its data over
 the reset only if its last write took effect some cycles before (the bank's testbench allows 64).
 The top never reads a beat across a core reset, since the reset frees every slot.
 
 Each cycle a sub-bank serves one access, chosen in this order: the older stream's read, the
-younger stream's read, the read half of an XOR, then a write or the write half of an XOR. A
-read or XOR of a beat whose XOR write-back is still pending gets the pending value.
+younger stream's read, the read half of an XOR, then a write or the write half of an XOR. A read
+that waits behind a queued write of its beat takes no part. A read or XOR of a beat whose XOR
+write-back is still pending gets the pending value. A read that waits behind a queued write is not
+counted in CONFLICTS; the write then proceeds when no other read holds the sub-bank.
 
 The bank takes ``ring_rst_n`` into the core through a synchronizer that asserts asynchronously.
 The core's copy of CONTROL is therefore back at 0x01 from the first ``clk`` edge after

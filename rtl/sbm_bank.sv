@@ -130,11 +130,13 @@ module sbm_bank
   logic [3:0]           read0_sub;
   logic                 read0_older;
   logic                 read0_grant;
+  logic                 read0_behind;
   logic                 read1_valid;
   logic [SLOT_BITS-1:0] read1_slot;
   logic [3:0]           read1_sub;
   logic                 read1_older;
   logic                 read1_grant;
+  logic                 read1_behind;
 
   always_comb begin
     for (int s = 0; s < SUB_BANKS; s++) begin
@@ -145,50 +147,59 @@ module sbm_bank
   end
 
   sbm_bank_write_queue u_write_queue (
-    .clk        (gated_clk),
-    .rst_n      (bank_rst_n),
-    .port_valid (port_wr_valid),
-    .port_xor   (port_wr_xor),
-    .port_slot  (port_wr_slot),
-    .port_sub   (port_wr_sub_select),
-    .port_data  (port_wr_data),
-    .head_valid (queue_valid),
-    .head_xor   (queue_xor),
-    .head_slot  (queue_slot),
-    .head_sub   (queue_sub),
-    .head_data  (queue_data),
-    .grant      (queue_grant),
-    .credit     (wr_credit),
-    .busy       (write_queue_busy)
+    .clk          (gated_clk),
+    .rst_n        (bank_rst_n),
+    .port_valid   (port_wr_valid),
+    .port_xor     (port_wr_xor),
+    .port_slot    (port_wr_slot),
+    .port_sub     (port_wr_sub_select),
+    .port_data    (port_wr_data),
+    .head_valid   (queue_valid),
+    .head_xor     (queue_xor),
+    .head_slot    (queue_slot),
+    .head_sub     (queue_sub),
+    .head_data    (queue_data),
+    .grant        (queue_grant),
+    .credit       (wr_credit),
+    .busy         (write_queue_busy),
+    .read0_slot   (read0_slot),
+    .read0_sub    (read0_sub),
+    .read1_slot   (read1_slot),
+    .read1_sub    (read1_sub),
+    .read0_behind (read0_behind),
+    .read1_behind (read1_behind)
   );
 
   sbm_bank_request_queue #(
     .WIDTH (SLOT_BITS + 4 + 1)
   ) u_read0_queue (
-    .clk          (gated_clk),
-    .rst_n        (bank_rst_n),
-    .port_valid   (port_rd0_valid),
-    .port_request ({port_rd0_slot, port_rd0_sub_select, port_rd0_older}),
-    .head_valid   (read0_valid),
-    .head_request ({read0_slot, read0_sub, read0_older}),
-    .grant        (read0_grant),
-    .stored       (read0_stored)
+    .clk            (gated_clk),
+    .rst_n          (bank_rst_n),
+    .port_valid     (port_rd0_valid),
+    .port_request   ({port_rd0_slot, port_rd0_sub_select, port_rd0_older}),
+    .head_valid     (read0_valid),
+    .head_request   ({read0_slot, read0_sub, read0_older}),
+    .grant          (read0_grant),
+    .stored         (read0_stored),
+    .stored_request ()
   );
 
   sbm_bank_request_queue #(
     .WIDTH (SLOT_BITS + 4 + 1)
   ) u_read1_queue (
-    .clk          (gated_clk),
-    .rst_n        (bank_rst_n),
-    .port_valid   (port_rd1_valid),
-    .port_request ({port_rd1_slot, port_rd1_sub_select, port_rd1_older}),
-    .head_valid   (read1_valid),
-    .head_request ({read1_slot, read1_sub, read1_older}),
-    .grant        (read1_grant),
-    .stored       (read1_stored)
+    .clk            (gated_clk),
+    .rst_n          (bank_rst_n),
+    .port_valid     (port_rd1_valid),
+    .port_request   ({port_rd1_slot, port_rd1_sub_select, port_rd1_older}),
+    .head_valid     (read1_valid),
+    .head_request   ({read1_slot, read1_sub, read1_older}),
+    .grant          (read1_grant),
+    .stored         (read1_stored),
+    .stored_request ()
   );
 
-  // Sub-bank arbiter
+  // Sub-bank arbiter. A read that waits for a stored write of its beat does not ask for its
+  // sub-bank, so the write can take it.
   logic                 write_grant;
   logic                 xor_grant;
   logic                 writeback_grant;
@@ -206,10 +217,10 @@ module sbm_bank
   logic [BEAT_BITS-1:0] writeback_data;
 
   sbm_bank_arbiter u_arbiter (
-    .read0_valid     (read0_valid),
+    .read0_valid     (read0_valid && !read0_behind),
     .read0_sub       (read0_sub),
     .read0_older     (read0_older),
-    .read1_valid     (read1_valid),
+    .read1_valid     (read1_valid && !read1_behind),
     .read1_sub       (read1_sub),
     .read1_older     (read1_older),
     .queue_valid     (queue_valid),

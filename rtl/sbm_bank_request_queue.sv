@@ -1,7 +1,8 @@
 // Request queue of the bank, used for each read queue and for the write queue's fields. The
 // port register is the tail and is the head while no entry is stored, so a request can reach
 // its SRAM in the cycle after it arrives. A request that is not granted at once moves into a
-// shift register whose entry 0 is the head.
+// shift register whose entry 0 is the head. The stored entries are outputs too, for the write
+// queue's check of reads against queued writes.
 module sbm_bank_request_queue
   import sbm_pkg::*;
 #(
@@ -17,7 +18,8 @@ module sbm_bank_request_queue
   output logic [WIDTH-1:0] head_request,
   input  logic             grant,
 
-  output logic [BANK_QUEUE_DEPTH-1:0] stored
+  output logic [BANK_QUEUE_DEPTH-1:0] stored,
+  output logic [BANK_QUEUE_DEPTH-1:0][WIDTH-1:0] stored_request
 );
 
   localparam int DEPTH = BANK_QUEUE_DEPTH;
@@ -87,6 +89,10 @@ module sbm_bank_request_queue
   end
 
   assign stored = entry_valid;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_stored_request
+    assign stored_request[i] = entry[i];
+  end
 
 `ifndef SYNTHESIS
   // Checks start after the first reset of at least eight edges. From a random start, the top's

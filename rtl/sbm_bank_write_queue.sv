@@ -1,7 +1,9 @@
 // Write queue. The kind, slot and sub-bank of each beat sit in a request queue whose head is a
 // register, for the arbiter. The 256 data bits stay in place in a ring of entries written at a
 // one-hot pointer on every port beat, so no late grant reaches them. A credit pulse follows
-// every beat that leaves for its sub-bank.
+// every beat that leaves for its sub-bank. A read of a beat that a stored entry writes waits until
+// that entry has left, so it returns every write and XOR of its beat that arrived in an earlier
+// cycle.
 module sbm_bank_write_queue
   import sbm_pkg::*;
 (
@@ -22,7 +24,15 @@ module sbm_bank_write_queue
   input  logic                 grant,
 
   output logic                 credit,
-  output logic                 busy
+  output logic                 busy,
+
+  // Reads at the heads of the read queues, and whether each waits for a stored write
+  input  logic [SLOT_BITS-1:0] read0_slot,
+  input  logic [3:0]           read0_sub,
+  input  logic [SLOT_BITS-1:0] read1_slot,
+  input  logic [3:0]           read1_sub,
+  output logic                 read0_behind,
+  output logic                 read1_behind
 );
 
   localparam int DEPTH = BANK_QUEUE_DEPTH;
@@ -32,6 +42,9 @@ module sbm_bank_write_queue
   logic [BEAT_BITS-1:0] stored_data;
   logic [DEPTH-1:0]     write_select;
   logic [DEPTH-1:0]     read_select;
+  logic [DEPTH-1:0][1 + SLOT_BITS + 4 - 1:0] stored_request;
+  logic [DEPTH-1:0]     read0_match;
+  logic [DEPTH-1:0]     read1_match;
 
   // Fields
   sbm_bank_request_queue #(
@@ -39,13 +52,27 @@ module sbm_bank_write_queue
   ) u_fields (
     .clk          (clk),
     .rst_n        (rst_n),
-    .port_valid   (port_valid),
-    .port_request ({port_xor, port_slot, port_sub}),
-    .head_valid   (head_valid),
-    .head_request ({head_xor, head_slot, head_sub}),
-    .grant        (grant),
-    .stored       (stored)
+    .port_valid     (port_valid),
+    .port_request   ({port_xor, port_slot, port_sub}),
+    .head_valid     (head_valid),
+    .head_request   ({head_xor, head_slot, head_sub}),
+    .grant          (grant),
+    .stored         (stored),
+    .stored_request (stored_request)
   );
+
+  // Reads behind stored writes of their beat. The entry's sub-bank and the read's are one-hot.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      read0_match[i] = stored[i] && stored_request[i][4 +: SLOT_BITS] == read0_slot
+                       && stored_request[i][3:0] == read0_sub;
+      read1_match[i] = stored[i] && stored_request[i][4 +: SLOT_BITS] == read1_slot
+                       && stored_request[i][3:0] == read1_sub;
+    end
+  end
+
+  assign read0_behind = |read0_match;
+  assign read1_behind = |read1_match;
 
   // Data
   always_comb begin

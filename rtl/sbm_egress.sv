@@ -3,7 +3,9 @@
 // go to the banks in beat order as far ahead as the read credits allow, and the returns are
 // popped in beat order. A popped beat passes the spine's pair register and lands one edge later
 // in the output register or a two-beat skid. The first pop waits one cycle after its beat
-// arrives, so a later read that loses its sub-bank once leaves no gap.
+// arrives, so a later read that loses its sub-bank once leaves no gap. The lookup waits until
+// the ingress has written or dropped every beat accepted 5 or more cycles before the request,
+// so the stream reflects those beats even while bank queues hold the ingress back.
 module sbm_egress
   import sbm_pkg::*;
 (
@@ -45,6 +47,12 @@ module sbm_egress
 
   output logic                        hold_end,
 
+  // Ingress progress: beats accepted 6 or more cycles ago, beats written or dropped, both
+  // counted modulo 32, and whether a beat accepted 6 or more cycles ago is still there
+  input  logic [4:0]                  ingress_accepted_old,
+  input  logic [4:0]                  ingress_retired,
+  input  logic                        ingress_old_outstanding,
+
   // Reads
   output logic                        read_valid,
   output logic [1:0]                  read_bank,
@@ -81,6 +89,11 @@ module sbm_egress
   logic [CTX_BITS-1:0]                request_ctx;
   logic [PLANE_BITS-1:0]              request_plane;
   logic                               lookup_wait;
+  logic                               lookup_pending;
+  logic [4:0]                         ingress_target;
+  logic [4:0]                         ingress_behind;
+  logic                               ingress_settled;
+  logic                               ingress_settled_late;
   logic                               streaming;
   logic                               error_load;
   logic                               answer_done;
@@ -149,8 +162,32 @@ module sbm_egress
 
   assign accepted = capture_valid;
 
+  // Ingress order. In the cycle after the request, the beats accepted 6 or more cycles ago are
+  // those accepted 5 or more cycles before it, and the ingress shows whether all have left. Later
+  // the port compares its own count of them with the ingress's count of beats that left, a cycle
+  // late, so the lookup may wait one cycle more than it must, never less. At most 5 beats are in
+  // the ingress at once, so a difference of 1 to 15 means that some of them are still there.
+  always_ff @(posedge gated_clk) begin
+    if (capture_valid) begin
+      ingress_target <= ingress_accepted_old;
+    end
+  end
+
+  assign ingress_behind = (capture_valid ? ingress_accepted_old : ingress_target) - ingress_retired;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      ingress_settled_late <= 1'b1;
+    end else begin
+      ingress_settled_late <= ingress_behind == '0 || ingress_behind[4];
+    end
+  end
+
+  assign ingress_settled = capture_valid ? !ingress_old_outstanding : ingress_settled_late;
+
   // Lookup
-  assign lookup_valid = capture_valid || lookup_wait;
+  assign lookup_pending = capture_valid || lookup_wait;
+  assign lookup_valid = lookup_pending && ingress_settled;
   assign lookup_ctx = request_ctx;
   assign lookup_plane = request_plane;
   assign error_load = lookup_done && !lookup_hold;
@@ -173,7 +210,7 @@ module sbm_egress
       end else if (answer_done) begin
         busy <= 1'b0;
       end
-      lookup_wait <= lookup_valid && !lookup_grant;
+      lookup_wait <= lookup_pending && !lookup_grant;
       if (first_issue) begin
         streaming <= 1'b1;
       end else if (stream_done) begin

@@ -64,6 +64,12 @@ module sbm_ingress
   output logic [BEAT_BITS-1:0]        write_data,
   input  logic [BANKS-1:0]            write_credit,
 
+  // Progress for the egress ports: beats accepted 6 or more cycles ago, beats written or
+  // dropped, both modulo 32, and whether a beat accepted 6 or more cycles ago is still here
+  output logic [4:0]                  accepted_old,
+  output logic [4:0]                  retired,
+  output logic                        old_outstanding,
+
   // Drop counters
   output logic [7:0]                  drop_closed,
   output logic [7:0]                  drop_plane,
@@ -206,6 +212,12 @@ module sbm_ingress
   logic [BANKS-1:0][CREDIT_BITS-1:0] credit_next;
   logic [BANKS-1:0]                  credit_left;
   logic                              credits_out;
+
+  // Progress
+  logic [3:0]                        accepted_delay;
+  logic [4:0]                        accepted_old_next;
+  logic [4:0]                        retired_next;
+  logic [4:0]                        old_behind;
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -437,6 +449,35 @@ module sbm_ingress
   assign write_slot = issue_slot;
   assign write_sub = issue_sub;
   assign write_data = issue_data;
+
+  // Progress. Each beat leaves the ingress in order, written when it issues or dropped when it
+  // leaves the check stage. A beat accepted in cycle a is counted in accepted_old from cycle
+  // a + 6, on the free clock, since the port registers run on it. At most 5 beats are in the
+  // ingress at once, so old_outstanding, registered from the next counts, is 1 when a difference
+  // of 1 to 15 shows that some beat accepted 6 or more cycles ago is still here.
+  assign accepted_old_next = accepted_old + 5'(accepted_delay[3]);
+  assign retired_next = retired + 5'(issue) + 5'(check_leave && !store);
+  assign old_behind = accepted_old_next - retired_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_delay <= '0;
+      accepted_old <= '0;
+      old_outstanding <= 1'b0;
+    end else begin
+      accepted_delay <= {accepted_delay[2:0], capture_valid};
+      accepted_old <= accepted_old_next;
+      old_outstanding <= old_behind != '0 && !old_behind[4];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      retired <= '0;
+    end else begin
+      retired <= retired_next;
+    end
+  end
 
   // Write credits. Whether the issue stage's bank holds a credit is registered a cycle ahead,
   // because the lookup request waits on the issue stage.

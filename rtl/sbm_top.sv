@@ -127,6 +127,9 @@ module sbm_top
   logic [1:0]                         write_sub;
   logic [BEAT_BITS-1:0]               write_data;
   logic [BANKS-1:0]                   write_credit;
+  logic [4:0]                         ingress_accepted_old;
+  logic [4:0]                         ingress_retired;
+  logic                               ingress_old_outstanding;
   logic [7:0]                         drop_closed;
   logic [7:0]                         drop_plane;
   logic [7:0]                         drop_order;
@@ -313,6 +316,9 @@ module sbm_top
     .write_sub        (write_sub),
     .write_data       (write_data),
     .write_credit     (write_credit),
+    .accepted_old     (ingress_accepted_old),
+    .retired          (ingress_retired),
+    .old_outstanding  (ingress_old_outstanding),
     .drop_closed      (drop_closed),
     .drop_plane       (drop_plane),
     .drop_order       (drop_order),
@@ -356,6 +362,9 @@ module sbm_top
       .link_done        (link_done[1 + n]),
       .link_next        (link_next[1 + n]),
       .hold_end         (hold_end[1 + n]),
+      .ingress_accepted_old (ingress_accepted_old),
+      .ingress_retired  (ingress_retired),
+      .ingress_old_outstanding (ingress_old_outstanding),
       .read_valid       (read_valid[n]),
       .read_bank        (read_bank[n]),
       .read_slot        (read_slot[n]),
