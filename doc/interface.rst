@@ -254,8 +254,7 @@ Each egress port answers one request at a time. ``egN_req_ready`` is high while 
 idle, and drops for the whole answer once a request is accepted. It rises again after the
 answer's last beat is transferred, at most 16 cycles later.
 
-A request is checked at most 3 cycles after its acceptance, unless it waits for an ingress
-backlog as described below. If its context is open and its plane
+A request is checked at most 3 cycles after its acceptance. If its context is open and its plane
 is allocated and complete, the port streams the plane: 144 beats, ``egN_beat`` 0 to 143 in order,
 ``egN_error`` 0, and ``egN_last`` 1 on beat 143 alone. Otherwise the answer is one beat with
 ``egN_error`` 1, ``egN_last`` 1, ``egN_beat`` 0 and ``egN_data`` 0, and the ERROR_BEATS counter
@@ -266,9 +265,10 @@ stored when the request was checked, whatever commands follow. A request accepte
 cycles after beat 143 of a write pass was accepted finds the plane complete. For an earlier
 request either answer is correct. Each beat of a stream reflects every write and XOR of that
 beat accepted 5 or more cycles before the request was accepted. While bank queues hold the
-ingress back, the request's check waits until the ingress has written or dropped every beat
-accepted 5 or more cycles before the request, so these rules hold under any write backlog. The
-check and the first beat then come later than their bounds without contention. A write or XOR pass to a plane
+ingress back, the stream's first read waits until the ingress has written or dropped every beat
+accepted 5 or more cycles before the request, so this rule holds under any write backlog. The
+first beat then comes later than its bound without contention. The check itself is not delayed,
+so its order with commands is as stated above. A write or XOR pass to a plane
 while it streams is allowed. The order is then free for each beat: the stream returns the beat
 either as it was before that pass's write of it or after, never a mix of bits.
 

@@ -3,7 +3,7 @@
 // go to the banks in beat order as far ahead as the read credits allow, and the returns are
 // popped in beat order. A popped beat passes the spine's pair register and lands one edge later
 // in the output register or a two-beat skid. The first pop waits one cycle after its beat
-// arrives, so a later read that loses its sub-bank once leaves no gap. The lookup waits until
+// arrives, so a later read that loses its sub-bank once leaves no gap. The first read waits until
 // the ingress has written or dropped every beat accepted 5 or more cycles before the request,
 // so the stream reflects those beats even while bank queues hold the ingress back.
 module sbm_egress
@@ -47,11 +47,10 @@ module sbm_egress
 
   output logic                        hold_end,
 
-  // Ingress progress: beats accepted 6 or more cycles ago, beats written or dropped, both
-  // counted modulo 32, and whether a beat accepted 6 or more cycles ago is still there
+  // Ingress progress: beats accepted 6 or more cycles ago, and beats written or dropped, both
+  // counted modulo 32
   input  logic [4:0]                  ingress_accepted_old,
   input  logic [4:0]                  ingress_retired,
-  input  logic                        ingress_old_outstanding,
 
   // Reads
   output logic                        read_valid,
@@ -89,11 +88,11 @@ module sbm_egress
   logic [CTX_BITS-1:0]                request_ctx;
   logic [PLANE_BITS-1:0]              request_plane;
   logic                               lookup_wait;
-  logic                               lookup_pending;
   logic [4:0]                         ingress_target;
   logic [4:0]                         ingress_behind;
   logic                               ingress_settled;
-  logic                               ingress_settled_late;
+  logic                               start_pending;
+  logic [SLOT_BITS-1:0]               start_slot;
   logic                               streaming;
   logic                               error_load;
   logic                               answer_done;
@@ -163,10 +162,10 @@ module sbm_egress
   assign accepted = capture_valid;
 
   // Ingress order. In the cycle after the request, the beats accepted 6 or more cycles ago are
-  // those accepted 5 or more cycles before it, and the ingress shows whether all have left. Later
-  // the port compares its own count of them with the ingress's count of beats that left, a cycle
-  // late, so the lookup may wait one cycle more than it must, never less. At most 5 beats are in
-  // the ingress at once, so a difference of 1 to 15 means that some of them are still there.
+  // those accepted 5 or more cycles before it. At most 5 beats are in the ingress at once, so a
+  // difference of 1 to 15 between them and the beats that left means that some are still there.
+  // The result is registered, so the first read may wait a cycle more than it must, never less.
+  // The lookup itself is never delayed, so commands and RELEASE keep their order with the request.
   always_ff @(posedge gated_clk) begin
     if (capture_valid) begin
       ingress_target <= ingress_accepted_old;
@@ -177,21 +176,35 @@ module sbm_egress
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      ingress_settled_late <= 1'b1;
+      ingress_settled <= 1'b1;
     end else begin
-      ingress_settled_late <= ingress_behind == '0 || ingress_behind[4];
+      ingress_settled <= ingress_behind == '0 || ingress_behind[4];
     end
   end
 
-  assign ingress_settled = capture_valid ? !ingress_old_outstanding : ingress_settled_late;
-
   // Lookup
-  assign lookup_pending = capture_valid || lookup_wait;
-  assign lookup_valid = lookup_pending && ingress_settled;
+  assign lookup_valid = capture_valid || lookup_wait;
   assign lookup_ctx = request_ctx;
   assign lookup_plane = request_plane;
   assign error_load = lookup_done && !lookup_hold;
-  assign first_issue = lookup_done && lookup_hold;
+  assign first_issue = ((lookup_done && lookup_hold) || start_pending) && ingress_settled;
+
+  // A held plane whose first read must wait keeps its head slot here
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else if (lookup_done && lookup_hold && !ingress_settled) begin
+      start_pending <= 1'b1;
+    end else if (first_issue) begin
+      start_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (lookup_done) begin
+      start_slot <= lookup_head;
+    end
+  end
 
   // Answer
   assign deq = out_valid_reg && out_ready;
@@ -210,7 +223,7 @@ module sbm_egress
       end else if (answer_done) begin
         busy <= 1'b0;
       end
-      lookup_wait <= lookup_pending && !lookup_grant;
+      lookup_wait <= lookup_valid && !lookup_grant;
       if (first_issue) begin
         streaming <= 1'b1;
       end else if (stream_done) begin
@@ -229,14 +242,15 @@ module sbm_egress
   assign stream_issue = streaming && issue_index != END_BEAT && credit_available[issue_index[1:0]]
                         && (!issue_chain_start || next_valid);
 
-  // The head slot goes from the context memory straight to the spine for beat 0
+  // The head slot goes from the context memory straight to the spine for beat 0, unless the first
+  // read waited
   assign read_valid = first_issue || stream_issue;
   assign read_bank = issue_index[1:0];
   assign read_sub = issue_index[3:2];
 
   always_comb begin
     if (first_issue) begin
-      read_slot = lookup_head;
+      read_slot = start_pending ? start_slot : lookup_head;
     end else if (issue_chain_start) begin
       read_slot = next_slot;
     end else begin

@@ -64,11 +64,10 @@ module sbm_ingress
   output logic [BEAT_BITS-1:0]        write_data,
   input  logic [BANKS-1:0]            write_credit,
 
-  // Progress for the egress ports: beats accepted 6 or more cycles ago, beats written or
-  // dropped, both modulo 32, and whether a beat accepted 6 or more cycles ago is still here
+  // Progress for the egress ports: beats accepted 6 or more cycles ago, and beats written or
+  // dropped, both modulo 32
   output logic [4:0]                  accepted_old,
   output logic [4:0]                  retired,
-  output logic                        old_outstanding,
 
   // Drop counters
   output logic [7:0]                  drop_closed,
@@ -215,9 +214,6 @@ module sbm_ingress
 
   // Progress
   logic [3:0]                        accepted_delay;
-  logic [4:0]                        accepted_old_next;
-  logic [4:0]                        retired_next;
-  logic [4:0]                        old_behind;
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -452,22 +448,14 @@ module sbm_ingress
 
   // Progress. Each beat leaves the ingress in order, written when it issues or dropped when it
   // leaves the check stage. A beat accepted in cycle a is counted in accepted_old from cycle
-  // a + 6, on the free clock, since the port registers run on it. At most 5 beats are in the
-  // ingress at once, so old_outstanding, registered from the next counts, is 1 when a difference
-  // of 1 to 15 shows that some beat accepted 6 or more cycles ago is still here.
-  assign accepted_old_next = accepted_old + 5'(accepted_delay[3]);
-  assign retired_next = retired + 5'(issue) + 5'(check_leave && !store);
-  assign old_behind = accepted_old_next - retired_next;
-
+  // a + 6, on the free clock, since the port registers run on it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted_delay <= '0;
       accepted_old <= '0;
-      old_outstanding <= 1'b0;
     end else begin
       accepted_delay <= {accepted_delay[2:0], capture_valid};
-      accepted_old <= accepted_old_next;
-      old_outstanding <= old_behind != '0 && !old_behind[4];
+      accepted_old <= accepted_old + 5'(accepted_delay[3]);
     end
   end
 
@@ -475,7 +463,7 @@ module sbm_ingress
     if (!rst_n) begin
       retired <= '0;
     end else begin
-      retired <= retired_next;
+      retired <= retired + 5'(issue) + 5'(check_leave && !store);
     end
   end
 

@@ -129,7 +129,6 @@ module sbm_top
   logic [BANKS-1:0]                   write_credit;
   logic [4:0]                         ingress_accepted_old;
   logic [4:0]                         ingress_retired;
-  logic                               ingress_old_outstanding;
   logic [7:0]                         drop_closed;
   logic [7:0]                         drop_plane;
   logic [7:0]                         drop_order;
@@ -318,7 +317,6 @@ module sbm_top
     .write_credit     (write_credit),
     .accepted_old     (ingress_accepted_old),
     .retired          (ingress_retired),
-    .old_outstanding  (ingress_old_outstanding),
     .drop_closed      (drop_closed),
     .drop_plane       (drop_plane),
     .drop_order       (drop_order),
@@ -364,7 +362,6 @@ module sbm_top
       .hold_end         (hold_end[1 + n]),
       .ingress_accepted_old (ingress_accepted_old),
       .ingress_retired  (ingress_retired),
-      .ingress_old_outstanding (ingress_old_outstanding),
       .read_valid       (read_valid[n]),
       .read_bank        (read_bank[n]),
       .read_slot        (read_slot[n]),
