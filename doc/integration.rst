@@ -378,8 +378,6 @@ Open items
   spare (``runs/sbm_top_grid.rst``). A whole sign-off on that grid has not run yet.
 * The top is not held to the bank's setup budgets. The east pair's write data needs 657.9 ps
   against 620, although every boundary path closes (``bank_port_budgets`` in the pending list).
-* A stream can miss XORs that still wait in a bank's write queue under a long write backlog,
-  against the interface's five-cycle rule (``backlog_visibility``, ``runs/backlog_faults.rst``).
 * Hold margins are small at the top's own ports: +9.4 ps at FF in sign-off and +4.0 ps flat,
   on ``ring_in_data`` into the ring port register. Hold buffers take 9.79% of the top's cell
   area, against the limit of 10%.

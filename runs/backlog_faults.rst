@@ -42,3 +42,39 @@ cycles and passes. A shorter pulse is outside the specification and was not test
 
 The runs were made with the bench at ``cd99c37`` and the RTL fix and reset width at the commit
 that brought this record.
+
+Stream order under a backlog
+----------------------------
+
+The second fault was fixed in ``e2f8320`` in two parts. A bank read now waits while the bank's
+write queue holds a write of its beat (part A), and the egress lookup waits until the ingress has
+written or dropped every beat accepted 5 or more cycles before the request (part B). The backlog
+cases had needed only part A, so a case was added that needs both. Beat 0 of a plane is written or
+XORed once among 16 to 28 same-beat XORs of another plane, which bank 0 takes at most every other
+cycle, and the plane is requested exactly 5 cycles after that beat. Bank 0's write queue then holds
+only the other plane's XORs while the beat still waits in the ingress. The backlog cases now end
+the xor run, so the sign-off runs cover them, and ``make bench-backlog`` runs them alone.
+
+Each part was removed in a scratch copy of the RTL (the lookup without its ingress wait, or
+``read0_behind`` and ``read1_behind`` tied to 0), and the xor run was repeated on each copy:
+
+========================== ============= ===============================================
+RTL                        xor run       Failing cases
+========================== ============= ===============================================
+``e2f8320``                BENCH PASS    none
+without part B             16 errors     all 8 trials of ``case_ingress_held_beat``
+without part A             18 errors     those 8 trials and ``case_backlog_visibility``
+========================== ============= ===============================================
+
+Every failure is beat 0 of the requested plane returned without the last write or XOR::
+
+    ERROR at 17949.533 ns: egress 0: ctx 13 plane 0 beat 0 returned 0xba2560c1..., expected 0x0a167156...
+    ERROR at 18090.040 ns: stream requested 5 cycles after a XOR of its beat 0 held in the ingress
+    behind 16 XORs (trial 0): 1 beats on eg0 differ from the expected data
+
+A second case requests a plane 5 cycles after beat 143 of a write pass that starts directly behind
+same-beat XORs, and must stream the pass. It passes on all three versions of the RTL. A write pass
+gives each bank a beat only every fourth cycle, so the backlog has drained long before beat 143,
+and beat 143 left the check stage two cycles after its acceptance in every trial. The rule that a
+request 5 cycles after beat 143 finds the plane complete is therefore checked only at its bound
+without a backlog, and no top-level input was found that holds beat 143 in the ingress longer.

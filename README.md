@@ -98,8 +98,6 @@ These stand in `signoff/pending`, each with its figure and cause:
   fixes.
 - `bank_port_budgets`: the bank meets its budgets, but the top is not yet held to its side, and
   needs 657.9 ps against 620 on the east pair's write data. Every boundary path closes flat.
-- `backlog_visibility`: under a long write backlog a stream can miss XORs still queued in a bank,
-  against the interface's five-cycle rule (`make bench-backlog`, `runs/backlog_faults.rst`).
 
 The top's IR drop failed in the release run and passes on the later grid by sign-off's own power
 and IR checks alone, so it needs the next whole run. The top's hold margin is small at its own
@@ -134,7 +132,7 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make bench` | the twelve top testbench runs in Verilator |
 | `make bench-four-state` | the same runs under the four-state simulator |
 | `make bench-bank` | the bank testbench's runs |
-| `make bench-backlog` | the backlog run, which fails on one listed case |
+| `make bench-backlog` | the backlog cases alone, which also end the xor run |
 | `make model` | the Murphi model checks (outside CI) |
 
 `make signoff SIGNOFF_RECORD=--record` writes the figures of a run whose layouts moved them to
