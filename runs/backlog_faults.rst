@@ -63,7 +63,8 @@ RTL                        xor run       Failing cases
 ========================== ============= ===============================================
 ``e2f8320``                BENCH PASS    none
 without part B             16 errors     all 8 trials of ``case_ingress_held_beat``
-without part A             18 errors     those 8 trials and ``case_backlog_visibility``
+without part A             24 errors     those 8 trials, ``case_backlog_visibility`` and
+                                         ``case_own_beat_backlog``
 ========================== ============= ===============================================
 
 Every failure is beat 0 of the requested plane returned without the last write or XOR::
@@ -78,3 +79,11 @@ gives each bank a beat only every fourth cycle, so the backlog has drained long 
 and beat 143 left the check stage two cycles after its acceptance in every trial. The rule that a
 request 5 cycles after beat 143 finds the plane complete is therefore checked only at its bound
 without a backlog, and no top-level input was found that holds beat 143 in the ingress longer.
+
+A third case XORs beat 0 of a plane 40 times back to back and requests the same plane 6 to 24
+cycles after the last XOR. Its read of beat 0 then waits behind the queued XORs, and in its first
+trial runs the first beat came 14 and 12 cycles after requests at 8 and 10 cycles. The bench had
+counted those streams as uncontended, since no beat was accepted in the 8 cycles before them, and
+failed them against the first-beat bound. A request within 24 cycles of the ingress holding a beat
+back now counts as contended, which exempts 8 streams of the xor run and none of the other runs.
+Without part A this case fails at 6, 8 and 10 cycles.
