@@ -104,6 +104,7 @@ $(TOP)/stamps/synth.$(sbm_top_synth_key): $(call stamp,sbm_bank,views)
 
 # Top layout, with the bank views in place of the banks
 TOP_SETTINGS := flow/sbm_top.tcl constraints/sbm_top.sdc
+TOP_BUDGETS := flow/budgets.tcl constraints/sbm_bank_budgets.tcl
 $(eval $(call layout_rule,sbm_top,1_floorplan,synth,$(TOP_SETTINGS),flow/1_floorplan_top.tcl))
 $(eval $(call layout_rule,sbm_top,2_macros,1_floorplan,$(TOP_SETTINGS),flow/2_macros_top.tcl))
 $(eval $(call layout_rule,sbm_top,3_pins,2_macros,$(TOP_SETTINGS) flow/pins.tcl,flow/3_pins_top.tcl))
@@ -113,8 +114,8 @@ $(eval $(call layout_rule,sbm_top,6_global_place,5_scan_swap,$(TOP_SETTINGS)))
 $(eval $(call layout_rule,sbm_top,7_scan_stitch,6_global_place,$(TOP_SETTINGS) flow/scan.tcl))
 $(eval $(call layout_rule,sbm_top,8_detail_place,7_scan_stitch,$(TOP_SETTINGS)))
 $(eval $(call layout_rule,sbm_top,9_clock_tree,8_detail_place,$(TOP_SETTINGS) flow/clocks.tcl,flow/9_clock_tree_top.tcl))
-$(eval $(call layout_rule,sbm_top,10_post_cts_repair,9_clock_tree,$(TOP_SETTINGS)))
-$(eval $(call layout_rule,sbm_top,11_global_route,10_post_cts_repair,$(TOP_SETTINGS)))
+$(eval $(call layout_rule,sbm_top,10_post_cts_repair,9_clock_tree,$(TOP_SETTINGS) $(TOP_BUDGETS)))
+$(eval $(call layout_rule,sbm_top,11_global_route,10_post_cts_repair,$(TOP_SETTINGS) $(TOP_BUDGETS)))
 $(eval $(call layout_rule,sbm_top,12_detail_route,11_global_route,$(TOP_SETTINGS)))
 $(eval $(call layout_rule,sbm_top,13_fill,12_detail_route,$(TOP_SETTINGS)))
 $(eval $(call layout_rule,sbm_top,14_eco,13_fill,$(TOP_SETTINGS)))

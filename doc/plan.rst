@@ -501,13 +501,23 @@ the setup uncertainty, less 200 ps, less its slack. The ring data budgets are se
 4 ns ring period. The hold budgets and the scan budgets hold with margin in every placement and
 are unchanged.
 
-These budgets are met by the bank, but the top's side is not held to them. The top is timed
-against the banks' own timing views, so its repair stops once a boundary path closes and it
-spends whatever the bank leaves. In the clean pass of commit ``09382e7`` the top used 657.9 ps on
-``u_bank1/wr_data[223]``, over its 620 ps, while every boundary path closed flat with at least
-63.7 ps of setup slack (``runs/closure_pass.rst``). Holding the top to the budgets needs them as
-constraints in the top's own flow, which it does not have yet, so the
-miss stands in the pending list as ``bank_port_budgets``.
+These budgets are met by the bank. The top, though, is timed against the banks' own views, so
+its repair would stop once a boundary path closes and spend whatever the bank leaves over. In the
+clean pass of commit ``09382e7`` it used 657.9 ps on ``u_bank1/wr_data[223]``, over its 620 ps,
+while every boundary path still closed flat (``runs/closure_pass.rst``).
+
+The top's flow therefore holds its side to the setup budgets itself (``flow/budgets.tcl``, in the
+repair after the tree and at global route). Each core pin of each bank gets a max delay that moves
+the pin's required time to where the budget puts it: for an input, the bank's mean register clock
+arrival plus the budget, less a 10 ps margin; for an output, a required time that still takes data
+which the bank gives as late as the period after that mean, less the budget and the setup
+uncertainty, plus the margin. The mean comes from the bank's own views, where the bank's
+build writes its mean register clock arrival after the clock pin (255 ps at SS). A max delay in
+place of the period moves the required time by the difference, so one figure a pin does it, and
+the larger of the rise and fall figures is taken. The exceptions only tighten, and they are taken
+off again before the stage reports, so sign-off and the stage reports time the top without them.
+The ring and scan pins keep hundreds of ps against their budgets in every placement and are left
+out. ``make flat-budgets`` still measures every budget on the final layouts.
 
 Clocks
 ------

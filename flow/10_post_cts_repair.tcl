@@ -19,6 +19,12 @@ read_sdc $sdc
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 set_false_path -setup -from [get_ports scan_in*]
 
+# The top keeps to its side of the bank port budgets
+if {$level eq "sbm_top"} {
+  set budget_stage 10
+  source flow/budgets.tcl
+}
+
 repair_timing -setup -setup_margin $repair(setup_margin)
 
 # Hold, with the delay cells that the cell list otherwise bars
@@ -29,6 +35,11 @@ set_dont_use [get_lib_cells $repair(hold_cells)]
 
 detailed_placement
 check_placement
+if {$level eq "sbm_top"} {
+  foreach reset $budget_resets {
+    unset_path_exceptions {*}$reset
+  }
+}
 estimate_parasitics -placement
 
 # Reports

@@ -16,6 +16,12 @@ read_sdc $sdc
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 set_false_path -setup -from [get_ports scan_in*]
 
+# The top keeps to its side of the bank port budgets
+if {$level eq "sbm_top"} {
+  set budget_stage 11
+  source flow/budgets.tcl
+}
+
 repair_design
 repair_timing -setup -setup_margin $repair(setup_margin)
 unset_dont_use [get_lib_cells $repair(hold_cells)]
@@ -23,6 +29,11 @@ repair_timing -hold -hold_margin $repair(hold_margin)
 set_dont_use [get_lib_cells $repair(hold_cells)]
 detailed_placement
 check_placement
+if {$level eq "sbm_top"} {
+  foreach reset $budget_resets {
+    unset_path_exceptions {*}$reset
+  }
+}
 
 # Route again over the repaired cells
 global_route -congestion_report_file $reports/11_congestion.rpt

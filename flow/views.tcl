@@ -42,6 +42,35 @@ if {$routed} {
 }
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
+# Mean clock arrival at the block's registers after its clock port, midway between early and late,
+# for the port budgets of the level above. SRAMs and clock gates are not registers of the tree.
+proc early_late {text clock} {
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] ||
+      ![string is double -strict $early] || ![string is double -strict $late]} {
+    error "views: no rising $clock arrival in: $text"
+  }
+  expr {($early + $late) / 2}
+}
+set clock_file [open $views/${design}_clock_$corner.txt w]
+foreach clock {clk ring_clk} {
+  with_output_to_variable text { report_arrival -digits 3 [get_ports $clock] }
+  set port_arrival [early_late $text $clock]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell_name in $macro_cells || [string match ICG* $cell_name]} continue
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    set sum [expr {$sum + [early_late $text $clock]}]
+    incr count
+  }
+  if {!$count} {
+    error "views: no $clock registers"
+  }
+  puts $clock_file "$clock [format %.1f [expr {$sum / $count - $port_arrival}]] $count"
+}
+close $clock_file
+
 # Power of the block's own cells at this corner, and its macros by master, for the grid analysis of
 # the level above, which adds the macros at the specification's figures
 with_output_to_variable power_json { report_power -format json }
