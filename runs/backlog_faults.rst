@@ -3,8 +3,9 @@ Faults found by the backlog run
 
 The top bench's xor run was extended so that bank 0's write queue fills to its five entries
 beside two streams that meet on one sub-bank. A further run, ``+test=backlog`` (``make
-bench-backlog``, outside sign-off's twelve runs), pushes the ingress into a long write backlog
-on purpose. On the RTL of ``54b5fd0`` it failed three ways.
+bench-backlog``), pushes the ingress into a long write backlog on purpose. It stood outside
+sign-off's twelve runs while it failed, and its cases now end the xor run. On the RTL of
+``54b5fd0`` it failed three ways.
 
 ============================================== ============================== =====================
 Case                                           Cause                          State
@@ -14,8 +15,8 @@ behind them: the last beat never reached the   cleared whenever the empty     ``
 bank                                           check stage advanced, so a
                                                beat that waited alone for a
                                                write credit was dropped
-24 queued XORs of beat 0, then a stream        a bank read does not wait for  open, pending row
-requested exactly 5 cycles after the last      older writes of its slot that  ``backlog_visibility``
+24 queued XORs of beat 0, then a stream        a bank read does not wait for  fixed in the bank and
+requested exactly 5 cycles after the last      older writes of its slot that  the egress (below)
 one: beat 0 lacks the queued XORs              still sit in the write queue
 a core reset pulse of 0.2 ns, between two      a pulse that no clock edge     specified: each reset
 edges: a write credit from before the reset    sees leaves the ingress and    now stays asserted for
@@ -31,10 +32,8 @@ the backlog run's first case passes.
 
 The second fault breaks the interface's rule that every beat of a stream reflects each write and
 XOR of that beat accepted 5 or more cycles before the request. It shows only while a bank's write
-queue holds writes to the slot that a stream reads, which needs a write backlog on that bank. The
-fix is a check in the bank's arbiter that holds a read behind older writes of the same slot and
-sub-bank, an RTL change in the hardened bank that was not made here. The case stays in the backlog
-run and fails.
+queue holds writes to the slot that a stream reads, which needs a write backlog on that bank. It
+was first left open as a pending item, and is fixed as the next section describes.
 
 The third case put the reset low for 0.2 ns without a clock edge. The interface now requires each
 reset to stay asserted for at least four cycles of its clock, and the case holds it for four
@@ -46,17 +45,22 @@ that brought this record.
 Stream order under a backlog
 ----------------------------
 
-The second fault was fixed in ``e2f8320`` in two parts. A bank read now waits while the bank's
-write queue holds a write of its beat (part A), and the egress lookup waits until the ingress has
-written or dropped every beat accepted 5 or more cycles before the request (part B). The backlog
+The second fault was fixed in two parts. A bank read now waits while the bank's write queue holds
+a write of its beat (part A, ``e2f8320``), and the egress waits until the ingress has written or
+dropped every beat accepted 5 or more cycles before the request (part B). In ``e2f8320`` part B
+delayed the request's lookup. That could put the lookup after a RELEASE accepted 4 or more cycles
+after the request and answer an error beat, against the order that the interface gives requests
+and RELEASE, so ``66309d1`` keeps the lookup at its time and delays only beat 0's read. The backlog
 cases had needed only part A, so a case was added that needs both. Beat 0 of a plane is written or
 XORed once among 16 to 28 same-beat XORs of another plane, which bank 0 takes at most every other
 cycle, and the plane is requested exactly 5 cycles after that beat. Bank 0's write queue then holds
 only the other plane's XORs while the beat still waits in the ingress. The backlog cases now end
 the xor run, so the sign-off runs cover them, and ``make bench-backlog`` runs them alone.
 
-Each part was removed in a scratch copy of the RTL (the lookup without its ingress wait, or
-``read0_behind`` and ``read1_behind`` tied to 0), and the xor run was repeated on each copy:
+Each part was removed in a scratch copy of the RTL of ``e2f8320`` (the lookup without its ingress
+wait, or ``read0_behind`` and ``read1_behind`` tied to 0), and the xor run was repeated on each
+copy. On ``66309d1`` part B was removed again (beat 0's read without its wait), and the xor run
+failed the same 8 trials with the same first lines:
 
 ========================== ============= ===============================================
 RTL                        xor run       Failing cases
