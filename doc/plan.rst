@@ -252,29 +252,38 @@ below count stored entries.
 ============================ ========= ===================================== ========================
 Queue                        Deepest   Limited by                            Reached in
 ============================ ========= ===================================== ========================
-read queue, older stream     0         reads of the older stream win         every run with streams
-read queue, younger stream   1         one read per bank every fourth cycle  ``+test=workload``,
-                                                                             ``+test=xor``
+read queue, either stream    5         read credits of the bank and port,    3 in ``+test=xor``
+                                       once a read waits behind queued
+                                       writes of its beat
+read queue, without a        0 and 1   older reads win, one read per bank    every run with streams
+write backlog                          every fourth cycle
 return FIFO                  5         read credits of the bank and port     ``+test=xor``,
                                                                              ``+test=release``
-write queue, bank 0          5         write credits of the bank             ``+test=xor``
+write queue, bank 0          5         write credits of the bank             ``+test=xor``,
+                                                                             ``+test=core_reset``
 ============================ ========= ===================================== ========================
 
 Read queues
 ~~~~~~~~~~~
 
 An egress port issues at most one read per cycle, in beat order, and beat ``b`` goes to bank
-``b[1:0]``, so a bank sees a read of one port at most every fourth cycle. The older stream's
-read wins its sub-bank over everything else, so it is granted in the cycle it arrives and is
-never stored. A younger read is stored only when the older stream's read of the same sub-bank
-arrives in the same cycle. In the next cycle the older stream has no read for that bank, so the
-stored read is granted at once. Top-level traffic therefore never stores a second entry in a
-read queue.
+``b[1:0]``, so a bank sees a read of one port at most every fourth cycle. Without a write backlog
+on the beat that it reads, the older stream's read wins its sub-bank over everything else, so it
+is granted in the cycle it arrives and is never stored. A younger read is stored only when the
+older stream's read of the same sub-bank arrives in the same cycle. In the next cycle the older
+stream has no read for that bank, so the stored read is granted at once.
 
-The read queues still have five entries, because the bank is specified and signed off at its
-own ports. There a read credit allows five reads in flight per port whatever order they come
-in, and the bank's own testbench fills the queues. One entry would tie the hardened bank to the
-beat-order issue of this top.
+A read that arrives while the bank's write queue holds a write of its beat waits until that write
+has left. The stream's later reads of the bank queue up behind it, and its pops stop at the
+waiting beat, so no read credit of that bank comes back. The queue can therefore fill to the
+port's five read credits, for either stream. Same-beat XORs, which the bank takes at most every
+other cycle, give the longest waits. The xor run's backlog cases store three reads in bank 0's
+read queue of egress 0 (counted by a probe of the stored entries in each run, not by the bench
+itself), and no run yet fills one.
+
+The read queues have five entries in any case, because the bank is specified and signed off at
+its own ports. There a read credit allows five reads in flight per port whatever order they come
+in, and the bank's own testbench fills the queues.
 
 Return FIFOs
 ~~~~~~~~~~~~
