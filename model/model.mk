@@ -1,4 +1,4 @@
-# Model checks of the slot life cycle and the reference unit pipeline (run outside CI)
+# Model checks of the slot life cycle, the reference unit pipeline and stream order (run outside CI)
 
 MODEL_SOURCE ?= model
 MODEL_BUILD ?= build/model
@@ -6,7 +6,8 @@ MODEL_LIMIT ?= 300
 MODEL_THREADS ?= 4
 MODEL_CC ?= cc -std=c11 -O2 -mcx16
 
-MODEL_RUNS := slot_lifecycle refunit_pipeline refunit_pipeline_chain1
+MODEL_RUNS := slot_lifecycle refunit_pipeline refunit_pipeline_chain1 \
+              stream_order stream_order_drain stream_order_ports2
 
 .PHONY: model model-tool
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
@@ -31,6 +32,26 @@ $(MODEL_BUILD)/refunit_pipeline_chain1.m: $(MODEL_SOURCE)/refunit_pipeline.m
 	@mkdir -p $(@D)
 	sed 's/^  CHAIN: 2;$$/  CHAIN: 1;/' $< > $@
 	grep -q '^  CHAIN: 1;$$' $@
+
+$(MODEL_BUILD)/stream_order.m: $(MODEL_SOURCE)/stream_order.m
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The drain check replays up to 48 edges from every state, so it runs with three writes
+$(MODEL_BUILD)/stream_order_drain.m: $(MODEL_SOURCE)/stream_order.m
+	@mkdir -p $(@D)
+	sed -e 's/^  OPS: 4;$$/  OPS: 3;/' -e 's/^  DRAIN_CHECK: 0;$$/  DRAIN_CHECK: 1;/' $< > $@
+	grep -q '^  OPS: 3;$$' $@
+	grep -q '^  DRAIN_CHECK: 1;$$' $@
+
+# Both egress ports, so that their reads meet at a sub-bank, with two writes
+$(MODEL_BUILD)/stream_order_ports2.m: $(MODEL_SOURCE)/stream_order.m
+	@mkdir -p $(@D)
+	sed -e 's/^  PORTS: 1;$$/  PORTS: 2;/' -e 's/^  OPS: 4;$$/  OPS: 2;/' $< > $@
+	grep -q '^  PORTS: 2;$$' $@
+	grep -q '^  OPS: 2;$$' $@
+
+$(MODEL_BUILD)/stream_order.c $(MODEL_BUILD)/stream_order_drain.c $(MODEL_BUILD)/stream_order_ports2.c: MODEL_THREADS = 2
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tool
 	timeout $(MODEL_LIMIT) rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off $< --output $@
