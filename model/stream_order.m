@@ -71,7 +71,6 @@ type
     history: array [0 .. 4] of Arrival;
     accepted: array [Beat] of Version;
     oldBehind: Gap;
-    oldOutstanding: boolean;
   end;
 
   Spine: record
@@ -116,9 +115,11 @@ type
     capture: boolean;
     busy: boolean;
     lookupWait: boolean;
-    targetBehind: Gap;
-    settledLate: boolean;
     lookupDone: boolean;
+    targetBehind: Gap;
+    settled: boolean;
+    startPending: boolean;
+    startBeat: Beat;
     streaming: boolean;
     required: array [Beat] of Version;
     issued: 0 .. BEATS;
@@ -207,8 +208,9 @@ var
   grant: array [Port] of boolean;
   granted: boolean;
   pending: array [Port] of boolean;
-  settled: boolean;
   behindNow: Gap;
+  settledNow: boolean;
+  startWait: boolean;
   firstIssue: boolean;
   streamIssue: boolean;
   readNow: boolean;
@@ -302,23 +304,14 @@ begin
   assert m.ingress.oldBehind + (m.ingress.history[4] != 0 ? 1 : 0) - retired >= -16
     "progress counters leave their window";
   n.ingress.oldBehind := m.ingress.oldBehind + (m.ingress.history[4] != 0 ? 1 : 0) - retired;
-  n.ingress.oldOutstanding := n.ingress.oldBehind >= 1;
 
   -- Context lookups, the ingress first, then egress 0, then egress 1
   granted := ingressLookup;
   for p: Port do
-    alias e: m.egress[p] do
-      pending[p] := e.capture | e.lookupWait;
-      settled := true;
-      if EGRESS_WAIT = 1 & e.capture then
-        settled := !m.ingress.oldOutstanding;
-      elsif EGRESS_WAIT = 1 & e.lookupWait then
-        settled := e.settledLate;
-      end;
-      grant[p] := pending[p] & settled & !granted;
-      if pending[p] & settled then
-        granted := true;
-      end;
+    pending[p] := m.egress[p].capture | m.egress[p].lookupWait;
+    grant[p] := pending[p] & !granted;
+    if pending[p] then
+      granted := true;
     end;
   end;
 
@@ -552,7 +545,7 @@ begin
   for p: Port do
     alias e: m.egress[p]; f: n.egress[p] do
 
-      -- Request and the wait for the ingress
+      -- Request and lookup
       f.requestReady := !(x.request[p] & e.requestReady) & !e.capture & !e.busy;
       f.capture := x.request[p] & e.requestReady;
       if f.capture then
@@ -566,21 +559,21 @@ begin
           f.required[b] := m.ingress.accepted[b] - missing;
         end;
       end;
-      if e.capture then
-        behindNow := m.ingress.oldBehind;
-      elsif e.lookupWait then
-        behindNow := e.targetBehind;
-      end;
       f.lookupWait := pending[p] & !grant[p];
-      if f.lookupWait then
-        assert behindNow - retired >= -16 "egress progress difference leaves its window";
-        f.targetBehind := behindNow - retired;
-        f.settledLate := behindNow <= 0;
-      else
-        undefine f.targetBehind;
-        undefine f.settledLate;
-      end;
       f.lookupDone := grant[p];
+
+      -- The first read waits until the ingress has no beat left that was accepted 5 or more
+      -- cycles before the request. The flag is a register, so it lags the counts by one edge.
+      settledNow := true;
+      if EGRESS_WAIT = 1 & (e.lookupDone | e.startPending) then
+        settledNow := e.settled;
+      end;
+      startWait := e.lookupDone & !settledNow;
+      firstIssue := (e.lookupDone | e.startPending) & settledNow;
+      f.startPending := startWait | (e.startPending & !firstIssue);
+      if e.lookupDone then
+        f.startBeat := 0;
+      end;
 
       -- The answer ends when the decoder takes the last beat after its pop
       streamDone := false;
@@ -592,14 +585,14 @@ begin
       elsif streamDone then
         f.busy := false;
       end;
-      firstIssue := e.lookupDone;
       if firstIssue then
         f.streaming := true;
       elsif streamDone then
         f.streaming := false;
       end;
 
-      -- Reads in beat order. Beat 0 goes at the lookup, the others when the credits allow.
+      -- Reads in beat order. Beat 0 goes at the lookup's result or when the ingress has caught
+      -- up, the others when the credits allow.
       streamIssue := false;
       if e.streaming then
         streamIssue := e.issued < BEATS & e.credit > 0 & x.issue[p];
@@ -611,7 +604,13 @@ begin
       if readNow then
         assert e.credit > 0 "read sent without a credit";
         n.spine.read[p].valid := true;
-        n.spine.read[p].read.beat := firstIssue ? 0 : e.issued;
+        if firstIssue & e.startPending then
+          n.spine.read[p].read.beat := e.startBeat;
+        elsif firstIssue then
+          n.spine.read[p].read.beat := 0;
+        else
+          n.spine.read[p].read.beat := e.issued;
+        end;
         n.spine.read[p].read.older := (p = 1) = m.spine.egress1Older;
       else
         n.spine.read[p].valid := false;
@@ -643,6 +642,24 @@ begin
         f.popped := 0;
       end;
       n.bank.portPop[p] := e.pop;
+
+      -- Progress of the ingress against the request, kept until the first read
+      if EGRESS_WAIT = 1 & f.busy & !f.streaming then
+        if e.capture then
+          behindNow := m.ingress.oldBehind;
+        else
+          behindNow := e.targetBehind;
+        end;
+        assert behindNow - retired >= -16 "egress progress difference leaves its window";
+        f.targetBehind := behindNow - retired;
+        f.settled := behindNow <= 0;
+      else
+        undefine f.targetBehind;
+        undefine f.settled;
+      end;
+      if !f.startPending then
+        undefine f.startBeat;
+      end;
 
       -- An idle port keeps no stream state
       if !f.busy & !f.capture then
@@ -719,7 +736,6 @@ begin
     s.bank.memory[b] := 0;
   end;
   s.ingress.oldBehind := 0;
-  s.ingress.oldOutstanding := false;
 
   s.spine.write.valid := false;
   s.spine.egress1Older := false;
@@ -743,6 +759,7 @@ begin
     s.egress[p].busy := false;
     s.egress[p].lookupWait := false;
     s.egress[p].lookupDone := false;
+    s.egress[p].startPending := false;
     s.egress[p].streaming := false;
     s.egress[p].credit := DEPTH;
     s.egress[p].pop.valid := false;
