@@ -465,18 +465,20 @@ took it in. When two reads meet at a free sub-bank, the younger stream's read is
 later and its beat comes one cycle after the older one's.
 
 Writes take effect in their arrival order. A write has taken effect once its ``wr_credit`` pulse
-is seen. A read returns its beat with every write and XOR of that beat that arrived at the bank
-in an earlier cycle: while such a write still waits in the write queue, the read waits behind it
-and leaves its sub-bank to the queue. A read that arrives together with a write of the same beat
-returns the old value if the read is served in the cycle after it arrived, since reads win the
-sub-bank first, and the new value if it waits longer. A
+is seen. A read heads its read queue in the cycle after the bank takes it in if the queue is
+empty, and otherwise once the reads ahead of it have been served. It returns its beat with every
+write and XOR of that beat that the bank took in before that cycle, and with none that came
+later: while such an earlier write still waits in the write queue, the read waits behind it and
+leaves its sub-bank to the queue, and reads win the sub-bank over every later write. So a read
+that arrives at an empty read queue together with a write of the same beat returns the old value,
+and a write that keeps arriving can't hold a read back. A
 core reset empties the queues and drops a pending XOR write-back, so a beat keeps its data over
 the reset only if its last write took effect some cycles before (the bank's testbench allows 64).
 The top never reads a beat across a core reset, since the reset frees every slot.
 
 Each cycle a sub-bank serves one access, chosen in this order: the older stream's read, the
 younger stream's read, the read half of an XOR, then a write or the write half of an XOR. A read
-that waits behind a queued write of its beat takes no part. A read or XOR of a beat whose XOR
+that waits behind an earlier queued write of its beat takes no part. A read or XOR of a beat whose XOR
 write-back is still pending gets the pending value. A read that waits behind a queued write is not
 counted in CONFLICTS; the write then proceeds when no other read holds the sub-bank.
 

@@ -162,10 +162,14 @@ module sbm_bank
     .grant        (queue_grant),
     .credit       (wr_credit),
     .busy         (write_queue_busy),
+    .read0_valid  (read0_valid),
     .read0_slot   (read0_slot),
     .read0_sub    (read0_sub),
+    .read0_grant  (read0_grant),
+    .read1_valid  (read1_valid),
     .read1_slot   (read1_slot),
     .read1_sub    (read1_sub),
+    .read1_grant  (read1_grant),
     .read0_behind (read0_behind),
     .read1_behind (read1_behind)
   );
