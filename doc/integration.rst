@@ -38,11 +38,15 @@ and netlist. The SPEF, the GDS and the bank's views are made from its database, 
 reaches the top and sign-off without a further step.
 
 The stage extracts the layout with the kit's rules and times setup and hold in both modes at SS
-and FF, each mode with its own constraints. When no endpoint fails, it writes the layout as it
-stands and its report says ``NO CHANGE``. Otherwise it removes the fill, repairs by resizing cells
-and inserting buffers (the hold cells ``HB*`` are allowed for hold only), and aims each repaired
-endpoint 5 ps past zero, because rerouting and extraction move slack by a few ps. The clock tree
-is left as built. Cells that were neither added nor resized are locked while the others are
+and FF, each mode with its own constraints. A setup endpoint fails below zero and a hold endpoint
+below 5 ps, the hold target, because sign-off's extraction has read the top's hold up to 2 ps
+below the stage's own. When no endpoint fails, it writes the layout as it stands and its report
+says ``NO CHANGE``. Otherwise it removes the fill and repairs setup by resizing cells and
+inserting buffers, aiming 5 ps past zero. Hold gets one delay cell (``HB1xp67``) ahead of each
+endpoint under 7 ps, and another in each of up to three more rounds where it is still short, on
+endpoints whose setup slack can take the cell (60 ps). The resizer's own hold repair is not used
+here: for one top endpoint 0.03 ps under the target it added 1,156 buffers and took the top's hold
+buffers to 10.51% of its cell area, over the 10% limit. The clock tree is left as built. Cells that were neither added nor resized are locked while the others are
 legalized, and only the nets whose pins changed or whose cells moved lose their wires and are
 routed again incrementally. Fill is then placed again, and the layout is extracted and timed
 again.

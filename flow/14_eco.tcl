@@ -41,16 +41,19 @@ foreach mode {func shift} {
 }
 
 # Setup and hold of every scene: worst slack, total negative slack and failing endpoints, and the
-# failing endpoints of all scenes together
+# failing endpoints of all scenes together. A hold endpoint fails under the hold target, the margin
+# that the repair aims for, because sign-off's extraction has read the top's hold up to 2 ps below
+# this stage's, and the top's routed hold can come out that close to zero.
+set hold_target 5.0
 proc slack_rows {} {
   set rows {}
   dict for {name scene} $::scenes {
     set row {}
-    foreach side {max min} {
+    foreach side {max min} limit [list 0 $::hold_target] {
       set failing 0
-      foreach end [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+      foreach end [find_timing_paths -path_delay $side -scenes $scene -slack_max $limit \
         -group_path_count 1000000 -endpoint_path_count 1] {
-        if {[get_property $end slack] < 0} {
+        if {[get_property $end slack] < $limit} {
           incr failing
         }
       }
@@ -99,15 +102,41 @@ if {$failing_before > 0} {
   set_global_routing_layer_adjustment $routing(signal) $routing(adjustment)
   global_route -start_incremental
 
-  # Repair by sizing and buffering alone, with the hold cells freed for hold. No cell moves and
-  # the clock tree stays as built, so only new and resized cells need a place. The margins keep
-  # repaired ends clear of what rerouting and extraction change.
+  # Setup by sizing and buffering alone. No cell moves and the clock tree stays as built, so only
+  # new and resized cells need a place. The margin keeps repaired ends clear of what rerouting and
+  # extraction change.
   set setup_margin 5
-  set hold_margin 5
   repair_timing -setup -setup_margin $setup_margin -sequence {size buffer vt_swap} -skip_last_gasp
-  unset_dont_use [get_lib_cells $repair(hold_cells)]
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-  set_dont_use [get_lib_cells $repair(hold_cells)]
+
+  # Hold: a delay cell ahead of each endpoint under the target, and another in each of up to three
+  # more rounds where it is still short, aiming 2 ps past the target for what the new wires
+  # change. The resizer's own hold repair put 1,156 buffers into the
+  # top for one endpoint 0.03 ps short, which took its hold buffers over 10% of the cell area. An
+  # endpoint whose setup can't take the cell's delay, or an output port, is left for the report.
+  set hold_aim [expr {$hold_target + 2.0}]
+  unset_dont_use [get_lib_cells $repair(eco_hold_cell)]
+  for {set round 1} {$round <= 4} {incr round} {
+    set hold_short {}
+    dict for {name scene} $scenes {
+      foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_aim \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[get_property $end slack] >= $hold_aim} continue
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} continue
+        dict set hold_short [get_full_name $pin] $pin
+      }
+    }
+    set inserted 0
+    dict for {pin_name pin} $hold_short {
+      set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+      if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < $repair(eco_hold_setup)} continue
+      insert_buffer -buffer_cell $repair(eco_hold_cell) -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+      incr inserted
+    }
+    puts "ECO hold round $round: [dict size $hold_short] endpoints under $hold_aim ps, $inserted delay cells"
+    if {!$inserted} break
+  }
+  set_dont_use [get_lib_cells $repair(eco_hold_cell)]
 
   # Legalise the new and resized cells around the others, which are locked where they stand
   set locked {}
@@ -193,7 +222,7 @@ set failing_after [failing $after]
 
 # Report: the verdict, the changes, and slack before and after in ps for every mode and corner
 if {$failing_before == 0} {
-  set verdict "NO CHANGE, no endpoint fails setup or hold in either mode at [join $stage_corners { or }]"
+  set verdict "NO CHANGE, no endpoint fails setup, or hold by the $hold_target ps target, in either mode at [join $stage_corners { or }]"
 } elseif {$failing_after == 0} {
   set verdict "REPAIRED, $failing_before failing endpoints before and 0 after"
 } else {

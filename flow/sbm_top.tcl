@@ -150,6 +150,9 @@ set cts(scan_enable_slew_margin) 20
 set repair(setup_margin) 10
 set repair(hold_margin) 15
 set repair(hold_cells) {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+# The ECO's delay cell for a hold endpoint, and the setup slack in ps that its endpoint must have
+set repair(eco_hold_cell) HB1xp67_ASAP7_75t_R
+set repair(eco_hold_setup) 60
 
 # Fill: every gap in the rows, taps kept
 set fill(cells) {}
