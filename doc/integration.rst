@@ -74,9 +74,10 @@ sign-off, which the 5 ps repair margin covers.
 
 ``make test-eco`` runs the stage on a copy of the filled bank in ``build/eco_test/``, with
 ``tests/cases/eco_ring_uncertainty.tcl`` added to both modes. The case raises the ring clock's
-uncertainty, so that 3 setup endpoints fail at SS and 13 (func) and 14 (shift) hold endpoints
-fail at FF. The stage resized 18 cells, added 114 buffers, rerouted 252 nets without a router
-violation, and left the worst slack at +8.0 ps. The target fails unless
+uncertainty, so that 3 setup endpoints fail at SS and 30 (func) and 68 (shift) hold endpoints
+fall under the hold target at FF. On commit ``140192c`` the stage resized 1 cell, added 94 cells
+(89, then 5 delay cells in the hold rounds), rerouted 182 nets without a router violation, and
+left the worst slack at +5.8 ps. The target fails unless
 ``scripts/check_eco_report.tcl`` finds failing endpoints before, changed cells, rerouted nets and
 none failing after, and that script must first reject ``tests/cases/eco_report_hold_left.rpt``, a
 report that claims a repair while a row still fails.
