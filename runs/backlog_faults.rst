@@ -91,3 +91,54 @@ counted those streams as uncontended, since no beat was accepted in the 8 cycles
 failed them against the first-beat bound. A request within 24 cycles of the ingress holding a beat
 back now counts as contended, which exempts 8 streams of the xor run and none of the other runs.
 Without part A this case fails at 6, 8 and 10 cycles.
+
+First read under a continuing burst
+-----------------------------------
+
+With part A as ``66309d1`` left it, a bank read waited for every write of its beat in the write
+queue, including writes that arrived after the read. A fabric that keeps sending one-beat XOR
+passes of beat 0 keeps bank 0's queue busy with that beat, so a stream of the same plane got its
+first beat only when the burst ended. ``38c45fe`` marks the queued writes of the beat when the read
+heads its read queue and waits for those alone.
+
+The backlog cases now end with a case for this. Egress 0 requests a plane during 300 back-to-back
+XORs of its beat 0, after 61, 108, 156 and 203 of them in four trials. We bound the first beat at
+30 cycles after the request. Without contention it is seen within 10. The first read then waits
+until the ingress has written the beats it still holds (at most 5) and behind at most the 5 writes
+of the beat queued in bank 0 when it heads its queue. Bank 0 takes same-beat XORs every other
+cycle, which adds at most 2 x 10 cycles. Beat 0 must hold every XOR accepted 5 or more cycles
+before the request and may hold any later one up to the first beat, beats 1 to 143 must be exact,
+and a stream after the burst must hold all 300 XORs.
+
+The case was run with ``make bench-backlog`` and ``make bench-xor`` on a scratch copy of the
+repository with ``rtl/sbm_bank.sv`` and ``rtl/sbm_bank_write_queue.sv`` from ``66309d1``, and on
+the RTL of ``38c45fe``:
+
+============================= =================== ======================== =====================
+RTL                           first beat (cycles) XORs held by beat 0      xor run
+============================= =================== ======================== =====================
+bank of ``66309d1``           500, 405, 310, 215  all 300                  4 errors
+bank of ``38c45fe``           16, 17, 16, 17      58, 106, 153, 201,       BENCH PASS
+                                                  the fewest allowed
+============================= =================== ======================== =====================
+
+The first lines of the failing run::
+
+    ERROR at 25425.637 ns: stream requested after 61 of 300 XORs of its beat 0: first beat 500
+    cycles after the request, the bound is 30
+    ERROR at 26289.425 ns: stream requested after 108 of 300 XORs of its beat 0: first beat 405
+    cycles after the request, the bound is 30
+
+A second scratch copy of ``38c45fe`` with ``read0_behind`` and ``read1_behind`` tied to 0 fails the
+data check of every trial ("beat 0 holds none of the values with 58 to 66 XORs"), and a wrong
+expected beat 7 put into the bench fails the check of beats 1 to 143. The xor run grows from 36 to
+39 us of simulated time and from 0.52 to 0.56 s in Verilator, against its limit of 20 s. It was
+not run on a netlist or in the four-state simulator.
+
+The bound rests on the ingress holding at most 5 beats, which the egress design assumes but the
+interface does not state. The bank's own testbench still models the previous read order, and
+``make bench-bank`` on ``38c45fe`` fails 5 of its 11 runs (queues, xor, ring, random with seeds 1
+and 4), each on a read served late, for example::
+
+    ERROR at 4097.335 ns, cycle 4345: ret0: read of slot 10 sub-bank 1 served late gave
+    b32a566f10dd78e0..., expected 6a041a4bc1b0920d... (1 value allowed)
