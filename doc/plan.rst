@@ -273,13 +273,15 @@ is granted in the cycle it arrives and is never stored. A younger read is stored
 older stream's read of the same sub-bank arrives in the same cycle. In the next cycle the older
 stream has no read for that bank, so the stored read is granted at once.
 
-A read that arrives while the bank's write queue holds a write of its beat waits until that write
-has left. The stream's later reads of the bank queue up behind it, and its pops stop at the
+A read that heads its read queue while the bank's write queue holds writes of its beat waits until
+those have left, at most the queue's five entries, and later writes of the beat don't hold it.
+The stream's later reads of the bank queue up behind it, and its pops stop at the
 waiting beat, so no read credit of that bank comes back. The queue can therefore fill to the
 port's five read credits, for either stream. Same-beat XORs, which the bank takes at most every
-other cycle, give the longest waits. The xor run's backlog cases store three reads in bank 0's
-read queue of egress 0 (counted by a probe of the stored entries in each run, not by the bench
-itself), and no run yet fills one.
+other cycle, give the longest waits, and XORs of two beats of one sub-bank in turn, which hold
+the queue three cycles each, longer ones. The xor run's backlog cases store three reads in bank
+0's read queue of egress 0 (counted by a probe of the stored entries in each run on commit
+``ef91b35``, not by the bench itself), and no run yet fills one.
 
 The read queues have five entries in any case, because the bank is specified and signed off at
 its own ports. There a read credit allows five reads in flight per port whatever order they come

@@ -35,12 +35,15 @@ Run                                      What it checks
                                          wait), then the bank's share of full-rate streams at the
                                          top, which gives the power window
 ``+test=queues``                         every queue and return FIFO full on one sub-bank, read and
-                                         write order
+                                         write order, reads behind queued writes and XORs of their
+                                         beat, later writes not seen, a read queued behind another
+                                         read seeing a write that came while it waited
 ``+test=returns``                        a lone read at the third edge, a popped head kept one edge
                                          and the next shown at the second, the younger of two
                                          meeting reads one cycle later
 ``+test=xor``                            XOR runs of one beat, forwarding of a pending write-back,
-                                         XOR behind stream reads
+                                         XOR behind stream reads, a read served within its bound
+                                         through 60 same-beat XORs
 ``+test=core_reset``                     a core reset with every queue full, requests in its first
                                          cycle after, ring traffic and counters during a core reset
 ``+test=ring_reset``                     counting from the first core edge after the ring reset
