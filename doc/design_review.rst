@@ -169,3 +169,56 @@ Second review
        every count and link.
      - ``+test=release``
      - bench passes
+
+Review of the stream order change
+---------------------------------
+
+A testbench run found that a stream could miss writes of its beat that still waited in a bank's
+write queue or in the ingress (``runs/backlog_faults.rst``). The fix changed the bank's read
+order and the egress's first read, so it was reviewed in the same way, with the interface text,
+the plan and the two commits, by working cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 3.1
+     - 24 XORs of beat 0 queue in bank 0, and a stream requested 5 cycles after the last one
+       returns beat 0 without them, because a read wins its sub-bank over queued writes and the
+       ingress can still hold older beats when the first read leaves.
+     - serious
+     - A bank read waits behind the queued writes of its beat, and beat 0's read waits until the
+       ingress has written every beat accepted 5 or more cycles before the request.
+     - backlog cases of ``+test=xor``; ``model/stream_order.m``
+     - bench passes, and fails with either part removed; model passes
+   * - 3.2
+     - With the egress's lookup delayed behind an ingress backlog, a request accepted 4 or more
+       cycles before a RELEASE of its context is checked after it and answers an error beat.
+     - serious
+     - The lookup and hold keep their time, and only beat 0's read waits, with the head slot
+       kept in a register.
+     - ``+test=release`` (RELEASE at offsets of -3 to +3 cycles); ``model/stream_order.m``
+     - bench passes; the ordering at 4 or more cycles under a backlog is argued, not run
+   * - 3.3
+     - One-beat XOR passes of beat 0 sent back to back hold a stream's first read for as long as
+       they last (780 cycles for 400 XORs), since the read waits for every stored write of its
+       beat, later ones included.
+     - minor
+     - The writes stored when a read heads its queue are marked, and the read waits for those
+       alone, at most five.
+     - ``case_read_under_burst`` of ``+test=xor``; bank bench ``+test=xor`` and
+       ``+test=queues``; ``model/stream_order.m``
+     - bench passes, and fails on the earlier order; model passes
+   * - 3.4
+     - The plan's table of bank queue occupancy still said that the older stream's read queue is
+       never used.
+     - minor
+     - The table and its derivation follow the new read order.
+     - ``doc/plan.rst``, bank queue occupancy
+     - done
