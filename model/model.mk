@@ -7,7 +7,7 @@ MODEL_THREADS ?= 4
 MODEL_CC ?= cc -std=c11 -O2 -mcx16
 
 MODEL_RUNS := slot_lifecycle refunit_pipeline refunit_pipeline_chain1 \
-              stream_order stream_order_drain stream_order_ports2
+              stream_order stream_order_drain stream_order_ports2 stream_order_wait
 
 .PHONY: model model-tool
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
@@ -51,7 +51,16 @@ $(MODEL_BUILD)/stream_order_ports2.m: $(MODEL_SOURCE)/stream_order.m
 	grep -q '^  PORTS: 2;$$' $@
 	grep -q '^  OPS: 2;$$' $@
 
-$(MODEL_BUILD)/stream_order.c $(MODEL_BUILD)/stream_order_drain.c $(MODEL_BUILD)/stream_order_ports2.c: MODEL_THREADS = 2
+# Writes without end, so that a read can be held back, with no data kept. The egress wait
+# only delays the first read, and without it the run fits in the time limit.
+$(MODEL_BUILD)/stream_order_wait.m: $(MODEL_SOURCE)/stream_order.m
+	@mkdir -p $(@D)
+	sed -e 's/^  WAIT_CHECK: 0;$$/  WAIT_CHECK: 1;/' -e 's/^  EGRESS_WAIT: 1;$$/  EGRESS_WAIT: 0;/' $< > $@
+	grep -q '^  WAIT_CHECK: 1;$$' $@
+	grep -q '^  EGRESS_WAIT: 0;$$' $@
+
+$(MODEL_BUILD)/stream_order.c $(MODEL_BUILD)/stream_order_drain.c $(MODEL_BUILD)/stream_order_ports2.c \
+$(MODEL_BUILD)/stream_order_wait.c: MODEL_THREADS = 2
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tool
 	timeout $(MODEL_LIMIT) rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off $< --output $@

@@ -18,6 +18,15 @@ const
   BANK_WAIT: 1;
   EGRESS_WAIT: 1;
 
+  -- 0 makes a read wait for every stored write of its beat, later ones included, as the bank
+  -- did before it marked the writes ahead of a read
+  BANK_MARKS: 1;
+
+  -- 1 lets the ingress send writes and XORs without end and keeps no data, and a read at the
+  -- head of its queue may then wait at most WAIT_LIMIT cycles
+  WAIT_CHECK: 0;
+  WAIT_LIMIT: 3 * DEPTH - 2;
+
 type
   Beat: 0 .. BEATS - 1;
   Sub: 0 .. SUB_BANKS - 1;
@@ -25,6 +34,7 @@ type
   Fill: 0 .. DEPTH;
   Port: 0 .. 1;
   Gap: -16 .. 15;
+  Waited: 0 .. WAIT_LIMIT;
 
   -- acceptance history: 0 no beat, 1 + b beat b
   Arrival: 0 .. BEATS;
@@ -87,6 +97,9 @@ type
     writeCount: Fill;
     readQueue: array [Port] of array [0 .. DEPTH - 1] of Read;
     readCount: array [Port] of Fill;
+    readWaited: array [Port] of boolean;
+    aheadKept: array [Port] of array [0 .. DEPTH - 1] of boolean;
+    headWait: array [Port] of Waited;
     creditPulse: boolean;
     memory: array [Beat] of Version;
     sramOut: array [Sub] of Version;
@@ -186,6 +199,8 @@ var
   readValid: array [Port] of boolean;
   readHead: array [Port] of Read;
   behind: array [Port] of boolean;
+  ahead: array [Port] of array [0 .. DEPTH - 1] of boolean;
+  fieldsPop: boolean;
   asking: array [Port] of boolean;
   clash: boolean;
   readOneFirst: boolean;
@@ -261,8 +276,12 @@ begin
   if accept then
     incoming.beat := (x.beat - 1) / 2;
     incoming.xor := (x.beat - 1) % 2 = 1;
-    incoming.version := m.ingress.accepted[incoming.beat] + 1;
-    n.ingress.accepted[incoming.beat] := incoming.version;
+    if WAIT_CHECK = 0 then
+      incoming.version := m.ingress.accepted[incoming.beat] + 1;
+      n.ingress.accepted[incoming.beat] := incoming.version;
+    else
+      incoming.version := 0;
+    end;
     arrivalNow := 1 + incoming.beat;
     n.ingress.capture.valid := true;
     n.ingress.capture.item := incoming;
@@ -295,15 +314,18 @@ begin
     undefine n.ingress.issueCredit;
   end;
 
-  -- Progress: beats accepted 6 or more cycles ago less beats written
+  -- Progress: beats accepted 6 or more cycles ago less beats written. The wait run without the
+  -- egress wait needs neither, so they stay at 0 there.
   retired := issueNow ? 1 : 0;
-  for i := 4 to 1 by -1 do
-    n.ingress.history[i] := m.ingress.history[i - 1];
+  if WAIT_CHECK = 0 | EGRESS_WAIT = 1 then
+    for i := 4 to 1 by -1 do
+      n.ingress.history[i] := m.ingress.history[i - 1];
+    end;
+    n.ingress.history[0] := arrivalNow;
+    assert m.ingress.oldBehind + (m.ingress.history[4] != 0 ? 1 : 0) - retired >= -16
+      "progress counters leave their window";
+    n.ingress.oldBehind := m.ingress.oldBehind + (m.ingress.history[4] != 0 ? 1 : 0) - retired;
   end;
-  n.ingress.history[0] := arrivalNow;
-  assert m.ingress.oldBehind + (m.ingress.history[4] != 0 ? 1 : 0) - retired >= -16
-    "progress counters leave their window";
-  n.ingress.oldBehind := m.ingress.oldBehind + (m.ingress.history[4] != 0 ? 1 : 0) - retired;
 
   -- Context lookups, the ingress first, then egress 0, then egress 1
   granted := ingressLookup;
@@ -331,7 +353,7 @@ begin
   n.bank.portWrite := m.spine.write;
   n.bank.portRead := m.spine.read;
 
-  -- Request heads. A read that finds a stored write of its beat does not ask for its sub-bank.
+  -- Request heads
   writeValid := m.bank.writeCount > 0 | m.bank.portWrite.valid;
   if m.bank.writeCount > 0 then
     writeHead := m.bank.writeQueue[0];
@@ -340,20 +362,29 @@ begin
   end;
   for p: Port do
     readValid[p] := m.bank.readCount[p] > 0 | m.bank.portRead[p].valid;
-    behind[p] := false;
     if m.bank.readCount[p] > 0 then
       readHead[p] := m.bank.readQueue[p][0];
     elsif m.bank.portRead[p].valid then
       readHead[p] := m.bank.portRead[p].read;
     end;
-    if readValid[p] & BANK_WAIT = 1 then
+  end;
+
+  -- Writes ahead of a read. In the cycle in which a read heads its queue, the stored writes of
+  -- its beat are marked, and the read does not ask for its sub-bank while a marked write is left.
+  for p: Port do
+    if m.bank.readWaited[p] & BANK_MARKS = 1 then
+      ahead[p] := m.bank.aheadKept[p];
+    else
       for i: 0 .. DEPTH - 1 do
-        if i < m.bank.writeCount then
-          if m.bank.writeQueue[i].beat = readHead[p].beat then
-            behind[p] := true;
-          end;
+        ahead[p][i] := false;
+        if readValid[p] & i < m.bank.writeCount then
+          ahead[p][i] := m.bank.writeQueue[i].beat = readHead[p].beat;
         end;
       end;
+    end;
+    behind[p] := false;
+    if readValid[p] & BANK_WAIT = 1 then
+      behind[p] := exists i: 0 .. DEPTH - 1 do ahead[p][i] end;
     end;
     asking[p] := readValid[p] & !behind[p];
   end;
@@ -423,6 +454,35 @@ begin
   end;
   n.bank.creditPulse := queueGrant;
 
+  -- Marks move with the entries they belong to
+  fieldsPop := queueGrant & m.bank.writeCount > 0;
+  for p: Port do
+    n.bank.readWaited[p] := readValid[p] & !readGrant[p];
+    for i: 0 .. DEPTH - 1 do
+      if !n.bank.readWaited[p] then
+        undefine n.bank.aheadKept[p][i];
+      elsif !fieldsPop then
+        n.bank.aheadKept[p][i] := ahead[p][i];
+      elsif i < DEPTH - 1 then
+        n.bank.aheadKept[p][i] := ahead[p][i + 1];
+      else
+        n.bank.aheadKept[p][i] := false;
+      end;
+    end;
+  end;
+
+  -- Cycles that the read at the head of each queue has waited
+  if WAIT_CHECK = 1 then
+    for p: Port do
+      if n.bank.readWaited[p] then
+        assert m.bank.headWait[p] < WAIT_LIMIT "a read at the head of its queue waits too long";
+        n.bank.headWait[p] := m.bank.headWait[p] + 1;
+      else
+        n.bank.headWait[p] := 0;
+      end;
+    end;
+  end;
+
   -- Read queues
   for p: Port do
     n.bank.readCount[p] := m.bank.readCount[p];
@@ -466,12 +526,16 @@ begin
   end;
 
   -- SRAM writes
-  if writeGrant then
+  if writeGrant & WAIT_CHECK = 0 then
     assert writeHead.version > m.bank.memory[writeHead.beat] "writes of one beat out of order";
+  end;
+  if writeGrant then
     n.bank.memory[writeHead.beat] := writeHead.version;
   end;
-  if writebackGrant then
+  if writebackGrant & WAIT_CHECK = 0 then
     assert m.bank.writeback.value > m.bank.memory[m.bank.writeback.beat] "writes of one beat out of order";
+  end;
+  if writebackGrant then
     n.bank.memory[m.bank.writeback.beat] := m.bank.writeback.value;
   end;
 
@@ -497,7 +561,9 @@ begin
     else
       old := m.bank.sramOut[subOf(m.bank.xorRead.beat)];
     end;
-    assert old + 1 = m.bank.xorRead.operand "XOR read a stale beat";
+    if WAIT_CHECK = 0 then
+      assert old + 1 = m.bank.xorRead.operand "XOR read a stale beat";
+    end;
     n.bank.writeback.beat := m.bank.xorRead.beat;
     n.bank.writeback.value := m.bank.xorRead.operand;
   end;
@@ -524,8 +590,10 @@ begin
       else
         value := m.bank.sramOut[subOf(m.bank.returnStage[p].beat)];
       end;
-      assert value >= m.egress[p].required[m.bank.returnStage[p].beat]
-        "stream misses a write accepted 5 or more cycles before its request";
+      if WAIT_CHECK = 0 then
+        assert value >= m.egress[p].required[m.bank.returnStage[p].beat]
+          "stream misses a write accepted 5 or more cycles before its request";
+      end;
       assert n.bank.fifoCount[p] < DEPTH "return FIFO overflow";
       n.bank.fifo[p][n.bank.fifoCount[p]] := m.bank.returnStage[p].beat;
       n.bank.fifoCount[p] := n.bank.fifoCount[p] + 1;
@@ -548,7 +616,7 @@ begin
       -- Request and lookup
       f.requestReady := !(x.request[p] & e.requestReady) & !e.capture & !e.busy;
       f.capture := x.request[p] & e.requestReady;
-      if f.capture then
+      if f.capture & WAIT_CHECK = 0 then
         for b: Beat do
           missing := 0;
           for i: 0 .. 3 do
@@ -751,6 +819,10 @@ begin
     s.bank.portRead[p].valid := false;
     s.bank.portPop[p].valid := false;
     s.bank.readCount[p] := 0;
+    s.bank.readWaited[p] := false;
+    if WAIT_CHECK = 1 then
+      s.bank.headWait[p] := 0;
+    end;
     s.bank.returnStage[p].valid := false;
     s.bank.fifoCount[p] := 0;
 
@@ -782,7 +854,7 @@ ruleset beat: Input;
         issue0: boolean; issue1: boolean;
         pop0: boolean; pop1: boolean do
   rule "clock edge"
-    (beat = 0 | (s.ingress.ready & acceptedTotal() < OPS))
+    (beat = 0 | (s.ingress.ready & (WAIT_CHECK = 1 | acceptedTotal() < OPS)))
     & (!request0 | s.egress[0].requestReady) & (!request1 | (PORTS = 2 & s.egress[1].requestReady))
     & (issue0 | s.egress[0].streaming) & (issue1 | s.egress[1].streaming)
     & (pop0 | s.egress[0].streaming) & (pop1 | s.egress[1].streaming)
