@@ -213,8 +213,9 @@ the plan and the two commits, by working cases through them.
      - The writes stored when a read heads its queue are marked, and the read waits for those
        alone, at most five.
      - ``case_read_under_burst`` of ``+test=xor``; bank bench ``+test=xor`` and
-       ``+test=queues``; ``model/stream_order.m``
-     - bench passes, and fails on the earlier order; model passes
+       ``+test=queues``; the wait run of ``model/stream_order.m``
+     - both benches pass, and fail on the earlier order; the model's wait run passes, but at its
+       depth of 2 it passes on the earlier order too, which fails only in a copy of depth 3
    * - 3.4
      - The plan's table of bank queue occupancy still said that the older stream's read queue is
        never used.
