@@ -131,8 +131,46 @@ Case                  Input                                                     
 Results
 -------
 
-Final layout
-~~~~~~~~~~~~
+Clean pass of the stream order fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on the final layouts of the clean pass recorded in ``runs/closure_pass.rst``
+passed in all four sessions, with the top held to the bank budgets. Slack is in ps.
+
+====== ====== ======= ====== ========= ===========================================================
+Corner Mode   Setup   Hold   Violating Worst paths (setup, then hold)
+====== ====== ======= ====== ========= ===========================================================
+SS     func   +31.0   +20.1  0         reference unit register file ``rdata_out[6]`` to
+                                       ``u_control.u_reference_unit.next_slot[7]``;
+                                       ``ig_plane[0]`` to ``u_ingress.capture[265]``
+SS     shift  +356.8  +20.1  0         ``u_clock_reset.bank_ring_rst_n`` to ``u_bank2`` ring reset
+                                       synchronizer; ``ig_plane[0]`` to ``u_ingress.capture[265]``
+FF     func   +238.3  +5.2   0         ``cmd_valid`` to ``u_control.u_command.src_ctx[1]``;
+                                       ``ig_data[246]`` to ``u_ingress.capture[246]``
+FF     shift  +655.2  +5.2   0         ``u_clock_reset.bank_ring_rst_n`` to ``u_bank2`` ring reset
+                                       synchronizer; ``ig_data[246]`` to ``u_ingress.capture[246]``
+====== ====== ======= ====== ========= ===========================================================
+
+.. table:: Worst boundary slack of each bank instance in ps, flat
+
+   ========  ===============  ==============  ===============  =============  ==============
+   Instance  Direction        Setup, SS func  Setup, SS shift  Hold, FF func  Hold, FF shift
+   ========  ===============  ==============  ===============  =============  ==============
+   u_bank0   into the bank    +251.8          +361.5           +84.7          +84.7
+   u_bank0   out of the bank  +216.7          +7117.8          +62.8          +62.8
+   u_bank1   into the bank    +143.6          +503.1           +136.8         +136.8
+   u_bank1   out of the bank  +247.9          +7172.7          +77.4          +77.4
+   u_bank2   into the bank    +254.8          +356.8           +77.0          +77.0
+   u_bank2   out of the bank  +215.1          +7125.5          +57.1          +57.1
+   u_bank3   into the bank    +144.4          +496.1           +147.5         +147.5
+   u_bank3   out of the bank  +224.0          +7174.0          +72.1          +72.1
+   ========  ===============  ==============  ===============  =============  ==============
+
+Every boundary path closes in every placement with at least 143.6 ps of setup and 57.1 ps of hold
+slack. The bank budgets are in the next section's last table.
+
+Final layout of the third pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` on the filled layouts of commit ``85b701f`` (the top's third pass, bank
 ``13_fill`` key ``5e582eb``, top ``13_fill`` key ``5c0304e``) passed in all four sessions. Slack is
@@ -246,8 +284,44 @@ flat-budgets`` gave:
    ===========  ===========  ======  =======  =======  =======  =======  ========================  =======
 
 Every budget holds but the setup budget of the write data, where the east pair needs 657.9 ps
-against 620 ps. The top is timed against the banks' own views, so it is not held to its side of a
-budget, and this miss stays in ``signoff/pending`` as ``bank_port_budgets``.
+against 620 ps. The top was timed against the banks' own views, so it was not held to its side of
+a budget.
+
+The top's flow now holds its side to the setup budgets (``flow/budgets.tcl``, ``doc/plan.rst``
+under the bank port budgets), and the pending item ``bank_port_budgets`` is closed. In the clean
+pass of the stream order fix (``runs/closure_pass.rst``) ``make flat-budgets`` gave:
+
+.. table:: The top's side of the bank's port budgets in ps, as the delay that the bank's constraints would need
+
+   ===========  ===========  ======  =======  =======  =======  =======  ========================  ======
+   Group        Delay        Budget  u_bank0  u_bank1  u_bank2  u_bank3  Worst pin                 Result
+   ===========  ===========  ======  =======  =======  =======  =======  ========================  ======
+   control      input -max   600     436.6    407.8    436.4    406.9    u_bank0/wr_valid          within
+   control      input -min   0       101.3    92.3     100.0    95.5     u_bank1/ret0_pop          within
+   control      output -max  650     501.7    474.8    490.7    497.5    u_bank0/ret0_valid        within
+   control      output -min  -30     98.9     66.1     110.0    65.3     u_bank3/ret1_valid        within
+   return data  output -max  470     369.4    348.9    382.3    339.0    u_bank2/ret0_data[117]    within
+   return data  output -min  -30     17.9     14.0     13.1     9.7      u_bank3/ret1_data[17]     within
+   ring         input -max   1500    480.6    858.2    783.0    734.4    u_bank1/ring_in_data[2]   within
+   ring         input -min   0       126.6    232.6    197.7    203.5    u_bank0/ring_in_data[1]   within
+   ring         output -max  1500    926.1    1004.4   991.7    219.6    u_bank1/ring_out_valid    within
+   ring         output -min  -30     228.6    189.2    196.9    43.4     u_bank3/ring_out_data[5]  within
+   ring reset   input -max   700     487.8    344.9    492.4    350.5    u_bank2/ring_rst_n        within
+   ring reset   input -min   0       188.2    115.6    191.6    120.2    u_bank1/ring_rst_n        within
+   ring scan    input -max   3000    2393.5   2320.9   2450.7   2333.9   u_bank2/ring_scan_in      within
+   ring scan    input -min   0       153.7    116.8    177.0    123.6    u_bank1/ring_scan_in      within
+   ring scan    output -max  3000    2454.1   2279.9   2487.3   2349.4   u_bank2/ring_scan_out     within
+   ring scan    output -min  -30     189.6    134.1    207.3    172.1    u_bank1/ring_scan_out     within
+   scan         input -max   3000    2415.1   2363.9   2447.8   2396.4   u_bank2/scan_in[1]        within
+   scan         input -min   0       101.4    117.4    148.3    132.0    u_bank0/scan_in[0]        within
+   scan         output -max  3000    2458.4   2383.5   2467.0   2400.0   u_bank2/scan_out[1]       within
+   scan         output -min  -30     163.9    142.2    164.9    162.1    u_bank1/scan_out[3]       within
+   write data   input -max   620     342.4    535.0    343.9    534.4    u_bank1/wr_data[184]      within
+   write data   input -min   0       33.4     119.2    31.1     118.8    u_bank2/wr_data[236]      within
+   ===========  ===========  ======  =======  =======  =======  =======  ========================  ======
+
+The write data now needs at most 535.0 ps against 620, the control inputs 436.6 ps against 600,
+the control outputs 501.7 ps against 650 and the return data 382.3 ps against 470.
 
 First pass
 ~~~~~~~~~~
