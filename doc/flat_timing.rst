@@ -167,7 +167,43 @@ FF     shift  +655.2  +5.2   0         ``u_clock_reset.bank_ring_rst_n`` to ``u_
    ========  ===============  ==============  ===============  =============  ==============
 
 Every boundary path closes in every placement with at least 143.6 ps of setup and 57.1 ps of hold
-slack. The bank budgets are in the next section's last table.
+slack.
+
+The top's flow now holds its side to the setup budgets (``flow/budgets.tcl``, ``doc/plan.rst``
+under the bank port budgets), and the pending item ``bank_port_budgets`` is closed. In this pass
+``make flat-budgets`` gave:
+
+.. table:: The top's side of the bank's port budgets in ps, as the delay that the bank's constraints would need
+
+   ===========  ===========  ======  =======  =======  =======  =======  ========================  ======
+   Group        Delay        Budget  u_bank0  u_bank1  u_bank2  u_bank3  Worst pin                 Result
+   ===========  ===========  ======  =======  =======  =======  =======  ========================  ======
+   control      input -max   600     436.6    407.8    436.4    406.9    u_bank0/wr_valid          within
+   control      input -min   0       101.3    92.3     100.0    95.5     u_bank1/ret0_pop          within
+   control      output -max  650     501.7    474.8    490.7    497.5    u_bank0/ret0_valid        within
+   control      output -min  -30     98.9     66.1     110.0    65.3     u_bank3/ret1_valid        within
+   return data  output -max  470     369.4    348.9    382.3    339.0    u_bank2/ret0_data[117]    within
+   return data  output -min  -30     17.9     14.0     13.1     9.7      u_bank3/ret1_data[17]     within
+   ring         input -max   1500    480.6    858.2    783.0    734.4    u_bank1/ring_in_data[2]   within
+   ring         input -min   0       126.6    232.6    197.7    203.5    u_bank0/ring_in_data[1]   within
+   ring         output -max  1500    926.1    1004.4   991.7    219.6    u_bank1/ring_out_valid    within
+   ring         output -min  -30     228.6    189.2    196.9    43.4     u_bank3/ring_out_data[5]  within
+   ring reset   input -max   700     487.8    344.9    492.4    350.5    u_bank2/ring_rst_n        within
+   ring reset   input -min   0       188.2    115.6    191.6    120.2    u_bank1/ring_rst_n        within
+   ring scan    input -max   3000    2393.5   2320.9   2450.7   2333.9   u_bank2/ring_scan_in      within
+   ring scan    input -min   0       153.7    116.8    177.0    123.6    u_bank1/ring_scan_in      within
+   ring scan    output -max  3000    2454.1   2279.9   2487.3   2349.4   u_bank2/ring_scan_out     within
+   ring scan    output -min  -30     189.6    134.1    207.3    172.1    u_bank1/ring_scan_out     within
+   scan         input -max   3000    2415.1   2363.9   2447.8   2396.4   u_bank2/scan_in[1]        within
+   scan         input -min   0       101.4    117.4    148.3    132.0    u_bank0/scan_in[0]        within
+   scan         output -max  3000    2458.4   2383.5   2467.0   2400.0   u_bank2/scan_out[1]       within
+   scan         output -min  -30     163.9    142.2    164.9    162.1    u_bank1/scan_out[3]       within
+   write data   input -max   620     342.4    535.0    343.9    534.4    u_bank1/wr_data[184]      within
+   write data   input -min   0       33.4     119.2    31.1     118.8    u_bank2/wr_data[236]      within
+   ===========  ===========  ======  =======  =======  =======  =======  ========================  ======
+
+The write data now needs at most 535.0 ps against 620, the control inputs 436.6 ps against 600,
+the control outputs 501.7 ps against 650 and the return data 382.3 ps against 470.
 
 Final layout of the third pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,43 +321,8 @@ flat-budgets`` gave:
 
 Every budget holds but the setup budget of the write data, where the east pair needs 657.9 ps
 against 620 ps. The top was timed against the banks' own views, so it was not held to its side of
-a budget.
+a budget. It now is, as the clean pass of the stream order fix shows (above).
 
-The top's flow now holds its side to the setup budgets (``flow/budgets.tcl``, ``doc/plan.rst``
-under the bank port budgets), and the pending item ``bank_port_budgets`` is closed. In the clean
-pass of the stream order fix (``runs/closure_pass.rst``) ``make flat-budgets`` gave:
-
-.. table:: The top's side of the bank's port budgets in ps, as the delay that the bank's constraints would need
-
-   ===========  ===========  ======  =======  =======  =======  =======  ========================  ======
-   Group        Delay        Budget  u_bank0  u_bank1  u_bank2  u_bank3  Worst pin                 Result
-   ===========  ===========  ======  =======  =======  =======  =======  ========================  ======
-   control      input -max   600     436.6    407.8    436.4    406.9    u_bank0/wr_valid          within
-   control      input -min   0       101.3    92.3     100.0    95.5     u_bank1/ret0_pop          within
-   control      output -max  650     501.7    474.8    490.7    497.5    u_bank0/ret0_valid        within
-   control      output -min  -30     98.9     66.1     110.0    65.3     u_bank3/ret1_valid        within
-   return data  output -max  470     369.4    348.9    382.3    339.0    u_bank2/ret0_data[117]    within
-   return data  output -min  -30     17.9     14.0     13.1     9.7      u_bank3/ret1_data[17]     within
-   ring         input -max   1500    480.6    858.2    783.0    734.4    u_bank1/ring_in_data[2]   within
-   ring         input -min   0       126.6    232.6    197.7    203.5    u_bank0/ring_in_data[1]   within
-   ring         output -max  1500    926.1    1004.4   991.7    219.6    u_bank1/ring_out_valid    within
-   ring         output -min  -30     228.6    189.2    196.9    43.4     u_bank3/ring_out_data[5]  within
-   ring reset   input -max   700     487.8    344.9    492.4    350.5    u_bank2/ring_rst_n        within
-   ring reset   input -min   0       188.2    115.6    191.6    120.2    u_bank1/ring_rst_n        within
-   ring scan    input -max   3000    2393.5   2320.9   2450.7   2333.9   u_bank2/ring_scan_in      within
-   ring scan    input -min   0       153.7    116.8    177.0    123.6    u_bank1/ring_scan_in      within
-   ring scan    output -max  3000    2454.1   2279.9   2487.3   2349.4   u_bank2/ring_scan_out     within
-   ring scan    output -min  -30     189.6    134.1    207.3    172.1    u_bank1/ring_scan_out     within
-   scan         input -max   3000    2415.1   2363.9   2447.8   2396.4   u_bank2/scan_in[1]        within
-   scan         input -min   0       101.4    117.4    148.3    132.0    u_bank0/scan_in[0]        within
-   scan         output -max  3000    2458.4   2383.5   2467.0   2400.0   u_bank2/scan_out[1]       within
-   scan         output -min  -30     163.9    142.2    164.9    162.1    u_bank1/scan_out[3]       within
-   write data   input -max   620     342.4    535.0    343.9    534.4    u_bank1/wr_data[184]      within
-   write data   input -min   0       33.4     119.2    31.1     118.8    u_bank2/wr_data[236]      within
-   ===========  ===========  ======  =======  =======  =======  =======  ========================  ======
-
-The write data now needs at most 535.0 ps against 620, the control inputs 436.6 ps against 600,
-the control outputs 501.7 ps against 650 and the return data 382.3 ps against 470.
 
 First pass
 ~~~~~~~~~~
