@@ -43,11 +43,12 @@ if {$routed} {
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # Mean clock arrival at the block's registers after its clock port, midway between early and late,
-# for the port budgets of the level above. SRAMs and clock gates are not registers of the tree.
+# for the port budgets of the level above. SRAMs and clock gates are not registers of the tree, and
+# a register that the other clock reaches instead is left out, as flat timing leaves it out.
 proc early_late {text clock} {
   if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] ||
       ![string is double -strict $early] || ![string is double -strict $late]} {
-    error "views: no rising $clock arrival in: $text"
+    return {}
   }
   expr {($early + $late) / 2}
 }
@@ -55,13 +56,18 @@ set clock_file [open $views/${design}_clock_$corner.txt w]
 foreach clock {clk ring_clk} {
   with_output_to_variable text { report_arrival -digits 3 [get_ports $clock] }
   set port_arrival [early_late $text $clock]
+  if {$port_arrival eq ""} {
+    error "views: no rising $clock arrival at its port in: $text"
+  }
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
     set cell_name [get_property [get_cells -of_objects $pin] ref_name]
     if {$cell_name in $macro_cells || [string match ICG* $cell_name]} continue
     with_output_to_variable text { report_arrival -digits 3 $pin }
-    set sum [expr {$sum + [early_late $text $clock]}]
+    set arrival [early_late $text $clock]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
     incr count
   }
   if {!$count} {
