@@ -210,39 +210,38 @@ Pins                                      Dir  Clock     Setup,  Hold,   Setup, 
 
 In functional mode ``scan_en`` is held at 0, so the scan inputs carry no check, and the scan
 outputs are false paths. How the figures were derived from what each side of the boundary uses,
-and why the top is not yet held to its side, is in ``doc/plan.rst`` under the bank port budgets.
+and how the top's flow holds its side to them, is in ``doc/plan.rst`` under the bank port budgets.
 
 Boundary slack in the four placements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing (``doc/flat_timing.rst``) times the top with each bank's routed netlist and extracted
 parasitics at its instance. The table gives the worst slack of the paths into each bank and out of
-it, setup at SS and hold at FF, from the clean pass of commit ``09382e7``
-(``runs/closure_pass.rst``). ``u_bank0`` and ``u_bank1`` are placed as built, and ``u_bank2`` and
-``u_bank3`` are mirrored about the x-axis.
+it, setup at SS and hold at FF, from the release's clean pass (``runs/closure_pass.rst``).
+``u_bank0`` and ``u_bank1`` are placed as built, and ``u_bank2`` and ``u_bank3`` are mirrored
+about the x-axis.
 
 .. table:: Worst boundary slack of each bank instance in ps, flat
 
    ========  ===============  ==============  ===============  =============  ==============
    Instance  Direction        Setup, SS func  Setup, SS shift  Hold, FF func  Hold, FF shift
    ========  ===============  ==============  ===============  =============  ==============
-   u_bank0   into the bank    +183.2          +411.0           +72.1          +72.1
-   u_bank0   out of the bank  +169.8          +7087.3          +61.5          +61.5
-   u_bank1   into the bank    +63.7           +530.1           +145.2         +133.9
-   u_bank1   out of the bank  +147.9          +7233.1          +56.6          +56.6
-   u_bank2   into the bank    +179.3          +404.7           +73.9          +73.9
-   u_bank2   out of the bank  +116.3          +7158.3          +57.5          +57.5
-   u_bank3   into the bank    +67.1           +526.0           +151.9         +151.9
-   u_bank3   out of the bank  +119.2          +7092.6          +60.8          +60.8
+   u_bank0   into the bank    +251.8          +361.5           +84.7          +84.7
+   u_bank0   out of the bank  +216.7          +7117.8          +62.8          +62.8
+   u_bank1   into the bank    +143.6          +503.1           +136.8         +136.8
+   u_bank1   out of the bank  +247.9          +7172.7          +77.4          +77.4
+   u_bank2   into the bank    +254.8          +356.8           +77.0          +77.0
+   u_bank2   out of the bank  +215.1          +7125.5          +57.1          +57.1
+   u_bank3   into the bank    +144.4          +496.1           +147.5         +147.5
+   u_bank3   out of the bank  +224.0          +7174.0          +72.1          +72.1
    ========  ===============  ==============  ===============  =============  ==============
 
-Every boundary path closes in every placement, mirrored ones included, with at least 63.7 ps of
-setup slack and 56.6 ps of hold slack. The same run measures the top's side of each bank budget at
-every bank pin (``make flat-budgets``). The hold, scan and ring budgets hold in all four
-placements, and so do the setup budgets of every core group but one: the east pair's write data
-needs up to 657.9 ps (``u_bank1/wr_data[223]``) against 620. The boundary still closes because the
-bank uses less than its side. This is open (below), and the full table is in
-``doc/flat_timing.rst``.
+Every boundary path closes in every placement, mirrored ones included, with at least 143.6 ps of
+setup slack and 57.1 ps of hold slack. The same run measures the top's side of each bank budget at
+every bank pin (``make flat-budgets``), and every budget holds in all four placements. The
+closest setup budgets are the control outputs (501.7 ps against 650) and the write data (535.0 ps
+against 620, on the east pair, whose write data one spine register drives for both banks). The
+full table is in ``doc/flat_timing.rst``.
 
 Scan
 ----
@@ -254,9 +253,9 @@ clock domain. The chain lengths come from the flow's chain reports of the final 
 =================== ============================================ ========= ===============
 Chains              Ports                                        Clock     Flops per chain
 =================== ============================================ ========= ===============
-top, core           ``scan_in[3:0]`` to ``scan_out[3:0]``        clk       1530 or 1531
+top, core           ``scan_in[3:0]`` to ``scan_out[3:0]``        clk       1541 or 1542
 top, ring           ``ring_scan_in[0]`` to ``ring_scan_out[0]``  ring_clk  152
-bank ``i``, core    ``scan_in[4 + 4i +: 4]`` to the same         clk       1248 or 1249
+bank ``i``, core    ``scan_in[4 + 4i +: 4]`` to the same         clk       1251 or 1252
                     ``scan_out`` bits
 bank ``i``, ring    ``ring_scan_in[1 + i]`` to                   ring_clk  75
                     ``ring_scan_out[1 + i]``
@@ -264,7 +263,7 @@ bank ``i``, ring    ``ring_scan_in[1 + i]`` to                   ring_clk  75
 
 The scan flops of ASAP7 have only an inverted output, and the flow ends each chain so that
 ``scan_out`` repeats ``scan_in`` after the chain's length. ``make scan-shift-top`` shifts all 25
-chains, 26,554 flops in all, through the top's port buffers.
+chains, 26,646 flops in all, through the top's port buffers.
 
 Power
 -----
@@ -274,14 +273,14 @@ apart on each rail, with pads of 16 um and the VSS bumps offset by half a pitch 
 (``signoff/sbm_top.bumps.toml`` lists the source points). The mesh runs on M8 and M9 and drops to
 the banks' supply pins, which are their M6 straps, through M7 straps every 5.4 um. The analysis
 assumes 0.7 V and takes power over the sustained-load window of the workload run. There sign-off
-puts the block at 285 mW, of which each bank draws 62.9 mW (48.2 mW in its eight SRAMs), with the
-SRAM powers that their Liberty and the specification's figures give.
+puts the block at 287 mW, of which each bank draws 63.0 mW (48.3 mW in its eight SRAMs), with the
+SRAM powers that their Liberty and the specification's figures give (the release's clean pass).
 
 The specification limits static drop to 3% per rail, shared between the levels because their
-drops add. We gave 2.5% to the top and 0.5% to a bank. Sign-off's IR check measured 2.43% on VSS
-and 1.99% on VDD at the top, from the bumps (``runs/sbm_top_grid.rst``), and 0.22% in the bank, so
-the block's worst drop is 2.65% on VSS and 2.21% on VDD. The chip may spend the rest of the 3%
-between its supply and the block's bumps: 0.35% (2.4 mV) on VSS and 0.79% (5.5 mV) on VDD. These
+drops add. We gave 2.5% to the top and 0.5% to a bank. In the release's clean pass sign-off's IR
+check measured 2.40% on VSS and 1.98% on VDD at the top, from the bumps, and 0.26% in the bank, so
+the block's worst drop is 2.66% on VSS and 2.24% on VDD. The chip may spend the rest of the 3%
+between its supply and the block's bumps: 0.34% (2.4 mV) on VSS and 0.76% (5.3 mV) on VDD. These
 figures rest on the SRAM models and on sign-off's power estimate, so they are estimates.
 
 SRAM models
@@ -377,14 +376,13 @@ Open items
 * The top's mutant score is under the bar: its testbench catches 23 of 30 mutants against 26,
   and 16 of 20 in control logic against 14. The survivors and the reason for each stand in
   ``signoff/pending``.
-* In the clean pass of ``09382e7`` the top's IR drop was 3.58% on VSS against its 2.5% share,
-  with each bank at its sustained-load power of 62.9 mW. The grid now has M7 straps every 5.4 um
-  over the whole top, and sign-off's power and IR checks read 2.43% on it, with 0.07 points to
-  spare (``runs/sbm_top_grid.rst``). A whole sign-off on that grid has not run yet.
-* The top is not held to the bank's setup budgets. The east pair's write data needs 657.9 ps
-  against 620, although every boundary path closes (``bank_port_budgets`` in the pending list).
-* Hold margins are small at the top's own ports: +9.4 ps at FF in sign-off and +4.0 ps flat,
-  on ``ring_in_data`` into the ring port register. Hold buffers take 9.79% of the top's cell
-  area, against the limit of 10%.
+* The top's IR drop is within its share with little to spare: 2.40% on VSS against 2.5%, with
+  each bank at its sustained-load power of 63.0 mW.
+* Hold margins are small at the top's own ports: +6.8 ps at FF in sign-off on ``ring_in_data[2]``
+  into the ring port register, and +5.2 ps flat on ``ig_data[246]`` into the ingress capture
+  register. Hold buffers take 9.23% of the top's cell area, against the limit of 10%.
+* Under a write backlog on one beat, a stream's first beat can come later than its bound without
+  contention. The wait is bounded (``doc/interface.rst``, Egress and the bank's read order), and
+  the bench holds it to 30 cycles in its burst case, but the specification gives no figure.
 * The ring runs from bank to bank, and each bank's ring budget counts to the next node. Only flat
   timing covers a whole bank-to-bank hop.

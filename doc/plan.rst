@@ -560,11 +560,11 @@ registers next to it are balanced to within about 30 ps.
 Measured insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables come from ``make clock-table-top`` on the filled layouts of commit ``85b701f`` (RTL
-``54b5fd0``), run with the scripts of commit ``fb4b82c``. Arrivals are the late ones with the 5% OCV
-derate, from the clock port to each sink. A bank instance's rows add the bank's own arrivals,
-timed on the bank alone, to the arrival at the instance's clock pin. The SRAMs have typical-only
-timing views, which are read at SS and FF, so every figure here is an estimate.
+The tables come from ``make clock-table-top`` on the final layouts of the release's clean pass
+(``runs/closure_pass.rst``). Arrivals are the late ones with the 5% OCV derate, from the clock
+port to each sink. A bank instance's rows add the bank's own arrivals, timed on the bank alone, to
+the arrival at the instance's clock pin. The SRAMs have typical-only timing views, which are read
+at SS and FF, so every figure here is an estimate.
 
 .. table:: Clock insertion delay and skew of sbm_bank in ps, from the clock port to each sink,
    late arrivals with the OCV derate
@@ -572,13 +572,13 @@ timing views, which are read at SS and FF, so every figure here is an estimate.
    ================================  =====  =============  ========  =============  ========  ============  ======
    Group                             Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits        Result
    ================================  =====  =============  ========  =============  ========  ============  ======
-   sbm_bank clk registers            5000   260 to 288     28        151 to 169     19        600, skew 80  PASS
-   sbm_bank clk registers and SRAMs  5008   222 to 288     65        136 to 169     34        600, skew 80  PASS
-   sub-bank 0 SRAMs                  2      224 to 224     1         137 to 137     0         600, skew 80  PASS
-   sub-bank 1 SRAMs                  2      228 to 229     1         139 to 139     0         600, skew 80  PASS
-   sub-bank 2 SRAMs                  2      227 to 227     1         137 to 138     0         600, skew 80  PASS
-   sub-bank 3 SRAMs                  2      222 to 223     1         136 to 136     0         600, skew 80  PASS
-   sbm_bank ring_clk registers       80     66 to 68       1         37 to 39       1         600, skew 80  PASS
+   sbm_bank clk registers            5012   267 to 289     22        161 to 172     11        600, skew 80  PASS
+   sbm_bank clk registers and SRAMs  5020   223 to 289     65        137 to 172     35        600, skew 80  PASS
+   sub-bank 0 SRAMs                  2      223 to 224     1         137 to 138     0         600, skew 80  PASS
+   sub-bank 1 SRAMs                  2      230 to 230     1         140 to 140     0         600, skew 80  PASS
+   sub-bank 2 SRAMs                  2      228 to 229     1         139 to 139     1         600, skew 80  PASS
+   sub-bank 3 SRAMs                  2      226 to 226     1         138 to 139     0         600, skew 80  PASS
+   sbm_bank ring_clk registers       80     65 to 66       1         37 to 38       1         600, skew 80  PASS
    ================================  =====  =============  ========  =============  ========  ============  ======
 
 .. table:: Clock insertion delay and skew of sbm_top in ps, from the clock port to each sink,
@@ -587,26 +587,26 @@ timing views, which are read at SS and FF, so every figure here is an estimate.
    ===============================  =====  =============  ========  =============  ========  =============  ======
    Group                            Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits         Result
    ===============================  =====  =============  ========  =============  ========  =============  ======
-   sbm_top clk registers            6135   451 to 502     51        268 to 311     43        600, skew 80   PASS
-   sbm_top clk registers and SRAMs  6140   440 to 502     62        268 to 311     43        600, skew 80   PASS
-   fakeram_32x46 SRAMs              1      461 to 461     0         277 to 277     0         600, skew 80   PASS
-   fakeregfile_128x64 SRAMs         4      440 to 442     2         274 to 276     2         600, skew 80   PASS
-   u_bank0 clk                      5008   438 to 504     65        278 to 312     34        600, skew 80   PASS
-   u_bank1 clk                      5008   441 to 506     65        277 to 311     34        600, skew 80   PASS
-   u_bank2 clk                      5008   438 to 503     65        278 to 312     34        600, skew 80   PASS
-   u_bank3 clk                      5008   441 to 507     65        277 to 311     34        600, skew 80   PASS
-   hierarchy clk, every sink        26172  438 to 507     69        268 to 312     45        600, skew 100  PASS
-   sbm_top ring_clk registers       159    314 to 324     9         195 to 201     6         600, skew 80   PASS
-   u_bank0 ring_clk                 80     328 to 329     1         204 to 205     1         600, skew 80   PASS
-   u_bank1 ring_clk                 80     330 to 331     1         201 to 202     1         600, skew 80   PASS
-   u_bank2 ring_clk                 80     328 to 329     1         204 to 205     1         600, skew 80   PASS
-   u_bank3 ring_clk                 80     330 to 331     1         201 to 202     1         600, skew 80   PASS
-   hierarchy ring_clk, every sink   479    314 to 331     17        195 to 205     10        600, skew 100  PASS
+   sbm_top clk registers            6179   503 to 536     32        299 to 327     28        600, skew 80   PASS
+   sbm_top clk registers and SRAMs  6184   493 to 536     43        294 to 327     34        600, skew 80   PASS
+   fakeram_32x46 SRAMs              1      493 to 493     0         294 to 294     0         600, skew 80   PASS
+   fakeregfile_128x64 SRAMs         4      509 to 515     6         321 to 327     5         600, skew 80   PASS
+   u_bank0 clk                      5020   466 to 531     65        289 to 323     35        600, skew 80   PASS
+   u_bank1 clk                      5020   463 to 528     65        286 to 321     35        600, skew 80   PASS
+   u_bank2 clk                      5020   466 to 531     65        289 to 324     35        600, skew 80   PASS
+   u_bank3 clk                      5020   463 to 529     65        287 to 321     35        600, skew 80   PASS
+   hierarchy clk, every sink        26264  463 to 536     73        286 to 327     41        600, skew 100  PASS
+   sbm_top ring_clk registers       159    332 to 337     5         209 to 212     3         600, skew 80   PASS
+   u_bank0 ring_clk                 80     342 to 343     1         214 to 215     1         600, skew 80   PASS
+   u_bank1 ring_clk                 80     344 to 345     1         215 to 216     1         600, skew 80   PASS
+   u_bank2 ring_clk                 80     341 to 343     1         214 to 215     1         600, skew 80   PASS
+   u_bank3 ring_clk                 80     344 to 345     1         215 to 216     1         600, skew 80   PASS
+   hierarchy ring_clk, every sink   479    332 to 345     13        209 to 216     7         600, skew 100  PASS
    ===============================  =====  =============  ========  =============  ========  =============  ======
 
-The largest insertion delay is 507 ps (``u_bank3`` at SS), 93 ps inside the limit. The widest
-skew in a partition is the bank's 65 ps, where the SRAM groups lead the registers by design, and
-the whole hierarchy spans 69 ps at SS. The four bank instances agree within 4 ps, mirrored or
+The largest insertion delay is 536 ps (the top's own registers at SS), 64 ps inside the limit. The
+widest skew in a partition is the bank's 65 ps, where the SRAM groups lead the registers by design,
+and the whole hierarchy spans 73 ps at SS. The four bank instances agree within 3 ps, mirrored or
 not.
 
 Hold
