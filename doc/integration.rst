@@ -346,24 +346,24 @@ FF. It fails on any warning while the SDC is read (an unmatched object above all
 sources a file or reads the environment, on a session without figures, and when the worst setup
 slack at SS or the worst hold slack at FF differs from the project's by more than 1 ps. ``make
 test-handoff`` shows it fail on a changed port budget, an unmatched port, a sourced helper and a
-missing file (``tests/cases/handoff_*.sed``). The figures below come from that check at commit
-``5011dc0``, on the layouts of ``13_fill``.
+missing file (``tests/cases/handoff_*.sed``). The figures below come from that check in the
+release pass (``runs/closure_pass.rst``), on the layouts of the ECO stage.
 
 ======== ====== ============================ ============================
 Level    Mode   Worst setup at SS, hand-off  Worst hold at FF, hand-off
                 (project) in ps              (project) in ps
 ======== ====== ============================ ============================
-sbm_bank func   211.182 (211.182)            14.156 (14.156)
-sbm_bank shift  551.543 (551.543)            13.857 (13.857)
-sbm_top  func   28.720 (28.720)              7.075 (7.075)
-sbm_top  shift  467.999 (467.999)            3.448 (3.448)
+sbm_bank func   38.188 (38.188)              14.072 (14.072)
+sbm_bank shift  68.812 (68.812)              14.072 (14.072)
+sbm_top  func   30.981 (30.981)              7.833 (7.833)
+sbm_top  shift  414.476 (414.476)            7.833 (7.833)
 ======== ====== ============================ ============================
 
 Hold at SS and setup at FF are not judged, since there each side of a port budget refers to the
-register that the other corner chose. They differed by 0.15 ps at most, except setup at FF in the
-top's functional mode (241.097 ps against 237.808 ps).
+register that the other corner chose. They differed by 0.18 ps at most, except setup at FF in the
+top's functional mode (234.964 ps against 233.309 ps).
 
-OpenSTA (``sta``) read the four hand-off files without a warning, and its worst setup slack at SS
+On the hand-off files of commit ``5011dc0``, OpenSTA (``sta``) read all four without a warning, and its worst setup slack at SS
 matched its own reading of the project's constraints within 0.05 ps. Its worst hold at FF
 differed by up to 3.3 ps (``sbm_bank`` shift), because with no LEF read the helper also counts
 the clock pins of the SRAMs, and at the top those of the banks, into the mean, and so chooses

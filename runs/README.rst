@@ -32,6 +32,10 @@ bank, M5 every 2.7 um    sbm_bank 09382e7   GDS               +72.9   0      +13
 clean pass               sbm_bank 09382e7   sign-off          +73.9   0      +13.1 -        0     14,995      ``closure_pass.rst``
 clean pass               sbm_top  09382e7   sign-off          +29.5   0      +9.4  -        0     116,257     ``closure_pass.rst``
 top, M7 every 5.4 um     sbm_top  2f4cdbd   GDS               +34.8   0      +3.9  -        0     116,008     ``sbm_top_grid.rst``
+clean pass, M7 grid      sbm_top  d147d34   sign-off          +38.6   0      +2.3  -        0     116,008     ``sbm_top_grid.rst``
+top, budgets held        sbm_top  afa93c8   GDS               +24.1   0      +2.4  -        0     -           ``plan.rst``, port budgets
+release pass             sbm_bank 85b1030  sign-off          +43.2   0      +12.3 -        0     15,033      ``closure_pass.rst``
+release pass             sbm_top  85b1030  sign-off          +39.4   0      +6.8  -        0     116,006     ``closure_pass.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
 The trial global route of the top was run by hand on the placed database, outside the flow,
@@ -41,6 +45,9 @@ rebuild on ``544ffdd`` gave the same figures. GDS rows give the routed, extracte
 and sign-off rows sign-off's own slack.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of the last whole
-sign-off run of each level, both from the clean pass of ``09382e7``. The GDS rows of this pass's
+sign-off run of each level, both from the release pass of ``85b1030``. The clean pass of
+``d147d34`` was the first whole sign-off on the top's M7 grid: the bank passed, and the top's only
+open item was its mutant score, with the IR check passed, but its hold slack was +2.3 ps, which
+led to the ECO stage's 5 ps hold target. The GDS rows of this pass's
 changes give the ECO stage's worst slack on the final layout, and the first of them was built with
 the first split of the budgets, before they were raised (``doc/plan.rst``).

@@ -1,6 +1,141 @@
 Closure pass from a clean checkout
 ==================================
 
+Release pass of ``85b1030``
+----------------------------
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_RECORD=--record`` ran as one command in a fresh clone of
+commit ``85b1030`` with an empty build folder, beside the project's lock, in 41 minutes. It built
+both levels to GDS through the ECO stage, ran both whole sign-off runs and every own check, and
+wrote ``runs/signoff.csv``. ``make handoff check-handoff`` followed, then ``signoff run
+--release`` on each level in the same build. An identical run on ``0c7c7c1``, before the last
+fixes of the views and the stage checks' accepted messages, gave the same figures to the tenth of
+a ps.
+
+::
+
+    SIGNOFF PASS sbm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN sbm_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+    FLAT TIMING SS func: PASS, setup 31.0 ps, 0 violating; hold 20.1 ps, 0 violating
+    FLAT TIMING SS shift: PASS, setup 356.8 ps, 0 violating; hold 20.1 ps, 0 violating
+    FLAT TIMING FF func: PASS, setup 238.3 ps, 0 violating; hold 5.2 ps, 0 violating, ig_data[246] to u_ingress.capture[246]
+    FLAT TIMING FF shift: PASS, setup 655.2 ps, 0 violating; hold 5.2 ps, 0 violating
+    FLAT TIMING BOUNDARY: PASS, 4 instances, setup at least 143.6 ps, hold at least 57.1 ps
+    BANK PORT BUDGETS: PASS, 22 budgets held in 4 instances
+    SCAN SHIFT sbm_bank: PASS, 5 chains, 5082 flip-flops
+    SCAN SHIFT sbm_top: PASS, 25 chains, 26646 flip-flops
+    RESET X CHECK: PASS, 16 outputs known in 196 core samples (sweep 132 cycles, 64 idle) and 45 ring samples
+    LAYOUT FIGURES sbm_bank: PASS, SLVT 0.0%, hold buffers 2.09%, utilization 55.6%
+    LAYOUT FIGURES sbm_top: PASS, SLVT 0.0%, hold buffers 9.23%, utilization 51.9%, no plain channel
+    CLOCK TABLE sbm_bank: PASS, 7 groups at both corners, insertion at most 289 ps
+    CLOCK TABLE sbm_top: PASS, 15 groups at both corners, insertion at most 536 ps
+    IDLE POWER RATIO: PASS, 8.5% (idle 6.938 mW over load 81.754 mW), limit 15%
+    make signoff: both sign-off runs ended without a failure outside the pending list, and every own check passed
+
+The reset check ran on the RTL and on the netlists. The top's only open item is its mutant score,
+23 of 30 against 26 (16 of 20 in control logic, bar 14, met), with the same 30 mutants and the same
+survivors as in the pass of ``09382e7``. Their reasons stand in ``signoff/pending``.
+
+Release runs
+~~~~~~~~~~~~
+
+The release runs, in the same build, with the release bars (extra benches don't count, and
+nothing may stand open):
+
+::
+
+    SIGNOFF PASS sbm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sbm_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The top fails on its mutant score alone, as the pending list says. The bank's design bench
+catches 28 of 30 mutants and 16 of 20 in control logic on its own, so the bank meets both bars
+at the release too. ``make handoff check-handoff`` built every view of both levels, and each
+hand-off SDC gave the project's worst setup at SS and hold at FF to 0.001 ps.
+
+Worst paths from sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======== ============== ======== ==================================================================
+Level    Check          Slack    Path
+======== ============== ======== ==================================================================
+sbm_bank setup, SS      +43.2 ps ``wr_data[90]`` to ``port_wr_data[90]``
+sbm_bank hold, FF       +12.3 ps ``rd0_slot[5]`` to ``port_rd0_slot[5]`` (both modes)
+sbm_top  setup, SS      +39.4 ps reference unit register file ``g_file[0]`` ``rdata_out[6]`` to
+                                 ``u_control.u_reference_unit.next_slot[7]``
+sbm_top  hold, FF       +6.8 ps  ``ring_in_data[2]`` to ``u_registers.port_data[2]`` (both modes)
+======== ============== ======== ==================================================================
+
+The top's setup path, from sign-off's report (slow corner, ns)::
+
+    0.3840 ^ u_control.u_reference_gate.u_cell/GCLK (ICGx2_ASAP7_75t_L)
+    0.4574 ^ sram_clock_1/Y (BUFx8_ASAP7_75t_L)
+    0.5270 ^ u_control.u_reference_unit.g_file[0].u_file.u_macro/rclk (fakeregfile_128x64)
+    0.7668 ^ u_control.u_reference_unit.g_file[0].u_file.u_macro/rdata_out[6] (fakeregfile_128x64)
+    ...      eleven cells of the slot forwarding logic
+    1.3603 ^ u_control.u_reference_unit.next_slot[7]$_DFFE_PP_/D
+
+It runs through a register file with a typical-only model, so its figure is an estimate. The
+bank's worst setup path is a write data input on its 620 ps budget, and both levels' worst hold
+paths are port inputs on their ``-min 0`` budgets.
+
+ECO stage
+~~~~~~~~~
+
+The bank's ECO stage found nothing to repair. At the top two hold endpoints were under the 5 ps
+target (+5.0 ps at FF in both modes, one endpoint each), and the stage put a delay cell ahead of
+each and rerouted 4 nets. The top's worst hold in the stage went to +7.8 ps.
+
+::
+
+    ECO sbm_top: REPAIRED, 2 failing endpoints before and 0 after
+    changes: 0 cells resized, 2 buffers added, 0 cells removed, 4 nets rerouted
+
+Boundary paths in each placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======== ================ ========== ================================================================
+Instance Check            Slack      Path
+======== ================ ========== ================================================================
+u_bank0  into, setup      +251.8 ps  ``u_spine.pair_wr_slot[1]`` to ``u_bank0/port_wr_slot[1]``
+u_bank0  out of, hold     +62.8 ps   ``u_bank0/u_return1.entry[0][82]`` to ``u_spine.return_even_data[338]``
+u_bank1  into, setup      +143.6 ps  ``u_spine.pair_wr_data[440]`` to ``u_bank1/port_wr_data[184]``
+u_bank1  out of, hold     +77.4 ps   ``u_bank1/u_return1.entry[0][17]`` to ``u_spine.return_odd_data[273]``
+u_bank2  out of, setup    +215.1 ps  ``u_bank2/u_return1.entry_valid[0]`` to ``g_egress[1].u_egress.pop_index[5]``
+u_bank2  out of, hold     +57.1 ps   ``u_bank2/u_return1.entry[0][246]`` to ``u_spine.return_even_data[502]``
+u_bank3  into, setup      +144.4 ps  ``u_spine.pair_wr_data[440]`` to ``u_bank3/port_wr_data[184]``
+u_bank3  out of, hold     +72.1 ps   ``u_bank3/u_return1.entry[0][17]`` to ``u_spine.return_odd_data[273]``
+======== ================ ========== ================================================================
+
+The east pair's write data still sets the setup figure of banks 1 and 3, since one spine register
+drives the same bit of both banks of a pair, but the top's flow now holds it to its budget, and it
+closes with 143.6 ps where the pass of ``09382e7`` had 63.7. The hold figures out of each bank are
+set by the return data into the spine's return registers. The smallest hold margins of the flat
+run lie at the top's own input ports (+5.2 ps at FF).
+
+What changed since the pass of ``09382e7``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ========================== ==========================================
+Item                         ``09382e7``                ``85b1030``
+============================ ========================== ==========================================
+top IR drop, VSS and VDD     3.58% and 2.92%, failed    2.40% and 1.98%, M7 straps every 5.4 um
+stream order under backlog   a stream missed queued     fixed in the bank and the egress
+                             writes                     (``runs/backlog_faults.rst``)
+write data budget, east pair 657.9 ps against 620       535.0 ps, the top's flow held to budgets
+top ECO hold repair          217 buffers for one        one delay cell a short endpoint, 2 cells
+                             endpoint
+top hold buffers             9.79%                      9.23%
+top setup and hold           +29.5 and +9.4 ps          +39.4 and +6.8 ps
+bank setup and hold          +73.9 and +13.1 ps         +43.2 and +12.3 ps
+============================ ========================== ==========================================
+
+The bank's setup figure is a boundary input on its budget and moved with the layout, and the
+bank's read order added a compare of each read against the write queue's entries, which is not on
+the worst path.
+
+First release run of ``09382e7``
+--------------------------------
+
 ``make signoff SIGNOFF_CORES=12 SIGNOFF_RECORD=--record`` ran as one command in a fresh clone of
 commit ``09382e7`` with an empty build folder, beside the project's lock, from 21:19 to 22:34
 (75 minutes). It built both levels to GDS through the ECO stage, ran both whole sign-off runs and
@@ -8,7 +143,7 @@ every own check, and wrote ``runs/signoff.csv``. ``make handoff check-handoff`` 
 ``signoff run --release`` on each level in the same build.
 
 Results
--------
+~~~~~~~
 
 ::
 
@@ -59,7 +194,7 @@ unchanged. Its hold repair aims 5 ps past zero, and most of its buffers are hold
 brings the top's hold buffers to 9.79% of cell area, close to the 10% limit.
 
 The top's IR drop
------------------
+~~~~~~~~~~~~~~~~~
 
 The top's IR check failed: 3.58% on VSS and 2.92% on VDD at the banks' own nodes, against its
 2.5% share. Each bank now counts at the power of its own design bench's sustained-load window,
@@ -68,7 +203,7 @@ was sized at that lower figure. The next change is a denser M7 over the banks (p
 5.4 um), which gives each bank twice the M6 to M7 connections (``runs/sbm_top_grid.rst``).
 
 Boundary paths in each placement
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every boundary path closes flat in all four placements (``doc/integration.rst``). The worst of
 each, at SS in functional mode and at FF:
@@ -95,7 +230,7 @@ The smallest hold margins of the flat run lie at the top's own ports (``ring_in_
 ring port register, +4.0 ps at FF), not at a bank boundary.
 
 Tests of the own checks
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make test-flat-timing test-handoff test-eco test-own-checks`` ran afterwards in the same clone.
 Every case of ``test-flat-timing`` (9) and ``test-own-checks`` (13) failed as it should. Two

@@ -26,7 +26,11 @@ Top M7 pitch      VDD drop     VSS drop     Setup (SS)   Hold (FF)    DRC
 The first row is sign-off's whole run of ``09382e7``. The second comes from the same bank and
 the top rebuilt from its grid stage with the new pitch, with ``signoff run --only power,ir`` at
 285.3 mW and the ECO stage's own timing (the ECO stage changed nothing). The drop now meets the
-2.5% share with 0.07 points to spare. A whole sign-off of the top on this grid has not run yet,
-and the hold figure is the ECO stage's reading, which ran 3 ps pessimistic against sign-off's on
-earlier layouts. Over the banks the top routes only vertical M7 for signals, which now keeps
+2.5% share with 0.07 points to spare. The hold figure is the ECO stage's reading.
+
+A whole ``make signoff`` on this grid then ran from a clean checkout of ``d147d34``, whose layouts
+are those of ``2f4cdbd``. The top's IR check passed in it, and its only open item was the mutant
+score, but sign-off read the top's hold at +2.3 ps, 1.6 ps under the ECO stage's +3.9. The ECO
+stage has since a 5 ps hold target (``doc/integration.rst``). In the release pass the drop is
+2.40% on VSS and 1.98% on VDD at 287 mW (``runs/closure_pass.rst``). Over the banks the top routes only vertical M7 for signals, which now keeps
 20% of the M7 tracks for power there instead of 10%, and the router closed without a violation.

@@ -16,48 +16,51 @@ unit's two register files south of it.
 
 ## Status
 
-Release 1.0 is commit `09382e7` (tag `release-1.0`). The design is **not signed off**: `sbm_bank` gives SIGNOFF PASS,
-and `sbm_top` does not, because its IR drop was over its share and its mutant score is under the
-bar. The figures below come from one run on that commit: `make signoff` as one command in a clean
-clone with an empty build folder (75 minutes), then `make handoff check-handoff` and `signoff run
+Release 1.0 is commit `85b1030` (tag `release-1.0`). The design is **not signed off**:
+`sbm_bank` gives SIGNOFF PASS, and `sbm_top` gives SIGNOFF OPEN, with nothing failed but its
+mutant score, which stands in the pending list after three attempts. Every own check passes. The
+figures below come from one run on that commit: `make signoff` as one command in a clean clone
+with an empty build folder (41 minutes), then `make handoff check-handoff` and `signoff run
 --release` on each level (`runs/closure_pass.rst`).
 
-| Run on `09382e7` | Verdict |
+| Run on `85b1030` | Verdict |
 |---|---|
 | `make signoff`, `sbm_bank` | SIGNOFF PASS, 28 passed |
-| `make signoff`, `sbm_top` | SIGNOFF FAIL: 27 passed, failed: ir, open: mutants |
-| `make signoff`, own checks | all pass but `flat-budgets` (one bank budget exceeded) |
-| `make handoff check-handoff` | every view built, every hand-off SDC within 1 ps of the project's constraints |
+| `make signoff`, `sbm_top` | SIGNOFF OPEN: 28 passed, open: mutants |
+| `make signoff`, own checks | all pass, flat timing and bank budgets included |
+| `make handoff check-handoff` | every view built, every hand-off SDC equal to the project's constraints at SS setup and FF hold |
 | `signoff run --release`, `sbm_bank` | SIGNOFF PASS, 29 passed |
-| `signoff run --release`, `sbm_top` | SIGNOFF FAIL: 28 passed, failed: mutants, ir |
+| `signoff run --release`, `sbm_top` | SIGNOFF FAIL: 29 passed, failed: mutants |
 
-After the release, commit `2f4cdbd` set the top's M7 power straps to every 5.4 um, and sign-off's
-power and IR checks on the rebuilt top read 2.43% on VSS against the 2.5% share
-(`runs/sbm_top_grid.rst`). A whole sign-off has not run on that grid. Figures for the SRAMs rest
-on typical-only models and are estimates.
+Since the first release run, on `09382e7`, the top's power grid gained M7 straps every 5.4 um,
+which brought its IR drop within its share, and a testbench run found that a stream could miss
+writes of its beat still queued in a bank or in the ingress. The bank's read order and the egress's
+first read were changed for it (`runs/backlog_faults.rst`, `doc/design_review.rst`), and the top's
+flow is now held to the bank port budgets. Figures for the SRAMs rest on typical-only models and
+are estimates.
 
-| Target | Limit | Measured on `09382e7` | Run |
+| Target | Limit | Measured on `85b1030` | Run |
 |---|---|---|---|
-| Core clock, bank | 943 ps, SS setup and FF hold | setup +73.9 ps, hold +13.1 ps | bank sign-off |
-| Core clock, top | 943 ps, SS setup and FF hold | setup +29.5 ps, hold +9.4 ps | top sign-off |
-| Flat timing across both levels | no negative slack, both modes, SS and FF | setup +13.6 ps (SS), hold +4.0 ps (FF) | `make flat-timing` |
-| Bank boundary, each of the four placements | no negative slack | setup at least +63.7 ps, hold at least +56.6 ps | `make flat-timing` |
-| Bank port budgets, all four placements | the top's side within each budget | 21 of 22 held; east pair's write data 657.9 ps against 620 | `make flat-budgets` |
+| Core clock, bank | 943 ps, SS setup and FF hold | setup +43.2 ps, hold +12.3 ps | bank sign-off |
+| Core clock, top | 943 ps, SS setup and FF hold | setup +39.4 ps, hold +6.8 ps | top sign-off |
+| Flat timing across both levels | no negative slack, both modes, SS and FF | setup +31.0 ps (SS), hold +5.2 ps (FF) | `make flat-timing` |
+| Bank boundary, each of the four placements | no negative slack | setup at least +143.6 ps, hold at least +57.1 ps | `make flat-timing` |
+| Bank port budgets, all four placements | the top's side within each budget | all 22 held; closest: control outputs 501.7 ps against 650, write data 535.0 ps against 620 | `make flat-budgets` |
 | Plane time (`plane_cycles`) | 144 cycles | 144 | top bench `+test=workload` |
 | First beat (`first_beat_cycles`) | 10 cycles | 10 | top bench `+test=workload` |
-| Cells, bank | about 22,000 (estimate) | 18,111 synthesized, 21,404 in the final layout | bank sign-off |
-| Cells, top | about 16,000 (estimate) | 22,910 synthesized, 41,312 in the final layout | top sign-off, `doc/plan.rst` |
-| Die area, bank | at most 28,000 um2 | 27,483 um2 (165.8 x 165.8 um) | bank sign-off |
-| Die area, top | at most 229,000 um2 | 225,841 um2 (573.7 x 393.7 um, 1.46:1) | top sign-off |
+| Cells, bank | about 22,000 (estimate) | 18,267 synthesized, 22,102 in the final layout | bank sign-off |
+| Cells, top | about 16,000 (estimate) | 23,132 synthesized, 39,611 in the final layout | top sign-off, `doc/plan.rst` |
+| Die area, bank | at most 28,000 um2 | 27,555 um2 (165.9 x 166.1 um) | bank sign-off |
+| Die area, top | at most 229,000 um2 | 226,279 um2 (574.0 x 394.2 um, 1.46:1) | top sign-off |
 | Plain channels between partitions | at most 12 um | none | `make figures-top` |
 | SLVT share of cells | at most 35% | 0% at both levels | `make figures-bank figures-top` |
-| Hold buffers | under 10% of cell area | bank 1.48%, top 9.79% | `make figures-bank figures-top` |
-| Insertion delay | at most 600 ps | bank 292 ps, hierarchy 533 ps (SS) | `make clock-table-top` |
-| Skew | 80 ps in a partition, 100 ps across | bank 65 ps, top 71 ps, hierarchy 77 ps (SS) | `make clock-table-top` |
-| Static IR drop, bank share | 0.5% | 0.22% at 62.9 mW | bank sign-off |
-| Static IR drop, top share | 2.5% | 3.58% (VSS), 2.92% (VDD) at 285 mW; 2.43% and 1.99% on the grid of `2f4cdbd` | top sign-off, `runs/sbm_top_grid.rst` |
-| Idle to load standard-cell power | at most 15% | 8.4% (6.72 mW over 80.09 mW) | `make idle-power-ratio` |
-| Scan chains | every chain shifts | 25 chains, 26,554 flops | `make scan-shift-top` |
+| Hold buffers | under 10% of cell area | bank 2.09%, top 9.23% | `make figures-bank figures-top` |
+| Insertion delay | at most 600 ps | bank 289 ps, hierarchy 536 ps (SS) | `make clock-table-top` |
+| Skew | 80 ps in a partition, 100 ps across | bank 65 ps, top 43 ps, hierarchy 73 ps (SS) | `make clock-table-top` |
+| Static IR drop, bank share | 0.5% | 0.26% at 63.0 mW | bank sign-off |
+| Static IR drop, top share | 2.5% | 2.40% (VSS), 1.98% (VDD) at 287 mW | top sign-off |
+| Idle to load standard-cell power | at most 15% | 8.5% (6.94 mW over 81.75 mW) | `make idle-power-ratio` |
+| Scan chains | every chain shifts | 25 chains, 26,646 flops | `make scan-shift-top` |
 | Control outputs after reset | none unknown | none, RTL and netlists | `make reset-x-check reset-x-check-netlist` |
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 99.8% and 99.3% | sign-off's coverage check |
 | Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 by its design bench | bank sign-off |
@@ -66,45 +69,44 @@ on typical-only models and are estimates.
 ### Clock table
 
 Insertion delay from the clock port to each sink and skew, in ps, late arrivals with the OCV
-derate, from `make clock-table-top` in the clean pass of `09382e7`. The SRAMs have typical-only
+derate, from `make clock-table-top` in the clean pass of `85b1030`. The SRAMs have typical-only
 timing views, so these are estimates. The full table is in `doc/plan.rst`.
 
 | Group | Insertion, SS | Skew, SS | Insertion, FF | Skew, FF | Limit |
 |---|---|---|---|---|---|
-| `sbm_top` registers and SRAMs | 462 to 533 | 71 | 281 to 323 | 42 | 600, skew 80 |
-| context SRAM; register files | 462; 510 to 513 | 0; 2 | 281; 321 to 323 | 0; 2 | 600, skew 80 |
-| each of `u_bank0` to `u_bank3` | 457 to 526 | 65 | 282 to 317 | 31 | 600, skew 80 |
-| bank SRAMs by sub-bank (bank alone) | 227 to 233 | 1 | 137 to 143 | 0 | 600, skew 80 |
-| whole hierarchy, `clk` | 457 to 533 | 77 | 281 to 323 | 42 | 600, skew 100 |
-| whole hierarchy, `ring_clk` | 297 to 313 | 16 | 184 to 196 | 12 | 600, skew 100 |
+| `sbm_top` registers and SRAMs | 493 to 536 | 43 | 294 to 327 | 34 | 600, skew 80 |
+| context SRAM; register files | 493; 509 to 515 | 0; 6 | 294; 321 to 327 | 0; 5 | 600, skew 80 |
+| each of `u_bank0` to `u_bank3` | 463 to 531 | 65 | 286 to 324 | 35 | 600, skew 80 |
+| bank SRAMs by sub-bank (bank alone) | 223 to 230 | 1 | 137 to 140 | 1 | 600, skew 80 |
+| whole hierarchy, `clk` | 463 to 536 | 73 | 286 to 327 | 41 | 600, skew 100 |
+| whole hierarchy, `ring_clk` | 332 to 345 | 13 | 209 to 216 | 7 | 600, skew 100 |
 
 ### Idle power
 
 `make idle-power-ratio` simulates the testbench's workload on both levels' netlists and takes
 standard-cell power at typical, without the SRAMs, over two windows of that run: load from 3017 to
 4798 ns (ingress writes and XOR passes while both decoders stream) and idle from 5271 to 7271 ns
-(every port idle, the ring quiet). In the clean pass of `09382e7` load was 80.09 mW and idle
-6.72 mW, 8.4%. At idle the root gates of the ingress, both egress units, the spine, the reference
+(every port idle, the ring quiet). In the clean pass of `85b1030` load was 81.75 mW and idle
+6.94 mW, 8.5%. At idle the root gates of the ingress, both egress units, the spine, the reference
 unit and each bank are closed. The port capture registers, wake logic, reset synchronizers,
 configuration crossings, the context SRAM and the ring keep running (`doc/own_checks.rst`).
 
 ### Open items
 
-These stand in `signoff/pending`, each with its figure and cause:
+This stands in `signoff/pending` with its figure and cause:
 
 - `sbm_top:mutants:all`: the top's bench catches 23 of 30 mutants (bar 26). From a reading of the
   RTL, no port shows the survivors: three only hold clock gates open, and the rest need queue
   depths or reset timing that the top can't produce, or change no value that the specification
   fixes.
-- `bank_port_budgets`: the bank meets its budgets, but the top is not yet held to its side, and
-  needs 657.9 ps against 620 on the east pair's write data. Every boundary path closes flat.
 
-The top's IR drop failed in the release run and passes on the later grid by sign-off's own power
-and IR checks alone, so it needs the next whole run. The top's hold margin is small at its own
-ports (+9.4 ps in sign-off, +4.0 ps flat), and its hold buffers take 9.79% of cell area against
-the 10% limit. The top's cell count is explained in `doc/plan.rst`: the beat path takes half of
-the synthesized cells, and layout adds repair and hold buffers along the spine. The design is
-neither padded nor cut to meet the estimates.
+The top's IR drop is within its share by 0.10 points, and its hold margin is small at its own
+ports (+6.8 ps in sign-off, +5.2 ps flat). Its hold buffers take 9.23% of cell area against the
+10% limit. Under a write backlog on one beat, a stream's first beat can come later than its bound
+without contention; the wait is bounded, and the bench holds it to 30 cycles, but the
+specification gives no figure. The top's cell count is explained in `doc/plan.rst`: the beat path
+takes half of the synthesized cells, and layout adds repair and hold buffers along the spine. The
+design is neither padded nor cut to meet the estimates.
 
 ## Using the repository
 
@@ -136,7 +138,7 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make model` | the Murphi model checks (outside CI) |
 
 `make signoff SIGNOFF_RECORD=--record` writes the figures of a run whose layouts moved them to
-`runs/signoff.csv`, as the clean pass of `09382e7` did.
+`runs/signoff.csv`, as the release's clean pass did.
 
 `build/` holds every result and is never committed.
 
