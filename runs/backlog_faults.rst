@@ -142,3 +142,28 @@ and 4), each on a read served late, for example::
 
     ERROR at 4097.335 ns, cycle 4345: ret0: read of slot 10 sub-bank 1 served late gave
     b32a566f10dd78e0..., expected 6a041a4bc1b0920d... (1 value allowed)
+
+The bank's testbench was then brought to the new read order (``23fe9ba``), and all eleven of its
+runs pass on the release commit ``85b1030``, where sign-off's bench, gate-level, coverage and
+mutant checks ran it too (``runs/closure_pass.rst``).
+
+Weaknesses left
+---------------
+
+These were found while the fix was written, reviewed and tested, and stand unmended:
+
+* No specification figure bounds the first beat under a write backlog. The design bounds it, and
+  the top bench holds its burst case to 30 cycles, but a decoder can't rely on a number.
+* The rule that a request 5 or more cycles after beat 143 of a write pass finds the plane complete
+  is checked only without a backlog. No top-level input was found that holds beat 143 in the
+  ingress for 5 cycles, which is argued, not proved.
+* The top bench fails any gap in a stream but the younger stream's single slip, which is stricter
+  than the interface where a read waits behind queued writes of its beat. No run produced such a
+  gap.
+* The bank bench allows more than one value for a read whose head cycle a full return FIFO hides:
+  177 of 1,250 checks in the random run of seed 1. Its directed checks pin the order exactly.
+* The stream-order model covers one bank at small depths; its limits are listed in
+  ``model/README.rst``. Its wait run passes on the earlier read order at its depth of 2.
+* The top's mutant 4 needs five stored reads in bank 1's read queue of egress 1. Alternate XORs of
+  two beats of one sub-bank, which hold the bank's write queue three cycles each, might hold a
+  read long enough; no run tries it, and the survivor stays in the pending list.

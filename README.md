@@ -21,7 +21,8 @@ Release 1.0 is commit `85b1030` (tag `release-1.0`). The design is **not signed 
 mutant score, which stands in the pending list after three attempts. Every own check passes. The
 figures below come from one run on that commit: `make signoff` as one command in a clean clone
 with an empty build folder (41 minutes), then `make handoff check-handoff` and `signoff run
---release` on each level (`runs/closure_pass.rst`).
+--release` on each level (`runs/closure_pass.rst`). The commits after `85b1030` add that run's
+records only.
 
 | Run on `85b1030` | Verdict |
 |---|---|
