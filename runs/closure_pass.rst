@@ -52,6 +52,15 @@ catches 28 of 30 mutants and 16 of 20 in control logic on its own, so the bank m
 at the release too. ``make handoff check-handoff`` built every view of both levels, and each
 hand-off SDC gave the project's worst setup at SS and hold at FF to 0.001 ps.
 
+Tests of the own checks and CI
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make test-flat-timing test-handoff test-eco test-own-checks`` ran afterwards in the same build.
+Every bad input of the flat-timing (9), hand-off (4) and own-check (13) tests failed as it should,
+and the ECO test repaired its 101 failing endpoints to none (worst +5.8 ps, 95 cells changed, 182
+nets rerouted). ``.ci/run``, with HOME unset, passed all five of its steps in 18 minutes in a
+fresh clone of ``9e1a50d``, which differs from ``85b1030`` only in records.
+
 Worst paths from sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
