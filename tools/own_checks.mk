@@ -30,3 +30,7 @@ power_netlist_run = LEVEL=$(1) POWER_DB=$(2) POWER_NETLIST=$(3) \
 power_rows_run = LEVEL=$(1) BUILD_DIR=$(7) THREADS=$(THREADS) CORNER=TT POWER_STAGE=$(2) \
   POWER_WINDOWS="$(3)" POWER_SCOPES="$(4)" POWER_ROWS=$(5) \
   laypnr -threads $(THREADS) -exit -no_splash -log $(6) scripts/idle_power.tcl > /dev/null 2>&1
+
+# Hold and repair buffers of one database by class: $(call buffer_classes_run,DATABASE,REPORT,LOG)
+buffer_classes_run = CLASSES_DB=$(1) CLASSES_REPORT=$(2) \
+  laypnr -threads $(THREADS) -exit -no_splash -log $(3) scripts/buffer_classes.tcl > /dev/null 2>&1
