@@ -19,6 +19,7 @@ verdict = if [ $(2) -ne 0 ]; then echo "$(1): FAIL, the simulator ended with sta
   grep -q '^$(1): PASS' $(3)
 
 .PHONY: scan-shift-bank scan-shift-top reset-x-check reset-x-check-netlist figures-bank figures-top clock-table-bank \
+  buffer-classes-bank buffer-classes-top \
   clock-table-top idle-power-ratio test-own-checks
 
 # Scan shift through every chain of the newest stitched netlists. The top runs with the bank's
@@ -113,6 +114,23 @@ figures-bank:
 
 figures-top:
 	$(call figures,sbm_top)
+
+# Hold and repair buffers by class in a level's database, the newest unless CLASSES_STAGE names one
+# $(call buffer_classes,LEVEL)
+define buffer_classes
+	@mkdir -p $(OWN)/classes
+	@database=$(if $(CLASSES_STAGE),$(BUILD)/$(1)/$(CLASSES_STAGE).odb,$$(ls -t $(BUILD)/$(1)/*.odb 2>/dev/null | head -n 1)); \
+	  [ -f "$$database" ] || { echo "BUFFER CLASSES $(1): FAIL, no database"; exit 1; }; \
+	  report=$(OWN)/classes/$(1)_$$(basename $$database .odb).rpt; log=$(OWN)/classes/$(1).log; rm -f $$report; \
+	  $(call buffer_classes_run,$$database,$$report,$$log) && [ -f $$report ] && cat $$report || \
+	  { echo "BUFFER CLASSES $(1): FAIL, no report (see $$log)"; exit 1; }
+endef
+
+buffer-classes-bank:
+	$(call buffer_classes,sbm_bank)
+
+buffer-classes-top:
+	$(call buffer_classes,sbm_top)
 
 # Clock table of a level at the slow and the fast corner, a session each, from its newest database
 # with a clock tree. The top adds the bank's own insertion delay to the arrival at each bank.
