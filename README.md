@@ -16,13 +16,22 @@ unit's two register files south of it.
 
 ## Status
 
-Release 1.0 is commit `85b1030` (tag `release-1.0`). The design is **not signed off**:
-`sbm_bank` gives SIGNOFF PASS, and `sbm_top` gives SIGNOFF OPEN, with nothing failed but its
-mutant score, which stands in the pending list after three attempts. Every own check passes. The
-figures below come from one run on that commit: `make signoff` as one command in a clean clone
-with an empty build folder (41 minutes), then `make handoff check-handoff` and `signoff run
---release` on each level (`runs/closure_pass.rst`). The commits after `85b1030` add that run's
-records only.
+Release 1.0 is commit `e0a5ac9`, which holds the records of its run. Its design, flow and
+layout are those of `85b1030`, and the commits between add records only. The design is **not
+signed off**: `sbm_bank` gives SIGNOFF PASS, and `sbm_top` gives SIGNOFF OPEN, with nothing failed
+but its mutant score, which stands in the pending list after three attempts. Every own check
+passes. The figures below come from one run of the layouts of `85b1030`: `make signoff` as one
+command in a clean clone with an empty build folder (41 minutes), then `make handoff
+check-handoff` and `signoff run --release` on each level (`runs/closure_pass.rst`).
+
+Plain `make signoff` in a clean clone of `85b1030` itself gives SIGNOFF FAIL at both levels,
+because that commit still carries the earlier run's `runs/signoff.csv`: `sbm_bank` fails
+`record` (setup +43.2 ps against the recorded +73.9 ps), and `sbm_top` fails `levels`, which
+follows the bank's verdict. Build release 1.0 from `e0a5ac9`.
+
+Work toward release 1.1 (hold-buffer and repeater recovery at the top) has started:
+`runs/top_hold_causes.rst` counts the top's hold buffers by class and stage and finds their causes.
+No layout change has been made yet, so the figures below still stand.
 
 | Run on `85b1030` | Verdict |
 |---|---|
@@ -130,6 +139,7 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make flat-timing` | flat timing of the top with each bank's netlist and parasitics, and the boundary slack of each bank |
 | `make flat-budgets` | the top's side of each bank port budget, from the flat sessions' files |
 | `make scan-shift-top`, `make reset-x-check`, `make figures-top`, `make clock-table-top`, `make idle-power-ratio` | the own checks (`doc/own_checks.rst`) |
+| `make buffer-classes-bank`, `make buffer-classes-top` | hold and repair buffers of a level's newest database (or `CLASSES_STAGE`) by the path they sit on |
 | `make test-own-checks`, `make test-flat-timing` | each own check on its bad inputs from `tests/cases/` |
 | `make test-eco` | the ECO stage on a copy of the filled bank whose constraints make endpoints fail (outside CI) |
 | `make bench` | the twelve top testbench runs in Verilator |
