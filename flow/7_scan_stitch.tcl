@@ -9,33 +9,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round($scan(band) * $dbu)}]
 
-# Removes a gate that drives nothing any more, and the gates before it that then drive nothing
-proc remove_unloaded {inst} {
-  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-    return
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-      return
-    }
-  }
-  set drivers {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL"} {
-      $iterm disconnect
-      if {[$net getFirstOutput] ne "NULL"} {
-        lappend drivers [[$net getFirstOutput] getInst]
-      }
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach driver [lsort -unique $drivers] {
-    remove_unloaded $driver
-  }
-}
-
 # A port's net, made if the netlist left none. The logic that held an unstitched output at a
 # constant gives way.
 proc port_net {block name} {

@@ -3,6 +3,7 @@
 set previous_stage 8_detail_place
 source flow/open.tcl
 source flow/clocks.tcl
+source flow/scan.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -104,6 +105,10 @@ dict for {index members} $groups {
   $mouth swapMaster [$db findMaster [lindex [lsort -real -index 0 $misses] 0 1]]
   set_dont_touch [get_cells [list [$mouth getName] [$driver getName]]]
 }
+
+# The chains, stitched by location before the tree existed, are ordered on it: neighbours then share
+# a leaf, where the skew between them is a few picoseconds and shift needs no hold buffer
+order_chains_on_tree $block $build_dir/reports/scan_chains.rpt $build_dir/reports/scan_links.rpt
 
 detailed_placement
 check_placement

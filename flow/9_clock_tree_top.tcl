@@ -4,6 +4,7 @@
 set previous_stage 8_detail_place
 source flow/open.tcl
 source flow/clocks.tcl
+source flow/scan.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -293,6 +294,10 @@ dict for {domain_name members} $domains {
   }
   puts [format "%s: tap %s, %s, lead %.1f" $members [$net getName] $master $lead]
 }
+
+# The chains, stitched by location before the tree existed, are ordered on it: neighbours then share
+# a leaf, where the skew between them is a few picoseconds and shift needs no hold buffer
+order_chains_on_tree $block $build_dir/reports/scan_chains.rpt $build_dir/reports/scan_links.rpt
 
 detailed_placement
 check_placement
