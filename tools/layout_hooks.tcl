@@ -9,3 +9,10 @@
 # flop's D too, so bank 0's ring_in_valid and ring_in_data[7] carry one bit and its complement.
 # The top is timed pessimistically at worst.
 set accepted_messages {STA-3793 STA-3792}
+
+# Routing layers of planned long runs (flow/8_detail_place.tcl): laypnr's own per-net layer range.
+# It is kept in the database, the router and the repairs keep to it, and buffers that a repair puts
+# on such a net take it over.
+proc route_on_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}

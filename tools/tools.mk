@@ -6,7 +6,7 @@ THREADS ?= 4
 synthesize = SIGNOFF_MODE=func gatesyn tools/synth.tcl $(1) $(2) $(3) '$(4)' $(5) $(THREADS) '$(6)' '$(7)' > $(5)/synth.log 2>&1
 
 # One layout stage: $(call layout_stage,LEVEL,SCRIPT,BUILD_DIR,NETLIST), logged in BUILD_DIR/logs
-layout_stage = LEVEL=$(1) BUILD_DIR=$(3) NETLIST=$(4) THREADS=$(THREADS) \
+layout_stage = LEVEL=$(1) BUILD_DIR=$(3) NETLIST=$(4) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl \
   laypnr -threads $(THREADS) -exit -no_splash -log $(3)/logs/$(notdir $(basename $(2))).log $(2) > /dev/null
 
 # A block's views at one corner, from one stage's database: $(call view_stage,LEVEL,STAGE,CORNER,BUILD_DIR)
