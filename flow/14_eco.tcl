@@ -41,10 +41,10 @@ foreach mode {func shift} {
 }
 
 # Setup and hold of every scene: worst slack, total negative slack and failing endpoints, and the
-# failing endpoints of all scenes together. A hold endpoint fails under the hold target, the margin
-# that the repair aims for, because sign-off's extraction has read the top's hold up to 2 ps below
-# this stage's, and the top's routed hold can come out that close to zero.
-set hold_target 5.0
+# failing endpoints of all scenes together. A hold endpoint fails under the level's hold target, the
+# margin that the repair aims for, because sign-off's extraction reads hold below this stage's
+# (repair(eco_hold_target) in the level's settings says by how much).
+set hold_target $repair(eco_hold_target)
 proc slack_rows {} {
   set rows {}
   dict for {name scene} $::scenes {

@@ -4,6 +4,10 @@ set previous_stage 5_scan_swap
 source flow/open.tcl
 
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
+if {[info exists place(regions)] && [llength $place(regions)]} {
+  source flow/regions.tcl
+  make_regions [ord::get_db_block] $build_dir/reports/regions.rpt
+}
 global_placement -timing_driven -density $place(density)
 
 estimate_parasitics -placement

@@ -6,6 +6,31 @@ source flow/open.tcl
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
 estimate_parasitics -placement
 
+# Planned long runs (doc/plan.rst, long runs of the spine) keep to their layers. The layout tool's
+# command for a net's layers stands in the hooks.
+if {[info exists place(long_runs)]} {
+  source $::env(LAYOUT_HOOKS)
+  set block [ord::get_db_block]
+  set report [open $build_dir/reports/long_runs.rpt w]
+  foreach {name pattern pin layers} $place(long_runs) {
+    set nets {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isSequential]} continue
+      if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        lappend nets [$net getName]
+      }
+    }
+    if {![llength $nets]} {
+      error "long run $name: no register matches $pattern"
+    }
+    route_on_layers $nets $layers
+    puts $report [format "%-12s %5d nets on %s" $name [llength $nets] $layers]
+  }
+  close $report
+}
+
 # Ports get a buffer each, so that the block's views see one cell behind every pin
 buffer_ports -inputs -outputs
 

@@ -211,6 +211,7 @@ dict for {domain_name members} $domains {
   set pin_x [expr {[tcl::mathop::+ {*}[lmap iterm $clock_iterms { lindex [$iterm getAvgXY] 1 }]] / [llength $clock_iterms]}]
   set pin_y [expr {[tcl::mathop::+ {*}[lmap iterm $clock_iterms { lindex [$iterm getAvgXY] 2 }]] / [llength $clock_iterms]}]
   set bottom [tcl::mathfunc::min {*}[lmap name $members { [[$block findInst $name] getBBox] yMin }]]
+  set top [tcl::mathfunc::max {*}[lmap name $members { [[$block findInst $name] getBBox] yMax }]]
 
   # A gated domain is tapped at its gate, ahead of the registers' delay. A copy of the gate would
   # serve too, but a cell that the RTL does not have leaves the SRAMs' clocks unproved against it.
@@ -236,10 +237,18 @@ dict for {domain_name members} $domains {
     set candidates $near
   }
 
-  # The buffer stands below the macros, on the spine side
+  # The buffer stands by the clock pins, just past the edge of the macros that they are nearest.
+  # Below the macros it drove the reference unit's files through 33 um of their channel, up to pins
+  # at their top edge: 70 ps of wire, a 164 ps slew at the pins, and the files clocked 29 ps after
+  # their registers.
   set buffer_name sram_clock_[llength $lead_rows]
   set buffer [odb::dbInst_create $block [$db findMaster [lindex $cts(sram_buffers) 0]] $buffer_name]
-  $buffer setLocation [expr {round($pin_x)}] [expr {$bottom - 2 * $row_height}]
+  if {$top - $pin_y < $pin_y - $bottom} {
+    set buffer_y [expr {$top + $row_height}]
+  } else {
+    set buffer_y [expr {$bottom - 2 * $row_height}]
+  }
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($buffer_y)}]
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block ${buffer_name}_output]
   $sram_net setSigType CLOCK

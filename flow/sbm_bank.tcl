@@ -87,6 +87,9 @@ set cts(sram_pin_buffer) BUFx16f_ASAP7_75t_L
 set repair(setup_margin) 10
 set repair(hold_margin) 15
 set repair(hold_cells) {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+# Hold slack that the ECO stage keeps at every endpoint in its own timing. Sign-off's extraction has
+# read the bank's hold up to 2 ps below this stage's.
+set repair(eco_hold_target) 5.0
 # The ECO's delay cell for a hold endpoint, and the setup slack in ps that its endpoint must have
 set repair(eco_hold_cell) HB1xp67_ASAP7_75t_R
 set repair(eco_hold_setup) 60

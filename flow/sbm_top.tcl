@@ -126,6 +126,21 @@ set check(max_delay_inputs) {rst_n ring_rst_n}
 set place(density) 0.60
 set place(setup_margin) 10
 set place(port_buffer) BUFx2_ASAP7_75t_L
+# Regions of the beat registers (doc/plan.rst, spine registers by the data flow). Each entry names
+# a region, its place, and its members as register patterns with the range of their first index.
+# None is set: the three sets tried, the beat registers at both ends of the spine, the pair
+# registers alone, and the east pair's write registers alone, each broke setup by 99 to 147 ps
+# after the tree (runs/top_release_1_1.rst). flow/regions.tcl makes them when set.
+set place(region_margin) 2.0
+set place(regions) {}
+
+# Long runs of the spine (doc/plan.rst): the west pair's return registers stand by banks 0 and 2
+# and feed the egress units at the spine's east end, some 330 um away. Their nets keep to M6 and
+# M7, whose resistance per um is 58% and 62% of M4's and a third of the estimate for other signals.
+# Name, register pattern, pin, layers.
+set place(long_runs) {
+  return_west {^u_spine\.return_even_data\[} QN M6-M7
+}
 
 # Clock tree. The tree builder takes each bank's insertion delay from its timing view and drives the
 # bank's clock pin that much earlier than the top's registers. The SRAMs come off the tree while it
@@ -149,7 +164,16 @@ set cts(scan_enable_slew_margin) 20
 # Repair after the tree: setup at the slow corner, hold at the fast one
 set repair(setup_margin) 10
 set repair(hold_margin) 15
-set repair(hold_cells) {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+# Delay cells from the second size up. At FF and light load HB1xp67 gives about 13 ps for
+# 0.058 um2, HB2xp67 20 ps for 0.073, HB3xp67 28 ps for 0.087 and HB4xp67 36 ps for 0.102, so a
+# chain grown from the smallest cell pays most area for each picosecond.
+set repair(hold_cells) {HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
+# Hold slack that the ECO stage keeps at every endpoint in its own timing. Sign-off read the top's
+# worst hold 1.2 ps below this stage's on a ring input and 4.9 ps below on an SRAM input (layouts of
+# the 1.1 work, runs/top_release_1_1.rst), and release 1.1 keeps the 6.8 ps of release 1.0's
+# sign-off: 6.8 ps and 2.2 ps for the difference.
+set repair(eco_hold_target) 9.0
 # The ECO's delay cell for a hold endpoint, and the setup slack in ps that its endpoint must have
 set repair(eco_hold_cell) HB1xp67_ASAP7_75t_R
 set repair(eco_hold_setup) 60

@@ -171,6 +171,28 @@ proc chain_head {block scan_in} {
   }
 }
 
+# The cell that a chain's last flip-flop drives on the way to its scan output: the scan-out driver,
+# or, where repair has taken that buffer out, the next buffer or inverter towards the port
+proc chain_tail {block scan_out} {
+  set net [[$block findBTerm $scan_out] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan output $scan_out: net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {[[$inst getMaster] isSequential] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "scan output $scan_out: [$inst getName] is no buffer or inverter"
+    }
+    set source [[$input getNet] getFirstOutput]
+    if {$source ne "NULL" && [[[$source getInst] getMaster] isSequential]} {
+      return $inst
+    }
+    set net [$input getNet]
+  }
+}
+
 # Orders the chains of each clock after the tree is built, so that neighbours in a chain share a
 # leaf of the tree where they can, and cross between leaves that are near on the tree. Each chain
 # keeps its ports and its length, so its scan-out driver keeps its polarity. Writes the chain
@@ -196,10 +218,7 @@ proc order_chains_on_tree {block report_file links_file} {
     for {set chain 0} {$chain < $chain_count} {incr chain} {
       lassign [lrange $ports [expr {2 * $chain}] [expr {2 * $chain + 1}]] scan_in scan_out
       set head [chain_head $block $scan_in]
-      set driver [$block findInst "[string map {[ _ ] {}} $scan_out]_driver"]
-      if {$driver eq "NULL"} {
-        error "chain $scan_in has no scan-out driver"
-      }
+      set driver [chain_tail $block $scan_out]
       set length 1
       set inst [[lindex [lmap iterm [$head getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getInst]
       while {1} {
@@ -287,8 +306,10 @@ proc order_chains_on_tree {block report_file links_file} {
         set previous $leaf
       }
       [$driver findITerm A] connect $net
-      $driver setLocation {*}[[lindex $members end] getLocation]
-      $driver setPlacementStatus PLACED
+      if {[string match *_driver [$driver getName]]} {
+        $driver setLocation {*}[[lindex $members end] getLocation]
+        $driver setPlacementStatus PLACED
+      }
       puts $report [format "%-16s %-16s %-10s %6d flip-flops  last %s" $scan_in $scan_out $clock $length [[lindex $members end] getName]]
       puts $links [format "%-16s %8d %8d %8d" $scan_in $length [dict size $leaves] $crossings]
       incr start $length

@@ -133,16 +133,31 @@ proc class_of {inst} {
   if {[any_match "sbm_bank * ret*" $sources]} {
     return return_data
   }
-  if {[any_match "sbm_bank * wr_*" $sinks] || [any_match "register u_spine.pair_wr_* D" $sinks]} {
-    return write_bus
+  # Write beats to a pair of banks: banks 1 and 3 and the pair registers from index 256 are east
+  if {[any_match "sbm_bank u_bank\[13\] wr_*" $sinks]} {
+    return write_east
   }
-  if {[any_match "register u_spine.return_* QN" $sources]} {
-    return return_bus
+  if {[any_match "sbm_bank * wr_*" $sinks]} {
+    return write_west
+  }
+  foreach sink $sinks {
+    if {[regexp {^register u_spine\.pair_wr_data\\?\[([0-9]+)\\?\]} $sink -> index]} {
+      return [expr {$index >= 256 ? "write_east" : "write_west"}]
+    }
+  }
+  if {[any_match "register u_spine.pair_wr_* D" $sinks]} {
+    return write_west
+  }
+  if {[any_match "register u_spine.return_even_* QN" $sources]} {
+    return return_west
+  }
+  if {[any_match "register u_spine.return_odd_* QN" $sources]} {
+    return return_east
   }
   return other
 }
 
-set classes {scan ingress other_inputs return_data write_bus return_bus other}
+set classes {scan ingress other_inputs return_data write_west write_east return_west return_east other}
 foreach kind {hold repair} {
   foreach class $classes {
     set count($kind,$class) 0
