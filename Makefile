@@ -13,7 +13,7 @@ TOP := $(BUILD)/sbm_top
   picture-bank picture-routed-bank check-place-bank check-floorplan-bank equivalence-bank early-bank \
   test-checks ci-bank floorplan-top macros-top pins-top power-top scan-swap-top gplace-top \
   scan-stitch-top place-top cts-top cts-repair-top groute-top route-top fill-top eco-top gds-top picture-top \
-  picture-routed-top check-place-top check-floorplan-top early-top bumps-top \
+  picture-routed-top picture-registers-top check-place-top check-floorplan-top early-top bumps-top \
   check-bumps-top grid-top test-checks-top ci-top test-eco
 
 # Content keys: a stage is redone when the content of its inputs, the command that runs it, or
@@ -184,6 +184,12 @@ picture-top: place-top
 	IMAGE_DEF=$(TOP)/8_detail_place.def IMAGE_MACROS='fakeregfile_128x64 fakeram_32x46' IMAGE_LEFS=$(BANK)/views/sbm_bank.lef \
 	  IMAGE_WIDTH=2300 IMAGE_FILE=doc/images/sbm_top_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(TOP)/logs/picture.log scripts/layout_image.tcl > /dev/null
+
+# Picture of the placed top's registers coloured by unit, as SVG
+picture-registers-top: place-top
+	REGISTERS_DEF=$(TOP)/8_detail_place.def REGISTERS_MACROS='fakeregfile_128x64 fakeram_32x46' \
+	  REGISTERS_LEFS=$(BANK)/views/sbm_bank.lef REGISTERS_FILE=doc/images/sbm_top_registers.svg \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(TOP)/logs/picture_registers.log scripts/register_picture.tcl > /dev/null
 
 # Layout picture of the routed top
 picture-routed-top: gds-top
