@@ -19,7 +19,7 @@ verdict = if [ $(2) -ne 0 ]; then echo "$(1): FAIL, the simulator ended with sta
   grep -q '^$(1): PASS' $(3)
 
 .PHONY: scan-shift-bank scan-shift-top reset-x-check reset-x-check-netlist figures-bank figures-top clock-table-bank \
-  buffer-classes-bank buffer-classes-top \
+  buffer-classes-bank buffer-classes-top power-classes-top \
   clock-table-top idle-power-ratio test-own-checks
 
 # Scan shift through every chain of the newest stitched netlists. The top runs with the bank's
@@ -131,6 +131,19 @@ buffer-classes-bank:
 
 buffer-classes-top:
 	$(call buffer_classes,sbm_top)
+
+# Standard-cell power of the top's hold and repair buffers by class, at typical, in the windows of
+# the last idle-power-ratio run (its database snapshot and activity files)
+power-classes-top:
+	@stage=$$(cat $(POWER_SNAPSHOT)/sbm_top/stage 2>/dev/null); \
+	  [ -n "$$stage" ] && [ -f $(POWER_WORK)/windows ] || \
+	    { echo "POWER CLASSES sbm_top: FAIL, no idle-power-ratio run in $(POWER_WORK)"; exit 1; }; \
+	  list=$(POWER_WORK)/sbm_top.classes; rows=$(POWER_WORK)/sbm_top.class_rows; rm -f $$list $$rows; \
+	  CLASSES_LIST=$$list $(call buffer_classes_run,$(POWER_SNAPSHOT)/sbm_top/$$stage.odb,$(POWER_WORK)/sbm_top.classes.rpt,$(POWER_WORK)/sbm_top.classes.log) && \
+	    [ -s $$list ] || { echo "POWER CLASSES sbm_top: FAIL, no class list (see $(POWER_WORK)/sbm_top.classes.log)"; exit 1; }; \
+	  POWER_CLASSES=$$list POWER_CLASS_ROWS=$$rows $(call power_rows_run,sbm_top,$$stage,$$(cat $(POWER_WORK)/windows),sbm_tb/dut,$(POWER_WORK)/sbm_top.class_power.rows,$(POWER_WORK)/sbm_top.class_power.log,$(POWER_SNAPSHOT)/sbm_top) && \
+	    [ -s $$rows ] || { echo "POWER CLASSES sbm_top: FAIL, no power by class (see $(POWER_WORK)/sbm_top.class_power.log)"; exit 1; }; \
+	  tclsh scripts/power_classes.tcl $$rows
 
 # Clock table of a level at the slow and the fast corner, a session each, from its newest database
 # with a clock tree. The top adds the bank's own insertion delay to the arrival at each bank.

@@ -2,7 +2,7 @@ Own checks
 ==========
 
 The sign-off command covers timing, the testbench, equivalence and the layout rules. Five targets
-of the specification are left to us: scan shift through every chain, a four-state run in which no
+of the specification are left to the project: scan shift through every chain, a four-state run in which no
 control output is unknown after reset, the clock table, the layout figures (hold buffers, SLVT,
 utilization and channels) and the idle-to-load power ratio. Each is a make target in
 ``checks.mk`` that reads what the build has already made and never starts a layout stage. Each
@@ -90,7 +90,7 @@ Clock table
 tree, with extracted parasitics once the level is routed. Sinks are the clock pins of the
 registers, every clock pin of the SRAMs and, at the top, the banks' clock pins. Clock gates pass
 the clock on and are not sinks. Arrivals are the late arrivals with the 5% OCV derate of the
-constraints, because the targets hold with OCV. Without the derate our figures would be about 5 to
+constraints, because the targets hold with OCV. Without the derate the figures would be about 5 to
 10% lower.
 
 Each level gets rows for its registers and for its registers and SRAMs together, since the SRAM
@@ -127,7 +127,7 @@ otherwise give it a default activity. Only nets without cell pins are passed ove
 hold no power (unused input ports such as ``cmd_data[35:0]`` at the top, and one undriven wire of
 the bank's netlist). An earlier version of the check simulated the flow's ``final/`` netlist
 against a copy of the stage database made separately, and once stopped with 1699 of 41434 nets
-not in the SAIF. We could not reproduce that on the rebuilt databases, where every net with pins
+not in the SAIF. That could not be reproduced on the rebuilt databases, where every net with pins
 is named (40386 at the top and 22672 in each bank), so the likeliest cause is a netlist and a
 database taken from different builds. Writing the netlist from the copied database rules that out.
 
@@ -242,9 +242,23 @@ The bank shares are those of ``u_bank0``.
 What was not run
 ----------------
 
-The checks are not part of CI, and we ran them only on the filled databases above. The clock table
+The checks are not part of CI, and they ran only on the filled databases above. The clock table
 covers the functional clocks, not the shift clock, and its bank rows add the bank's own arrivals,
 taken on the bank alone, to the arrival at each bank's pin, so they don't see the slew that the
 top's tree delivers there. Flat timing does. Idle power was taken at typical only, from one
 testbench run with one start state (seed 1). The netlist variant of the reset check runs with zero
 delay. The failure with 1699 nets missing from the SAIF could not be reproduced.
+
+Buffers by class
+----------------
+
+``make buffer-classes-bank`` and ``make buffer-classes-top`` count a database's hold and repair
+buffers by the path that they sit on (``scripts/buffer_classes.tcl``; the classes are defined in
+``runs/top_release_1_1.rst``). ``make power-classes-top`` takes the last ``make idle-power-ratio``
+run's database snapshot and activity files, lists the top's buffers by class and prices each class
+in both windows (``scripts/idle_power.tcl`` with ``POWER_CLASSES``, ``scripts/power_classes.tcl``).
+Both are figures, not pass or fail checks. Each fails when it has nothing to read: the count on a
+missing database, and the power with ``POWER_WORK`` set to an empty folder ("no idle-power-ratio
+run"), on a rows file with a line that it can't parse, and on a list that names a cell missing from
+the database. The first two failures were seen on such inputs while the scripts were written.
+

@@ -175,6 +175,7 @@ foreach inst [$block getInsts] {
   set kind [cell_kind $inst]
   if {$kind eq ""} continue
   set class [class_of $inst]
+  lappend members($kind,$class) [$inst getName]
   incr count($kind,$class)
   set area($kind,$class) [expr {$area($kind,$class) + [area_um2 $master]}]
 }
@@ -193,4 +194,17 @@ set repair_area [tcl::mathop::+ {*}[lmap class $classes { set area(repair,$class
 puts $report [format "%-12s %8d %10.1f %8d %10.1f" total $hold_total $hold_area $repair_total $repair_area]
 puts $report [format "hold buffers %.2f%% of cell area" [expr {100.0 * $hold_area / $cell_area}]]
 close $report
+# With CLASSES_LIST, each buffer's kind, class and name, one a line, for the power by class
+if {[info exists ::env(CLASSES_LIST)] && $::env(CLASSES_LIST) ne ""} {
+  set list [open $::env(CLASSES_LIST) w]
+  foreach kind {hold repair} {
+    foreach class $classes {
+      if {![info exists members($kind,$class)]} continue
+      foreach name $members($kind,$class) {
+        puts $list [list $kind $class $name]
+      }
+    }
+  }
+  close $list
+}
 puts "BUFFER CLASSES $level: [file tail $database] written to $report_file"

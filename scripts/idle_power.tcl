@@ -83,6 +83,43 @@ proc cell_power {} {
   list [expr {[dict get $power Total] - [dict get $power Macro] - [dict get $power Pad]}] [dict get $power Macro]
 }
 
+# With POWER_CLASSES (lines of kind, class and cell name from the buffer classes), the power of
+# each kind and class of buffer in each window, written to POWER_CLASS_ROWS
+if {[info exists ::env(POWER_CLASSES)] && $::env(POWER_CLASSES) ne ""} {
+  if {![file readable $::env(POWER_CLASSES)]} {
+    error "no class list $::env(POWER_CLASSES)"
+  }
+  set class_groups {}
+  set channel [open $::env(POWER_CLASSES)]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 3} {
+      error "$::env(POWER_CLASSES): unparsed line: $line"
+    }
+    lassign $line kind class name
+    if {[$block findInst $name] eq "NULL"} {
+      error "$::env(POWER_CLASSES): no cell $name in the database"
+    }
+    dict lappend class_groups [list $kind $class] $name
+  }
+  close $channel
+  set class_rows {}
+}
+
+# Total power of a list of cells, in watts
+proc group_power {names} {
+  with_output_to_variable text { report_power -instances [get_cells $names] -format json -digits 6 }
+  set values [regexp -all -inline {"total": ([-+0-9.eE]+)} $text]
+  set count [expr {[llength $values] / 2}]
+  if {$count != [llength $names]} {
+    error "power of [llength $names] cells: the report gives $count"
+  }
+  set sum 0.0
+  foreach {- value} $values {
+    set sum [expr {$sum + $value}]
+  }
+  return $sum
+}
+
 # Each net's activity goes to every cell pin on it. A net that the file does not name, or names as
 # unknown for part of the window, fails the run rather than being left at the tool's default. Only
 # a net without pins (a dangling wire of the netlist) is passed over, since it holds no power.
@@ -126,9 +163,22 @@ foreach {window file start_ns end_ns} $::env(POWER_WINDOWS) {
     }
     lassign [cell_power] cell_watts macro_watts
     lappend rows [list $window $scope $cell_watts $macro_watts $annotated $pinless]
+    if {[info exists class_groups]} {
+      dict for {group names} $class_groups {
+        lappend class_rows [list $window {*}$group [group_power $names]]
+      }
+    }
     puts [format "%-5s %-20s cells %.3f mW  macros %.3f mW  nets %d annotated, %d without pins" $window $scope \
       [expr {1e3 * $cell_watts}] [expr {1e3 * $macro_watts}] $annotated $pinless]
   }
+}
+
+if {[info exists class_groups]} {
+  set channel [open $::env(POWER_CLASS_ROWS) w]
+  foreach row $class_rows {
+    puts $channel $row
+  }
+  close $channel
 }
 
 set channel [open $::env(POWER_ROWS) w]
