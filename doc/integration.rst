@@ -277,7 +277,7 @@ puts the block at 287 mW, of which each bank draws 63.0 mW (48.3 mW in its eight
 SRAM powers that their Liberty and the specification's figures give (the release's clean pass).
 
 The specification limits static drop to 3% per rail, shared between the levels because their
-drops add. We gave 2.5% to the top and 0.5% to a bank. In the release's clean pass sign-off's IR
+drops add. The top gets 2.5% and a bank 0.5%. In the release's clean pass sign-off's IR
 check measured 2.40% on VSS and 1.98% on VDD at the top, from the bumps, and 0.26% in the bank, so
 the block's worst drop is 2.66% on VSS and 2.24% on VDD. The chip may spend the rest of the 3%
 between its supply and the block's bumps: 0.34% (2.4 mV) on VSS and 0.76% (5.3 mV) on VDD. These

@@ -33,7 +33,7 @@ sees each of its sub-banks once every 16 beats. Two streams that are offset by a
 
 The chain of a plane is kept as links. Each slot has a 6-bit reference count, an 8-bit link to
 the next slot of its chain and the 2-bit stage that it is charged to. These live in the two
-128x64 register files of the reference unit. We put even slots in one file and odd slots in
+128x64 register files of the reference unit. Even slots go in one file and odd slots in
 the other, one slot per row, so that no two slots ever share a row and a count update can
 never overwrite a neighbour's count. The write mask limits a count update to the count field.
 The 32x46 context SRAM holds the four head slots of each context. The open bits and the
@@ -121,7 +121,7 @@ banks.
 
 Synthesis flattens each level. Registers and clock gates keep their hierarchical names
 (``u_ingress``, ``g_egress[0]``, ``u_spine`` and so on), so each is counted in the unit that its
-name gives. Gates lose their names, so we charge a gate to the unit whose registers, SRAM pins or
+name gives. Gates lose their names, so a gate is charged to the unit whose registers, SRAM pins or
 bank pins it feeds. A gate that feeds several units goes to the one of them that also drives it,
 else to the only unit that drives it, else to the control unit when all that it feeds lies
 there. Cells that layout adds are sorted by their instance names (``input`` and ``output`` for
@@ -204,6 +204,47 @@ ingress port inputs into the capture registers.
 The gap to 16,000 therefore has two parts. The beat path alone takes 12,761 synthesized cells,
 and layout adds 14,292 cells, 12,826 of them repair and hold buffers, mostly on the beat buses
 and the scan links. Only the 16 gates between units could not be charged to one unit.
+
+Spine registers by the data flow
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 derives where the spine's per-pair registers and the port units' beat registers
+belong, from where their banks' pins and their ports are (layout of ``b19615f``). The banks face
+the spine with their pin edges, north banks above it and south banks mirrored below, so the
+spine band runs from y 167.1 um to 227.1 um. Each bank's ``wr_data`` and ``ret`` pins spread
+along its whole edge: x 9.0 to 165.9 um on the west banks, 414.9 to 571.8 um on the east banks.
+Bank 2 is bank 0 mirrored about the x axis, so bit ``i`` of both west banks sits at one x, and
+likewise for banks 1 and 3.
+
+- ``pair_wr_data[q]`` drives the ``wr_data`` pins of banks ``q`` and ``q + 2``. Its bit ``i``
+  belongs in the spine band at the x of bit ``i`` on those banks: the west pair's over
+  x 9 to 166 um, the east pair's over x 415 to 572 um.
+- ``return_even_data[p]`` and ``return_odd_data[p]`` take the ``ret`` pins of the west and the
+  east pair, so they belong over the same spans, as the bank port budgets
+  (``constraints/sbm_bank_budgets.tcl``) assume.
+- The ingress's capture, check, queue and issue registers take the ``ig_data`` pins at the west
+  end of the spine (x 0), and the egress's skid and output registers drive the ``eg*_data`` pins
+  at its east end (x 574 um).
+
+So each end of the spine, from the die edge to the inner edge of its banks (x 0 to 167 um and
+407 to 574 um), would hold its pair's write and return registers and its port unit's beat
+registers: 2,109 registers at the west end and 2,304 at the east end. ``flow/regions.tcl`` makes
+such regions from ``place(regions)`` in ``flow/sbm_top.tcl``.
+
+That leaves two beat buses that must cross the middle column, 240 um wide: the west pair's return
+beats, 512 bits, to the egress units, and the write beats, 256 bits, from the ingress to the east
+pair's write registers (or, with those registers placed west, from them to banks 1 and 3). Each
+bit needs about 340 um of wire. On M6 and M7, with 58% and 62% of M4's resistance per um and a
+third of the estimate that repair uses for other signals, the run needs fewer repeaters for the
+same slew; ``place(long_runs)`` keeps a run's nets to such layers.
+
+What the layouts did with this is in ``runs/top_release_1_1.rst``. Regions, in three sets, broke
+setup by 99 to 147 ps after the tree and overflowed global routing, because the spine's ends also
+carry the port units' control paths from their ports; none is set. The west return run keeps to M6
+and M7, which moved little of its wire onto them, and repair still places its repeaters (3,504 in
+1.1, 2,674 in 1.0). The east pair's write registers stay where placement puts them (mean x 109 um
+for both pairs' write registers), and their run to banks 1 and 3 took 1,897 repeaters in 1.1
+(1,209 in 1.0).
 
 Cells of the bank
 ^^^^^^^^^^^^^^^^^
@@ -365,7 +406,7 @@ Bank partition
 ~~~~~~~~~~~~~~
 
 The eight macros (16.72 x 84 um each, 11,236 um2 together) stand in one row along the bank's
-north edge. Their pins are all on the macro's left edge, on M4, so we place them in four
+north edge. Their pins are all on the macro's left edge, on M4, so they stand in four
 mirrored pairs whose pin edges face a shared channel. The macros block M1 to M4, so the wires
 from a channel can also run south over the macros on M5. The logic sits between the macro row
 and the pin edge, with each sub-bank's registers below the mouth of its channel.
@@ -430,7 +471,7 @@ Port budgets
 At the top the budgets are the specification's: 425 ps each way on the west edge, 380 ps each
 way on the east edge, 470 ps each way on the command port and 2 ns on the ring, in both modes,
 and 2 ns each way on the scan ports. The specification gives the west and east figures in one
-direction only. We apply each to the return direction too, because the far side of every
+direction only. Each applies to the return direction too, because the far side of every
 handshake is registered. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives
 10 fF. The budgets count from the mean clock arrival at the port registers.
 
@@ -439,7 +480,7 @@ Bank port budgets
 
 Every signal that crosses a bank's edge runs from a register on one side to a register on the
 other. The bank captures each input in a register at its port and drives each output from a
-register. We planned the top side of each path as a spine register placed next to the bank, so
+register. The top side of each path was planned as a spine register placed next to the bank, so
 that a budget is one register and a short wire. Like the top's budgets, a bank budget counts from
 the mean clock arrival at the bank's own registers, as sign-off counts it. It therefore holds
 three things on the top's side: the difference between the clock arrival at the top's register
@@ -447,7 +488,7 @@ and that mean, the register's clock to output (or its setup time), and the wire 
 
 The figures are at the slow corner with the 5% derate, from the kit's Liberty (an LVT SDFHx1
 driving 8 fF, one BUFx4 and 40 um of wire). The top's tree drives each bank's clock pin early by
-the bank's own insertion delay, and we allowed 30 ps between a spine register and the mean of the
+the bank's own insertion delay, and the plan allows 30 ps between a spine register and the mean of the
 bank's registers.
 
 ========================================== ========= =========
@@ -614,7 +655,7 @@ Hold
 
 The fakeram inputs need 50 ps of hold at every corner. Fixing that with buffers alone would take
 about five buffers for each of a bank's 1,104 SRAM inputs, more than the 10% of cell area that
-hold buffers may take. We therefore clock each SRAM group about 40 ps ahead of the registers
+hold buffers may take. Each SRAM group is therefore clocked about 40 ps ahead of the registers
 that drive it in the bank, inside the 80 ps partition skew, and allow the hold cells (``HB*``).
 At the top the context SRAM, on the free-running tree, leads its registers by about 30 ps,
 because the top's registers spread wider than the bank's and the SRAMs must stay within 80 ps of

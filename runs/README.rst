@@ -36,6 +36,9 @@ clean pass, M7 grid      sbm_top  d147d34   sign-off          +38.6   0      +2.
 top, budgets held        sbm_top  afa93c8   GDS               +24.1   0      +2.4  -        0     -           ``plan.rst``, port budgets
 release pass             sbm_bank 85b1030  sign-off          +43.2   0      +12.3 -        0     15,033      ``closure_pass.rst``
 release pass             sbm_top  85b1030  sign-off          +39.4   0      +6.8  -        0     116,006     ``closure_pass.rst``
+1.1 candidate            sbm_top  b19615f   GDS               +46.2   0      +15.7 -        0     116,331     ``top_release_1_1.rst``
+1.1 record pass          sbm_bank f3cd087   sign-off          +46.0   0      +11.8 -        0     -           ``top_release_1_1.rst``
+1.1 record pass          sbm_top  f3cd087   sign-off          +44.1   0      +13.5 -        0     116,331     ``top_release_1_1.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
 The trial global route of the top was run by hand on the placed database, outside the flow,
@@ -45,7 +48,9 @@ rebuild on ``544ffdd`` gave the same figures. GDS rows give the routed, extracte
 and sign-off rows sign-off's own slack.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of the last whole
-sign-off run of each level, both from the release pass of ``85b1030``. The clean pass of
+sign-off run of each level, both from release 1.1's record pass on ``f3cd087`` (release 1.0's came
+from the release pass of ``85b1030``). The 1.1 candidate's area is the design area after global
+routing. The clean pass of
 ``d147d34`` was the first whole sign-off on the top's M7 grid: the bank passed, and the top's only
 open item was its mutant score, with the IR check passed, but its hold slack was +2.3 ps, which
 led to the ECO stage's 5 ps hold target. The GDS rows of this pass's

@@ -102,7 +102,7 @@ first beat only when the burst ended. ``38c45fe`` marks the queued writes of the
 heads its read queue and waits for those alone.
 
 The backlog cases now end with a case for this. Egress 0 requests a plane during 300 back-to-back
-XORs of its beat 0, after 61, 108, 156 and 203 of them in four trials. We bound the first beat at
+XORs of its beat 0, after 61, 108, 156 and 203 of them in four trials. The bench bounds the first beat at
 30 cycles after the request. Without contention it is seen within 10. The first read then waits
 until the ingress has written the beats it still holds (at most 5) and behind at most the 5 writes
 of the beat queued in bank 0 when it heads its queue. Bank 0 takes same-beat XORs every other

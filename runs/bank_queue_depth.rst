@@ -3,7 +3,7 @@ Bank queue depth from the first placed netlists
 
 The queue depth of the bank is chosen from placed cell counts, not synthesized ones, because
 placement adds the buffers, inverters and resized cells that the specification's estimate of
-22,000 cells per bank includes. We placed the first full-size bank netlist at depths 4, 5 and 6,
+22,000 cells per bank includes. The first full-size bank netlist was placed at depths 4, 5 and 6,
 each from commit ``bd34467`` with only ``BANK_QUEUE_DEPTH`` changed, through ``make place-bank``
 (synthesis, floorplan at 53%, macros, pins, grid, scan swap, global placement, stitching,
 detailed placement with repair).

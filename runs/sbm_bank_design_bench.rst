@@ -6,7 +6,7 @@ stands (``dut.u_bank0``), and the bank's own testbench ``tb/sbm_bank_tb.sv`` ran
 bench. Extra benches do not count at a release, and the top's bench alone caught 23 of the 30
 drawn mutants (bar 26), so a release run of the bank would have failed its mutant check.
 
-We made ``sbm_bank_tb`` the design bench in ``designs/sbm_bank.json`` and listed the top's bench
+``sbm_bank_tb`` is the design bench in ``designs/sbm_bank.json``, with the top's bench listed
 as the extra one. Sign-off accepts the top's bench there: its twelve runs build and pass in the
 coverage and mutant checks. A first mutant run with the bench as it stood at ``fb4b82c``
 (``build/signoff_bank_mut0``) showed that the bank's bench alone caught 27 of 30 and 14 of 20. Two

@@ -1,7 +1,7 @@
 Bank partition from placement to GDS, first pass
 ================================================
 
-We took the placed bank (20,673 cells, +202 ps at the slow corner with ideal clocks) through
+The placed bank (20,673 cells, +202 ps at the slow corner with ideal clocks) went through
 the clock tree, repair at both corners, global and detailed routing, fill and the GDS, with
 ``make gds-bank views-bank``, and then ran the whole sign-off once with
 ``signoff run signoff/sbm_bank.toml -j 4 --record``. The layout was judged at global route, and
@@ -75,8 +75,8 @@ sign-off                     +214.7  0     +13.2      -        0     21,330  15,
 ============================ ======= ===== ========== ======== ===== ======= ===========
 
 Global routing kept a quarter of each layer back. It ended with 14 gcell edges over that adjusted
-capacity, by one track each and all within the free tracks, along the foot of the SRAM row, so we
-took it as no overflow. The router ended with no violation after five iterations. The worst
+capacity, by one track each and all within the free tracks, along the foot of the SRAM row, so it
+counts as no overflow. The router ended with no violation after five iterations. The worst
 setup path runs from the write queue's read select through the write data multiplexer into
 ``wd_in[80]`` of sub-bank 0, with 214.7 ps to spare. The worst hold path at FF runs from the
 free-running capture register ``port_wr_data[76]`` into the write queue, whose registers sit
@@ -104,7 +104,7 @@ nets on either side of the drivers of ``scan_out[2]`` and ``scan_out[3]``. The s
 named those drivers ``scan_out_driver.scan_out[2]``, and the DEF carried the brackets unescaped,
 so the extraction's readers took them for a bus index and lost the cells. The power run failed on
 the same cells, and the drop check with it. The stitching now names them ``scan_out_2_driver``
-and the like, which changes no other line of the DEF. We then ran the failed checks again, with
+and the like, which changes no other line of the DEF. The failed checks then ran again, with
 ``--only parasitics,power,ir,slack,electrical``::
 
     PASS  parasitics   3 of 3 items passed

@@ -136,7 +136,7 @@ Sign-off's setup slack of +34.9 ps is 3.3 ps above the flow's extracted figure, 
 of +7.0 ps is 0.8 ps below it.
 
 The whole sign-off then ran once on this layout, ``signoff run signoff/sbm_top.toml -j 8``, on
-commit ``24c5d0e``. Two checks failed, and we stopped the run after LVS and the drop check,
+commit ``24c5d0e``. Two checks failed, and the run was stopped after LVS and the drop check,
 because both failures called for changes and the layout was to change as well (below):
 
 ::

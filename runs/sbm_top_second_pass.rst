@@ -18,7 +18,7 @@ The top's SRAM lead went from 40 to 30 ps, since the SRAMs must stay within 80 p
 of the top's registers, which spread wider than the bank's. The RTL is that of ``54b5fd0``, whose
 only change is in the bank's bench-only assertions, so both netlists are as before.
 
-We first ran the change in a build folder of its own, then rebuilt both levels from a clean
+The change first ran in a build folder of its own; both levels were then rebuilt from a clean
 build folder on ``e56a62b`` with the same figures.
 
 Stages

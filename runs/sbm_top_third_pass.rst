@@ -15,7 +15,7 @@ tree is built, the gate's clock input moves up the tree to the free-running net 
 nearest its leaf's less that delay, so its registers arrive as before, and the files are tapped at
 the gate's own output, ahead of the delay. No cell is added that the RTL lacks, only buffers.
 
-We tried three delays, each through routing and the clock table:
+Three delays were tried, each through routing and the clock table:
 
 ========== ============= ============ ========= ========== ============ ============
 Delay      Gate moved up Files' lead  Files,    Top regs   Top regs and Hierarchy,
@@ -30,8 +30,8 @@ The lead at the tree stage is taken on estimated wires against the mean of the 1
 drive the files, and it does not predict the extracted figures well: the move of the gate changes
 where the tree builder's nets fall, so the four-buffer run came out later than the three-buffer
 one. With three buffers the files are clocked ahead of every register of the top on the extracted
-layout (440 ps against 451 to 502 ps at SS), and every clock figure is within its limit, so we
-kept it. The files' planned lead of about 30 ps over the registers that drive them is therefore
+layout (440 ps against 451 to 502 ps at SS), and every clock figure is within its limit, so it
+stayed. The files' planned lead of about 30 ps over the registers that drive them is therefore
 not met as such: they lead the earliest top register by 11 ps.
 
 Stages

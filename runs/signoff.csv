@@ -2,35 +2,35 @@ name,figure,value
 sbm_bank,bench_cycles,1026
 sbm_bank,bench_load_end_ns,2585
 sbm_bank,bench_load_start_ns,1497
-sbm_bank,cell_area_um2,3696.15
+sbm_bank,cell_area_um2,3688.01
 sbm_bank,core_area_um2,26842.2
 sbm_bank,die_area_um2,27554.7
 sbm_bank,excepted_endpoints,169
 sbm_bank,exceptions,8
-sbm_bank,hold_slack_ns,0.01235
+sbm_bank,hold_slack_ns,0.011755
 sbm_bank,max_delays_ns,0.943
 sbm_bank,period_ns,0.943
-sbm_bank,power_mw,63.0491
-sbm_bank,setup_slack_ns,0.043168
+sbm_bank,power_mw,63.0388
+sbm_bank,setup_slack_ns,0.046021
 sbm_bank,synth_cells,18267
 sbm_bank,timed_endpoints,18545
-sbm_bank,wire_length_um,283656
+sbm_bank,wire_length_um,281815
 sbm_top,bench_first_beat_cycles,10
 sbm_top,bench_idle_end_ns,7252
 sbm_top,bench_idle_start_ns,5252
 sbm_top,bench_load_end_ns,4785
 sbm_top,bench_load_start_ns,3003
 sbm_top,bench_plane_cycles,144
-sbm_top,cell_area_um2,5409.63
+sbm_top,cell_area_um2,5150.52
 sbm_top,core_area_um2,224192
 sbm_top,die_area_um2,226279
 sbm_top,excepted_endpoints,377
 sbm_top,exceptions,12
-sbm_top,hold_slack_ns,0.006755
+sbm_top,hold_slack_ns,0.013475
 sbm_top,max_delays_ns,0.943
 sbm_top,period_ns,0.943
-sbm_top,power_mw,286.973
-sbm_top,setup_slack_ns,0.03937
-sbm_top,synth_cells,23132
+sbm_top,power_mw,285.885
+sbm_top,setup_slack_ns,0.044102
+sbm_top,synth_cells,23152
 sbm_top,timed_endpoints,23051
-sbm_top,wire_length_um,708108
+sbm_top,wire_length_um,703646

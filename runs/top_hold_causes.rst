@@ -1,7 +1,7 @@
 Where the top's hold buffers come from
 ======================================
 
-We rebuilt release 1.0 from a clean build folder (``make eco-top THREADS=8``, commit ``748868f``,
+Release 1.0 was rebuilt from a clean build folder (``make eco-top THREADS=8``, commit ``748868f``,
 whose layout inputs equal ``85b1030``'s). It reproduced the release exactly: 39,611 cells,
 5,409.6 um2 and hold buffers at 9.23% (``make figures-top``). ``make buffer-classes-top`` then
 counted the hold and repair buffers by the path that they sit on, at each stage.
@@ -38,7 +38,9 @@ register arrival, the early one at FF (295 ps), while a capture register's late 
 With the 8 ps uncertainty, the 5 ps hold time and the 15 ps repair margin, each input needs about
 30 ps of delay beyond its port buffer.
 
-What follows from this, none of it yet run: even the tree on the global routes before the repair
-(``repair_clock_tree`` on the standing tree), put the ingress behind its gate on the capture
+What followed from this, at the time of this record none of it yet run: even the tree on the
+global routes before the repair (the layout tool's own repair of a standing tree), put the ingress behind its gate on the capture
 registers' arrival, order the scan chains by clock leaf after the tree, and clock the capture
 registers early within the port skew limit. Release 1.1's targets stay open until such a run.
+
+What these runs gave is in ``runs/top_release_1_1.rst``.
