@@ -39,6 +39,8 @@ release pass             sbm_top  85b1030  sign-off          +39.4   0      +6.8
 1.1 candidate            sbm_top  b19615f   GDS               +46.2   0      +15.7 -        0     116,331     ``top_release_1_1.rst``
 1.1 record pass          sbm_bank f3cd087   sign-off          +46.0   0      +11.8 -        0     -           ``top_release_1_1.rst``
 1.1 record pass          sbm_top  f3cd087   sign-off          +44.1   0      +13.5 -        0     116,331     ``top_release_1_1.rst``
+1.1 clean pass           sbm_bank 99e74b9   sign-off          +46.0   0      +11.8 -        0     -           ``top_release_1_1.rst``
+1.1 clean pass           sbm_top  99e74b9   sign-off          +44.1   0      +13.5 -        0     116,331     ``top_release_1_1.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
 The trial global route of the top was run by hand on the placed database, outside the flow,

@@ -283,5 +283,32 @@ Every own check of ``make signoff`` passed in that run: flat timing, the 22 bank
 all four placements, scan shift at both levels, the reset checks, the layout figures, the clock
 table and the idle ratio (figures in the README).
 
-The record's figures became ``runs/signoff.csv``. The run of plain ``make signoff`` in a clean
-clone, the hand-off and the release runs follow below.
+The record's figures became ``runs/signoff.csv``, committed as ``99e74b9``.
+
+Release runs
+------------
+
+On ``99e74b9``, in a clean clone with an empty build folder, one command each:
+
+========================================== ======= ==============================================
+Run                                        Time    Verdict
+========================================== ======= ==============================================
+``make signoff``                           51 min  ``SIGNOFF PASS sbm_bank: 29 passed`` (record
+                                                   included); ``SIGNOFF OPEN sbm_top (not signed
+                                                   off): 29 passed; open: mutants`` (record
+                                                   included); every own check passed; ``make
+                                                   signoff: both sign-off runs ended without a
+                                                   failure outside the pending list, and every own
+                                                   check passed``
+``make handoff check-handoff``              1 min   ``HANDOFF SDC ... PASS, within 1 ps at SS setup
+                                                   and FF hold`` for both levels and both modes
+``signoff run signoff/sbm_bank.toml        11 min  ``SIGNOFF PASS sbm_bank: 29 passed``
+--release``
+``signoff run signoff/sbm_top.toml         39 min  ``SIGNOFF FAIL sbm_top (not signed off): 29
+--release``                                        passed; failed: mutants``, since the release
+                                                   bar allows nothing open
+========================================== ======= ==============================================
+
+The clean run rebuilt both levels from synthesis and gave the same figures as the record run:
+top hold buffers 3.49%, flat timing setup +46.2 ps and hold +14.7 ps (functional, FF), 22 bank
+budgets held, idle ratio 8.3% (6.690 mW over 80.772 mW), clock insertion at most 504 ps.

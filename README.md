@@ -18,14 +18,25 @@ reference unit's two register files south of it. The top's placed registers, by 
 
 ## Status
 
-Release 1.1 is being recorded. Its design, flow and layout are those of `f3cd087`, which changes
-the layout flow alone: the RTL, the benches and the bench runs are those of release 1.0. On those
-layouts `make signoff SIGNOFF_RECORD=--record` gave SIGNOFF PASS for `sbm_bank` and SIGNOFF OPEN
-for `sbm_top`, with nothing failed but its mutant score, which stands in the pending list, and
-every own check passed; its figures are in `runs/signoff.csv` and below. The design is **not
-signed off**. The run of plain `make signoff` in a clean clone of the commit that holds these
-records, the hand-off and the release runs come next, and the commit that records their verdicts
-will be named here as release 1.1.
+Release 1.1 is the commit that adds this paragraph, which holds the records of its run. Its
+design, flow and layout are those of `f3cd087`, and its records were first committed as `99e74b9`,
+on which the run was made; the commits since add records only. Release 1.1 changes the layout flow
+alone: the RTL, the benches and the bench runs are those of release 1.0. The design is **not
+signed off**: `sbm_bank` gives SIGNOFF PASS, and `sbm_top` gives SIGNOFF OPEN, with nothing failed
+but its mutant score, which stands in the pending list. Every own check passes. The figures below
+come from `make signoff SIGNOFF_RECORD=--record` on the layouts of `f3cd087`, which wrote
+`runs/signoff.csv`; plain `make signoff` as one command in a clean clone of `99e74b9` with an empty
+build folder (51 minutes) then met every recorded figure, and `make handoff check-handoff` and
+`signoff run --release` on each level followed there (`runs/top_release_1_1.rst`).
+
+| Run on `99e74b9`, clean clone | Verdict |
+|---|---|
+| `make signoff`, `sbm_bank` | SIGNOFF PASS, 29 passed, `record` included |
+| `make signoff`, `sbm_top` | SIGNOFF OPEN: 29 passed, `record` included, open: mutants |
+| `make signoff`, own checks | all pass, flat timing and bank budgets included |
+| `make handoff check-handoff` | every view built, every hand-off SDC equal to the project's constraints at SS setup and FF hold |
+| `signoff run --release`, `sbm_bank` | SIGNOFF PASS, 29 passed |
+| `signoff run --release`, `sbm_top` | SIGNOFF FAIL: 29 passed, failed: mutants (the release bar allows nothing open) |
 
 Release 1.0 is commit `e0a5ac9`, which holds the records of its run; its design, flow and layout
 are those of `85b1030` (`runs/closure_pass.rst`). Plain `make signoff` in a clean clone of
@@ -42,7 +53,7 @@ stage keeps 9 ps of hold at the top; and the west pair's return run keeps to M6 
 
 ### Targets of release 1.1
 
-| Target | Limit | Release 1.0 (`e0a5ac9`, run on `85b1030`) | Release 1.1 (record run on `f3cd087`) | Run | State |
+| Target | Limit | Release 1.0 (`e0a5ac9`, run on `85b1030`) | Release 1.1 (this commit, run on `f3cd087`) | Run | State |
 |---|---|---|---|---|---|
 | Hold buffers, top | at most 5.0% of cell area | 9.23% | 3.49% (2,384 cells, 180.0 um2) | `make figures-top` | closed |
 | Hold buffers, bank | at most 2.09% | 2.09% | 1.84% (963 cells, 68.0 um2) | `make figures-bank` | closed |
@@ -88,9 +99,9 @@ hold share is that of the flow's one placement draw; on two other draws of the s
 | Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 by its design bench | the same | bank sign-off |
 | Mutants, top | 26 of 30, 14 of 20 in control | 23 of 30, 16 of 20 | 23 of 30, 16 of 20 | top sign-off |
 
-Equivalence of the final netlists with the RTL passes at both levels in the record run.
-`make handoff check-handoff` has not yet run on release 1.1's layouts. Figures for the SRAMs rest
-on typical-only models and are estimates.
+Equivalence of the final netlists with the RTL passes at both levels in every sign-off run of
+release 1.1, and `make handoff check-handoff` passes on its layouts. Figures for the SRAMs rest on
+typical-only models and are estimates.
 
 ### Clock table
 
