@@ -18,7 +18,7 @@ reference unit's two register files south of it. The top's placed registers, by 
 
 ## Status
 
-Release 1.1 is the commit that adds this paragraph, which holds the records of its run. Its
+Release 1.1 is commit `2795a6b`, which holds the records of its run. Its
 design, flow and layout are those of `f3cd087`, and its records were first committed as `99e74b9`,
 on which the run was made; the commits since add records only. Release 1.1 changes the layout flow
 alone: the RTL, the benches and the bench runs are those of release 1.0. The design is **not
@@ -53,7 +53,7 @@ stage keeps 9 ps of hold at the top; and the west pair's return run keeps to M6 
 
 ### Targets of release 1.1
 
-| Target | Limit | Release 1.0 (`e0a5ac9`, run on `85b1030`) | Release 1.1 (this commit, run on `f3cd087`) | Run | State |
+| Target | Limit | Release 1.0 (`e0a5ac9`, run on `85b1030`) | Release 1.1 (`2795a6b`, run on `f3cd087`) | Run | State |
 |---|---|---|---|---|---|
 | Hold buffers, top | at most 5.0% of cell area | 9.23% | 3.49% (2,384 cells, 180.0 um2) | `make figures-top` | closed |
 | Hold buffers, bank | at most 2.09% | 2.09% | 1.84% (963 cells, 68.0 um2) | `make figures-bank` | closed |
