@@ -290,19 +290,28 @@ but the top's own traffic fills some far less. A request queue's port register i
 an entry is stored only when a request is not granted in the cycle it arrives. The figures
 below count stored entries.
 
-============================ ========= ===================================== ========================
-Queue                        Deepest   Limited by                            Reached in
-============================ ========= ===================================== ========================
-read queue, either stream    5         read credits of the bank and port,    3 in ``+test=xor``
-                                       once a read waits behind queued
-                                       writes of its beat
-read queue, without a        0 and 1   older reads win, one read per bank    every run with streams
-write backlog                          every fourth cycle
-return FIFO                  5         read credits of the bank and port     ``+test=xor``,
-                                                                             ``+test=release``
-write queue, bank 0          5         write credits of the bank             ``+test=xor``,
-                                                                             ``+test=core_reset``
-============================ ========= ===================================== ========================
+The deepest figures come from ``make bench-occupancy`` on commit ``3e94ec1``. It runs the twelve
+bench runs under a probe top that reads every queue's valid bits inside the design, and prints
+the deepest occupancy per bank and queue for each run and over all runs. The probe stays outside
+the sign-off bench.
+
+============================ ======= ===================================== ======= ==============================
+Queue                        Entries Limited by                            Deepest Reached in
+============================ ======= ===================================== ======= ==============================
+write queue                  5       write credits of the bank             5       bank 0 in ``+test=xor`` and
+                                                                                   ``+test=core_reset``
+read queue, egress 1         5       read credits of the bank and port,    5       banks 0 and 1 in
+                                     once reads wait behind queued                 ``+test=xor``
+                                     writes of their beats
+read queue, egress 0         5       as for egress 1                       3       bank 0 in ``+test=xor``
+read queue, without a        5       older reads win, one read per bank    1       ``+test=workload``,
+write backlog                        every fourth cycle                            ``+test=ring``, the random runs
+return FIFO                  5       read credits of the bank and port     5       every bank in the workload,
+                                                                                   xor, release, core reset and
+                                                                                   random runs
+============================ ======= ===================================== ======= ==============================
+
+The other banks' write queues reach 4 (bank 1), 2 (bank 2) and 1 (bank 3), all in the xor run.
 
 Read queues
 ~~~~~~~~~~~
@@ -315,14 +324,32 @@ older stream's read of the same sub-bank arrives in the same cycle. In the next 
 stream has no read for that bank, so the stored read is granted at once.
 
 A read that heads its read queue while the bank's write queue holds writes of its beat waits until
-those have left, at most the queue's five entries, and later writes of the beat don't hold it.
-The stream's later reads of the bank queue up behind it, and its pops stop at the
-waiting beat, so no read credit of that bank comes back. The queue can therefore fill to the
-port's five read credits, for either stream. Same-beat XORs, which the bank takes at most every
-other cycle, give the longest waits, and XORs of two beats of one sub-bank in turn, which hold
-the queue three cycles each, longer ones. The xor run's backlog cases store three reads in bank
-0's read queue of egress 0 (counted by a probe of the stored entries in each run on commit
-``ef91b35``, not by the bench itself), and no run yet fills one.
+those have left, and later writes of the beat don't hold it. The stream's later reads of the bank
+queue up behind it, and its pops stop at the waiting beat, so no read credit of that bank comes
+back. Five stored reads of one port need the bank's head read to stay ungranted for 17 cycles,
+since the fifth read of the bank arrives 16 cycles after the first.
+
+One wait alone falls short of that. A read waits only for the writes stored when it reaches the
+head, at most five, and the slowest order holds the write queue three cycles per XOR: XORs of two
+beats of one sub-bank in turn, each of which must wait for the other's write-back. If the read
+reaches the head in cycle ``c`` just after an XOR was granted, the first stored XOR goes at
+``c + 2`` and the fifth at ``c + 14``, so the read is granted at ``c + 15``. Under such a burst
+alone the write queue holds four entries, not five, because a grant every third cycle keeps one
+credit on its way back. Two things add the rest. When the waiting read is granted, the next read of
+the stream heads the queue and takes its own snapshot, so a pass that also writes that beat
+makes the two waits follow each other. The other stream's reads of the sub-bank win over a
+pending write-back and hold the queue a cycle each.
+
+The xor run's ``case_read_queue_full`` uses both. Forty XOR passes of beats 0 to 1 go to planes 0
+and 1 in turn, with pass 20 over beats 0 to 5 of plane 0. Egress 1 requests plane 0 45 to 47
+cycles after the burst starts, and egress 0 streams another plane from 16 cycles earlier. Bank 1
+then holds egress 1's read of beat 1 behind the XORs of beat 1, and its read of beat 5 behind the
+XOR of beat 5, until all five entries are stored, at each of the three offsets. Bank 0's read
+queue of egress 1 fills in the same case, where beats 0 and 4 are XORed. Egress 1's stream has a
+gap of a few cycles before beat 4, which the interface allows because the reads wait behind
+queued writes of their beats, and the bench allows egress 1 gaps before beats 0 to 5 in this
+case alone. The bench sees the case through the ports only: both streams' data, every XOR once
+the burst has drained, and the bank counters.
 
 The read queues have five entries in any case, because the bank is specified and signed off at
 its own ports. There a read credit allows five reads in flight per port whatever order they come
