@@ -192,6 +192,7 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make bench-four-state` | the same runs under the four-state simulator |
 | `make bench-bank` | the bank testbench's runs |
 | `make bench-backlog` | the backlog cases alone, which also end the xor run |
+| `make bench-occupancy` | every top testbench run under a probe of the bank queues, with the deepest stored entries of each queue per run and over the runs (`doc/plan.rst`, bank queue occupancy) |
 | `make model` | the Murphi model checks (outside CI) |
 
 `make signoff SIGNOFF_RECORD=--record` writes the figures of a run whose layouts moved them to
