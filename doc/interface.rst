@@ -263,7 +263,8 @@ counts it.
 Throughout a stream the port holds the plane, so the data that it returns is the data that was
 stored when the request was checked, whatever commands follow. A request accepted 5 or more
 cycles after beat 143 of a write pass was accepted finds the plane complete. For an earlier
-request either answer is correct. Each beat of a stream reflects every write and XOR of that
+request either answer is correct. A write backlog does not delay this, because beat 143 of a write
+pass is always checked in the cycle after its acceptance. Each beat of a stream reflects every write and XOR of that
 beat accepted 5 or more cycles before the request was accepted. While bank queues hold the
 ingress back, the stream's first read waits until the ingress has written or dropped every beat
 accepted 5 or more cycles before the request, so this rule holds under any write backlog. The
@@ -273,11 +274,21 @@ while it streams is allowed. The order is then free for each beat: the stream re
 either as it was before that pass's write of it or after, never a mix of bits.
 
 Without contention the first beat is valid on ``egN_valid`` at most 9 cycles after the request is
-accepted, so the decoder captures it at most 10 cycles after (``first_beat_cycles``). While the
-decoder keeps ``egN_ready`` high, the beats of a stream come one per cycle with no gap, also
-while the ingress port and the other egress port are busy. A gap can open only where a read of
-the stream waits in its bank behind queued writes of the same beat, which takes a write backlog
-on that beat.
+accepted, so the decoder captures it at most 10 cycles after (``first_beat_cycles``). A request
+is without contention when no ingress beat is accepted from 34 cycles before it until its first
+beat, and the other egress port has no answer open and no request waiting in that time. Under
+any traffic that this specification allows, the first beat of an answer is valid at most 33
+cycles after the request is accepted, and the decoder captures it at most 34 cycles after.
+
+While the decoder keeps ``egN_ready`` high, the beats of a stream come one per cycle with no gap,
+also while the ingress port and the other egress port are busy. A gap can open only where a read
+of the stream waits in its bank behind queued writes of the same beat, which takes a write
+backlog on that beat. At the ports this means that a gap before beat ``b`` needs a write or XOR
+of beat ``b`` of the stream's chain, through any context that shares it, accepted on the ingress
+port at least 13 cycles before the decoder takes beat ``b``. It must also have been accepted no
+more than 34 cycles before the stream's read of beat ``b`` can reach its bank, which is 3 cycles
+after the request for beats 0 to 19 and the edge at which the decoder took beat ``b − 20`` for
+later beats.
 
 When both ports stream and their reads meet at one bank sub-bank, the stream whose request was
 accepted first (egress 0 if both were accepted in one cycle) keeps its rate. The other stream's

@@ -399,6 +399,102 @@ missed the clock across the whole spine. The count now uses the whole budget of 
 cycle at edge 6 lets a younger stream that loses one cycle at a sub-bank keep its beats
 back to back.
 
+First beat under contention
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Traffic can hold the first read back at three points: the context lookup, the egress's wait for
+the ingress (rule B) and the bank's wait behind queued writes of the beat (rule A). Once the read
+is granted, the rest of the path is the table above, so the decoder takes the beat 7 cycles after
+the grant. The figures below are cycles after the request's edge, and a grant "in cycle ``c``" is
+made between edges ``c`` and ``c + 1``.
+
+The lookup. Beat 0 of the ingress and egress 0 win the context lookup, and the specification
+allows the check 3 cycles after the request. The first read is then sent in cycle 3 at the
+latest and heads its bank's read queue in cycle 5.
+
+Rule B. The ingress holds at most four beats: the port register, the two skid entries, the check
+stage and the issue stage. ``ig_ready`` rises only when the skid and the port register leave room
+for one more beat, so the port register and a full skid never hold beats together. A beat waits in
+the issue stage for a write credit of its bank, and a grant in the bank in cycle ``g`` lets the
+ingress send its next write to that bank in cycle ``g + 2``. While a bank queue holds writes it
+grants its head at least every third cycle, because an XOR holds the queue for its read stage and
+a write or an XOR of another beat waits for its write-back (Write queue, above). So a grant falls
+in every five cycles, and of the four beats at most three were accepted 5 or more cycles before
+the request and are still there at its edge. Each needs one grant, the first in cycle 0 at the
+latest, so the last of them is sent in cycle 8. The ingress counts it at the next edge and the
+egress registers the comparison, so the first read is sent in cycle 10 and heads its queue in
+cycle 12.
+
+Rule A. When the read heads its queue, it waits for the writes of its beat stored in the write
+queue. The last old beat was sent with at most four writes ahead of it, since the bank has five
+credits, and one more write of the beat can be sent a cycle later and stored before the read
+arrives, if a plain write's grant one cycle after the last gave its credit. From the grant that
+freed the first old beat's credit, the last write of the beat is at most the ninth grant. Of the
+eight gaps between them one follows a plain write and is a single cycle, and the others are at
+most three, so that write leaves in cycle 0 + 7 x 3 + 1 = 22. The read asks in cycle 23, and the
+decoder takes its beat at edge 30.
+
+The other stream. A read of the other stream wins the sub-bank over the write queue and over a
+younger read, so each one at the same sub-bank can move a grant, or the first read itself, one
+cycle later. The other port sends its reads of one sub-bank at least 16 cycles apart, and the
+bank keeps at most five of its reads, so at most two of them can be waiting in the bank at the
+request and at most two more arrive in the 30 cycles. That gives 34 cycles, the specification's
+figure for the first beat under any traffic.
+
+A request without contention (no ingress beat accepted in the 34 cycles before it, the other port
+idle) meets none of this. A write is granted at most 29 cycles after its acceptance: three beats
+ahead of it in the ingress and five writes ahead of it in its bank make nine grants, three cycles
+apart, with up to two cycles to the first. The other stream's four reads bring it to 33, inside
+the 34 cycles that the specification uses for both the contention window and the gap rule.
+
+The stream order model bounds one term of this. Its wait run checks that a read at the head of
+its queue waits at most ``3 * DEPTH - 2`` cycles, 13 at the design's depth, which the design
+meets where the first marked write can leave at once. If an XOR of another beat of the sub-bank
+left the queue in the cycle before the read arrived, the first marked write waits two cycles for
+that XOR's write-back and the bank's own bound is ``3 * DEPTH``, 15 cycles, but the chain above
+already counts that gap. The model leaves out the lookup, rule B (the wait run has none), the
+other stream (one port), the return path and the credit loop at depth 5, so it bounds the bank
+wait alone and not the first beat.
+
+Plane complete under a backlog
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write pass completes its plane when beat 143 leaves the check stage, so the rule that a request
+5 cycles after beat 143 finds the plane complete would break only if beat 143 waited in the
+ingress. It never does. No other beat may come between the beats of a pass, and the pass takes at
+least 143 cycles from beat 0 to beat 143. Every write accepted before the pass has been granted
+33 cycles after its acceptance at the latest (above), so from then on the banks hold only the
+pass's plain writes. The pass sends each bank one write in four cycles at most, and a bank takes a
+plain write in the cycle it arrives unless one or two stream reads hold its sub-bank, so no bank
+has more than two of the pass's writes outstanding and its five credits never run out. The issue
+stage therefore never waits, the check stage advances every cycle, and beat 143 leaves it at the
+second edge after its acceptance. The ingress's link reads do not stall it either, since the
+link for beat 128 is read when beat 112 is checked and stream link reads win the register file.
+The xor run's backlog cases request a plane 5 cycles after beat 143 of a write pass that starts
+right behind 16 to 40 same-beat XORs, and see the plane complete every time.
+
+Measured first beats:
+
+============================================================ =========== =================================
+Traffic                                                      First beat  Run
+============================================================ =========== =================================
+idle block                                                   10          ``+test=workload``
+300 XORs of beat 0, request inside the burst                 16 and 17   ``+test=xor``, read under burst
+XOR passes of beat 0 of two planes in turn, other port       28          ``+test=xor``, first-beat backlog
+streaming the second plane
+42,179 requests of random one-beat XOR and write passes      29          probe outside the bench
+of beat 0 of three planes, checks within 3 cycles
+the same, checks later than 3 cycles                         31          probe outside the bench
+============================================================ =========== =================================
+
+The longest bank wait seen in the probe, from the read heading its queue to its grant, was
+12 cycles, and the longest time from a write's acceptance to its grant was 29 cycles. The probe
+also found that the check itself is not bounded: while the ingress checks a beat 0 in every cycle,
+egress lookups never win, so one-beat passes at full rate, or beats of a closed context, delay
+the check for as long as they last (``runs/first_beat_contention.rst``). The 34-cycle figure
+assumes the check within its specified 3 cycles, and the bench's release run fails on a case that
+breaks it.
+
 Floorplan
 ---------
 
