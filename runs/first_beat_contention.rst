@@ -56,6 +56,14 @@ of one plane, or of two planes in turn, with requests at every offset from 0 to 
 none. The directed case that stores five reads in bank 1's read queue of egress 1 holds a read of
 beat 1 for about 17 cycles and is expected to give one.
 
+Mutants
+-------
+
+Survivors 4, 7, 9, 11, 18, 25, 27, 95, 96, 102 and 104 of the top's mutant draw were run through
+all twelve runs on this commit. Every one passes eleven runs and fails the release run with the
+same three errors as the RTL without a mutant, so none is caught by the new checks. Mutant 4 needs
+five stored reads in bank 1's read queue of egress 1, which no case here reaches.
+
 Runs
 ----
 
