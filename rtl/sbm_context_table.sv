@@ -1,7 +1,7 @@
 // The context table keeps the open, allocated and complete bits of every context and plane in
 // flip-flops, and the four head slots of each context in the single-port 32x46 SRAM. Lookups from
-// the ingress and the egress ports take the SRAM port in fixed priority ahead of the command
-// unit, and their flags are sampled at the grant edge, where a RELEASE of the same context wins.
+// the ingress and the egress ports take the SRAM port ahead of the command unit, and their flags
+// are sampled at the grant edge, where a RELEASE of the same context wins.
 // The command unit commits a plane by writing its row, which sets the plane's bits at that edge.
 module sbm_context_table
   import sbm_pkg::*;
@@ -86,21 +86,37 @@ module sbm_context_table
   logic [ROW_BITS-1:0]             sram_read_data;
 
   // Port priority
-  assign lookup_grant[0] = core_ready & lookup_valid[0];
-  assign lookup_grant[1] = core_ready & lookup_valid[1] & ~lookup_valid[0];
-  assign lookup_grant[2] = core_ready & lookup_valid[2] & ~lookup_valid[1] & ~lookup_valid[0];
+  // The ingress goes first, so that a pass never waits, but an egress port that it held back in
+  // the last cycle goes ahead of it. The ingress can ask in every cycle (a run of beats 0), and a
+  // request must still be checked within 3 cycles. An egress port asks once per request, so the
+  // ingress waits two cycles at most, and only behind a run of beats 0.
+  logic [2:1] held_back;
+  logic [2:1] overdue;
+
+  assign overdue = lookup_valid[2:1] & held_back;
+  assign lookup_grant[0] = core_ready & lookup_valid[0] & ~|overdue;
+  assign lookup_grant[1] = core_ready & lookup_valid[1] & (overdue[1] | ~(lookup_valid[0] | overdue[2]));
+  assign lookup_grant[2] = core_ready & lookup_valid[2] & ~lookup_grant[1] & (overdue[2] | ~lookup_valid[0]);
   assign any_grant = |lookup_grant;
   assign mem_grant = core_ready & mem_request & ~|lookup_valid;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_back <= '0;
+    end else begin
+      held_back <= lookup_valid[2:1] & ~lookup_grant[2:1] & {2{lookup_valid[0]}};
+    end
+  end
+
   always_comb begin
-    grant_ctx = lookup_ctx[2];
-    grant_plane = lookup_plane[2];
-    if (lookup_valid[0]) begin
-      grant_ctx = lookup_ctx[0];
-      grant_plane = lookup_plane[0];
-    end else if (lookup_valid[1]) begin
+    grant_ctx = lookup_ctx[0];
+    grant_plane = lookup_plane[0];
+    if (lookup_grant[1]) begin
       grant_ctx = lookup_ctx[1];
       grant_plane = lookup_plane[1];
+    end else if (lookup_grant[2]) begin
+      grant_ctx = lookup_ctx[2];
+      grant_plane = lookup_plane[2];
     end
   end
 

@@ -245,7 +245,7 @@ module sbm_ingress
   end
 
   // Skid queue
-  assign take_source = source_valid && check_advance;
+  assign take_source = source_valid && check_advance && (!source_beat0 || lookup_grant);
   assign queue_pop = take_source && queue_count != 2'd0;
   assign queue_push = capture_valid && !(take_source && queue_count == 2'd0);
   assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
@@ -286,9 +286,9 @@ module sbm_ingress
   assign source_xor = queue_held ? queue[queue_read_fields].xor_pass : capture.xor_pass;
   assign source_beat0 = queue_held ? queue_beat0[queue_read_fields] : capture_beat0;
 
-  // Beat 0 looks up its context as it enters the check stage. The control unit grants the
-  // ingress in the cycle of the request once the core is ready, and ig_ready is low until then.
-  assign lookup_valid = take_source && source_beat0;
+  // Beat 0 looks up its context as it enters the check stage. It waits at the source while an
+  // egress lookup has the table, and ig_ready is low until the core is ready.
+  assign lookup_valid = source_valid && check_advance && source_beat0;
   assign lookup_ctx = source_ctx;
   assign lookup_plane = source_plane;
 
@@ -338,7 +338,7 @@ module sbm_ingress
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else if (check_advance) begin
-      check_valid <= source_valid;
+      check_valid <= take_source;
     end
   end
 
@@ -356,11 +356,16 @@ module sbm_ingress
   end
 
 `ifndef SYNTHESIS
-  // The check stage relies on a grant in the cycle of every ingress lookup
+  // The egress ports ask once per request, so a lookup waits two cycles at most
+  logic [1:0] lookup_refused;
+
   always_ff @(posedge gated_clk) begin
-    if (rst_n) begin
-      assert (!lookup_valid || lookup_grant)
-        else $error("ingress lookup not granted at once");
+    if (!rst_n) begin
+      lookup_refused <= '0;
+    end else begin
+      assert (!(lookup_valid && !lookup_grant && lookup_refused == 2'd2))
+        else $error("ingress lookup refused three cycles in a row");
+      lookup_refused <= (lookup_valid && !lookup_grant) ? lookup_refused + 2'd1 : 2'd0;
     end
   end
 `endif

@@ -134,11 +134,6 @@ by class in the same windows (`runs/top_release_1_1.rst`).
 
 This stands in `signoff/pending` with its figure and cause:
 
-- `sbm_top:bench` and `sbm_top:gatesim`: the release run's check under a run of beats 0 at the
-  ingress fails. An egress request is checked only when the run of beats 0 ends, against the
-  specification's 3, because the context table serves every ingress lookup first, and it answers
-  an error beat for a plane released 6 cycles after the request.
-
 - `sbm_top:mutants:all`: the top's bench catches 23 of 30 mutants (bar 26). From a reading of the
   RTL, no port shows the survivors: three only hold clock gates open, and the rest need queue
   depths or reset timing that the top can't produce, or change no value that the specification
