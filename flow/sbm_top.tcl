@@ -161,9 +161,11 @@ set cts(register_delay) {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set cts(sram_buffer_delay) 30.0
 set cts(scan_enable_slew_margin) 20
 
-# Repair after the tree: setup at the slow corner, hold at the fast one
+# Repair after the tree: setup at the slow corner, hold at the fast one. The hold margin covers
+# part of the drop from global to detailed routing (3 to 10 ps on the worst endpoint), and the ECO
+# stage mends the few endpoints that it leaves under its own target on the routed wires.
 set repair(setup_margin) 10
-set repair(hold_margin) 15
+set repair(hold_margin) 10
 # Delay cells from the second size up. At FF and light load HB1xp67 gives about 13 ps for
 # 0.058 um2, HB2xp67 20 ps for 0.073, HB3xp67 28 ps for 0.087 and HB4xp67 36 ps for 0.102, so a
 # chain grown from the smallest cell pays most area for each picosecond.
