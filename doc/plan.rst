@@ -290,7 +290,8 @@ but the top's own traffic fills some far less. A request queue's port register i
 an entry is stored only when a request is not granted in the cycle it arrives. The figures
 below count stored entries.
 
-The deepest figures come from ``make bench-occupancy`` on commit ``3e94ec1``. It runs the twelve
+The deepest figures come from ``make bench-occupancy`` on commit ``3e94ec1``, and were the same on
+``7d88fc0``, with the context table fixed and the bench's final gap rule. It runs the twelve
 bench runs under a probe top that reads every queue's valid bits inside the design, and prints
 the deepest occupancy per bank and queue for each run and over all runs. The probe stays outside
 the sign-off bench.
@@ -346,9 +347,8 @@ cycles after the burst starts, and egress 0 streams another plane from 16 cycles
 then holds egress 1's read of beat 1 behind the XORs of beat 1, and its read of beat 5 behind the
 XOR of beat 5, until all five entries are stored, at each of the three offsets. Bank 0's read
 queue of egress 1 fills in the same case, where beats 0 and 4 are XORed. Egress 1's stream has a
-gap of a few cycles before beat 4, which the interface allows because the reads wait behind
-queued writes of their beats, and the bench allows egress 1 gaps before beats 0 to 5 in this
-case alone. The bench sees the case through the ports only: both streams' data, every XOR once
+gap of 5 cycles before beat 4, which the interface allows because the read waits behind a
+queued XOR of its beat, and the bench's gap rule accepts it as such. The bench sees the case through the ports only: both streams' data, every XOR once
 the burst has drained, and the bank counters.
 
 The read queues have five entries in any case, because the bank is specified and signed off at

@@ -31,8 +31,9 @@ scratch probe of the stored entries on ``3e94ec1``). The case checks the older s
 beats 6 to 143 of the younger one exactly and beats 0 to 5 against the model, then both planes
 after the burst and the bank counters (XORS, READS). Egress 1 shows a gap of a few cycles before
 beat 4 in each trial, which the interface allows because the reads wait behind queued writes of
-their beats. The bench allows egress 1 gaps before beats 0 to 5 during this case alone
-(``backlog_gap_beats``).
+their beats. The case first came with its own allowance for these gaps. The bench's general gap
+rule (``runs/first_beat_contention.rst``) replaced it when both were merged (``320f4a5``), and
+accepts each of the three gaps (5 cycles before beat 4 on egress 1) behind an XOR of the beat.
 
 ============================================ ====================== ======================
 Figure                                       Before (``73a9c52``)   After (``3e94ec1``)
@@ -57,7 +58,7 @@ A log with a table row cut, a row holding ``x`` and a missing log each fail the 
 run that ends in BENCH FAIL (a run without plusargs) passed at first, because the negated verdict
 covered only its first test, and it fails since ``73a9c52``. The case failed on a scratch bench
 with a wrong expected bank 1 XOR count and a wrong expected beat 77, and with its gap allowance
-removed and the younger stream's slip turned off it fails on each trial with "gap before beat 4".
+removed and the younger stream's slip turned off it failed on each trial with "gap before beat 4".
 
 Left unchecked
 --------------
@@ -66,5 +67,6 @@ The bench sees the case through the ports only, so it can't tell whether the que
 A change that moves the bank's timing by a cycle can leave the case passing at a shallower
 depth. ``make bench-occupancy`` must show 5 for bank 1's ``read1`` after such a change. The
 case was not run on a netlist or in the four-state simulator, and sign-off was not run, so the
-pending list still names mutant 4. With its gap allowance removed the case still passes, because
-the bench accepts one gap of any length in a younger stream as its slip.
+pending list still named mutant 4 at that point. The bench then also accepted one gap of any
+length in a younger stream as its slip. That allowance is gone since ``7d88fc0``, because the
+specification says the slip is absorbed, and every run passes without it.
