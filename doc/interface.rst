@@ -237,15 +237,18 @@ The ingress holds the plane of the pass in progress from its beat 0 until one of
   counted by the table above.
 
 The ingress checks a beat a few cycles after accepting it: at most 4 cycles later while
-``ig_ready`` stays high, and later while bank queues hold the ingress back. A beat accepted
-after the response of a command has been transferred sees that command's effect. A beat accepted
-more than 4 cycles before the command was accepted, with ``ig_ready`` high ever since, sees the
-state before it. For any other beat either outcome is correct.
+``ig_ready`` stays high, and later while bank queues or egress lookups hold the ingress back. A
+beat accepted after the response of a command has been transferred sees that command's effect. A
+beat accepted more than 4 cycles before the command was accepted, with ``ig_ready`` high ever
+since, sees the state before it. For any other beat either outcome is correct.
 
 ``ig_ready`` is high whenever the block is out of reset and idle. A pass presented one beat per
-cycle sees ``ig_ready`` high through all 144 beats, also while both egress ports stream. It can
-drop for a few cycles when bank queues are full, for example when passes follow each other
-directly behind XOR work.
+cycle sees ``ig_ready`` high through all 144 beats, also while both egress ports stream, except in
+the two cases below. It can drop for a few cycles when bank queues are full, for example when
+passes follow each other directly behind XOR work. It can also drop for up to two cycles when a
+beat 0 directly follows another beat 0 (a one-beat pass or a dropped beat) while an egress request
+waits for its check, because the request's lookup then goes ahead of the ingress. A pass that
+starts this way takes up to 146 cycles.
 
 Egress
 ------

@@ -435,9 +435,13 @@ is granted, the rest of the path is the table above, so the decoder takes the be
 the grant. The figures below are cycles after the request's edge, and a grant "in cycle ``c``" is
 made between edges ``c`` and ``c + 1``.
 
-The lookup. Beat 0 of the ingress and egress 0 win the context lookup, and the specification
-allows the check 3 cycles after the request. The first read is then sent in cycle 3 at the
-latest and heads its bank's read queue in cycle 5.
+The lookup. The ingress's beat 0 takes the context lookup first, but an egress port that it held
+back in one cycle goes ahead of it in the next, egress 0 before egress 1. The specification allows
+the check 3 cycles after the request, so the first read is sent in cycle 3 at the latest and heads
+its bank's read queue in cycle 5. The RTL can check egress 1 one cycle later than that, when
+egress 0 and the ingress each take a turn ahead of it (``runs/first_beat_contention.rst``). The
+bound below does not rest on this term, because in its worst case rule B holds the read until
+cycle 10.
 
 Rule B. The ingress holds at most four beats: the port register, the two skid entries, the check
 stage and the issue stage. ``ig_ready`` rises only when the skid and the port register leave room
@@ -451,6 +455,17 @@ the request and are still there at its edge. Each needs one grant, the first in 
 latest, so the last of them is sent in cycle 8. The ingress counts it at the next edge and the
 egress registers the comparison, so the first read is sent in cycle 10 and heads its queue in
 cycle 12.
+
+A beat 0 among the old beats can also wait at the source for its lookup, two cycles at most,
+while egress ports that it held back go first. Such a refusal needs a lookup of the ingress in the
+cycle before as well, and the ingress asks only in cycles in which its check stage can take a
+beat. While the old beats wait for credits, the check stage stays full until the issue stage
+sends, so the first lookup after each send is granted and the next beat can't ask before the
+following credit. A wait therefore happens only while credits are to spare and the beats move one
+per cycle, and each egress request costs the ingress one cycle at most. Rule B still ends with the
+read heading its queue in cycle 12. The rule A chain below keeps its length too, because a bank
+queue that holds writes grants at its own pace whatever the ingress does, and one that runs empty
+starts the chain again with fewer writes ahead of the read.
 
 Rule A. When the read heads its queue, it waits for the writes of its beat stored in the write
 queue. The last old beat was sent with at most four writes ahead of it, since the bank has five
@@ -497,8 +512,10 @@ has more than two of the pass's writes outstanding and its five credits never ru
 stage therefore never waits, the check stage advances every cycle, and beat 143 leaves it at the
 second edge after its acceptance. The ingress's link reads do not stall it either, since the
 link for beat 128 is read when beat 112 is checked and stream link reads win the register file.
-The xor run's backlog cases request a plane 5 cycles after beat 143 of a write pass that starts
-right behind 16 to 40 same-beat XORs, and see the plane complete every time.
+Beat 143 needs no lookup, and the pass's beat 0 waits for its lookup two cycles at most, so the
+skid has emptied long before beat 143 arrives. The xor run's backlog cases request a plane
+5 cycles after beat 143 of a write pass that starts right behind 16 to 40 same-beat XORs, and see
+the plane complete every time.
 
 Measured first beats:
 
@@ -507,20 +524,26 @@ Traffic                                                      First beat  Run
 ============================================================ =========== =================================
 idle block                                                   10          ``+test=workload``
 300 XORs of beat 0, request inside the burst                 16 and 17   ``+test=xor``, read under burst
-XOR passes of beat 0 of two planes in turn, other port       28          ``+test=xor``, first-beat backlog
+XOR passes of beat 0 of two planes in turn, other port       23          ``+test=xor``, first-beat backlog
 streaming the second plane
-42,179 requests of random one-beat XOR and write passes      29          probe outside the bench
-of beat 0 of three planes, checks within 3 cycles
-the same, checks later than 3 cycles                         31          probe outside the bench
+42,179 requests of random one-beat XOR and write passes      29          probe outside the bench,
+of beat 0 of three planes, checks within 3 cycles                        ``2275d3e``
+the same, checks later than 3 cycles                         31          probe outside the bench,
+                                                                         ``2275d3e``
+303,818 requests under one-beat passes, runs of beats 0,     28          probe outside the bench,
+passes behind beats 0 and XOR backlogs, both ports                       ``40af5d4``
+requesting
 ============================================================ =========== =================================
 
-The longest bank wait seen in the probe, from the read heading its queue to its grant, was
-12 cycles, and the longest time from a write's acceptance to its grant was 29 cycles. The probe
-also found that the check itself is not bounded: while the ingress checks a beat 0 in every cycle,
-egress lookups never win, so one-beat passes at full rate, or beats of a closed context, delay
-the check for as long as they last (``runs/first_beat_contention.rst``). The 34-cycle figure
-assumes the check within its specified 3 cycles, and the bench's release run fails on a case that
-breaks it.
+The first-beat backlog case gave 28 before ``40af5d4``, when the burst's beats 0 also held its
+check back. The longest bank wait seen in the first probe, from the read heading its queue to its
+grant, was 12 cycles, and the longest time from a write's acceptance to its grant was 29 cycles
+(27 in the probe of ``40af5d4``). That probe also found that the check was not bounded. While the
+ingress checked a beat 0 in every cycle, egress lookups never won, so one-beat passes at full
+rate, or beats of a closed context, delayed the check for as long as they lasted. Since
+``40af5d4`` an egress port that the ingress held back goes ahead of it in the next cycle. In the
+second probe the check came at most 4 cycles after the request and the first read at most 8,
+against the 10 derived above (``runs/first_beat_contention.rst``).
 
 Floorplan
 ---------
