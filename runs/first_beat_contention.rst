@@ -27,8 +27,81 @@ the RTL of ``2275d3e``::
     ERROR at 38902.993 ns: eg0: first beat seen 73 edges after its request, the bound is 34
     ERROR at 38917.138 ns: request accepted 6 cycles before the RELEASE of its context, during a flood of beat 0: eg0 answered an error beat
 
-The RTL is unchanged. The case stays in the release run as a listed miss until the lookup gives
-the egress ports a turn.
+The case stayed in the release run as a listed miss until the RTL was fixed (below).
+
+The fix
+-------
+
+In ``40af5d4`` an egress port that asked while the ingress took the lookup goes ahead of the
+ingress in the next cycle, egress 0 before egress 1, and an ingress beat 0 waits at its source
+until it is granted. The release run was repeated on both versions of the RTL with the bench of
+``40af5d4``, the old RTL in a scratch copy. A probe top around the unchanged bench (not committed)
+read the check and the command response from inside the design:
+
+===================================== ======================== ========================
+Figure, flood case                    RTL of ``e441745``       RTL of ``40af5d4``
+===================================== ======================== ========================
+check after the request               71 cycles                2 cycles
+first beat after the request          73 (error beat)          11 (stream)
+RELEASE response after its acceptance 82 cycles                69 cycles
+release run                           BENCH FAIL (3 errors)    BENCH PASS
+``make bench``                        11 of 12 runs pass       12 of 12 pass, 3.4 to 4.9 s
+===================================== ======================== ========================
+
+The xor run's first-beat backlog case now gives 23 cycles against 28 before, because the burst's
+beats 0 no longer hold its check back.
+
+Measured on the fixed RTL
+-------------------------
+
+A scratch probe top (not committed) drove the bench's drivers and model through 82,000 trials on
+``40af5d4`` and read the lookups, the ingress stages, the bank write queues and the ports from
+inside the design. Seeds 21 to 24 ran 1,500 trials of each of seven kinds: random one-beat
+traffic, runs of 20 to 150 beats of a closed context (beats 0 alone, 0 and 1 in turn, or mixed), a
+full write pass directly behind one to four beats 0, commands inside runs of 30 to 200 beats 0,
+same-beat XOR backlogs in bank 0 with beats 0 of a closed context mixed in, the xor run's
+first-beat backlog case with pairs of beats 0 added, and beats 0 and 1 in turn with both ports
+requesting at one edge. Seeds 31 to 34 ran 5,000 trials of each backlog kind. Egress 1 was idle,
+requested within 3 cycles of egress 0, streamed, or sent error requests back to back. Every trial
+passed the bench's own checks (303,818 requests).
+
+====================================== ========= ========= =============================================
+Figure                                 Bound     Measured  Trial
+====================================== ========= ========= =============================================
+request acceptance to its check        3         4         egress 1 alone, in 3,250 requests, e.g. seed
+                                                           21 trial 9002 (accepted at edge 2,260,343)
+ingress lookup refused in a row        2         2         4,305 times, e.g. seed 21 trial 1
+ingress acceptance to check,           4         1         3,938,858 beats. Of all 5,656,673 beats the
+``ig_ready`` high throughout                               latest check came 8 cycles after acceptance,
+                                                           always with ``ig_ready`` low in between
+first beat after the request           34        28        backlog kinds, e.g. seed 21 trial 7013, first
+                                                           read 8 cycles after the request
+beat 143 of a write pass, acceptance   1         1         6,040 passes
+to check
+write acceptance to its bank grant     29        27        3,726,108 writes
+full write pass behind beats 0,        144       146       1,970 of 6,000 passes took 145 or 146 cycles
+beat 0 to beat 143
+====================================== ========= ========= =============================================
+
+The bounds are the specification's, except the lookup refusals (the RTL's own assertion) and the
+write's stay (derived in ``doc/plan.rst``). The specification gives no bound for a command
+response. Inside a run of beats 0 the context memory is never free, since every lookup goes before
+it, so EXTEND, SHARE and RELEASE respond only after the run ends: 4 to 15, 24 to 25 and 17 to 18
+cycles after its last beat 0, up to 198, 221 and 210 cycles after their acceptance in runs of about
+200 beats. NOP and OPEN answered in 3 cycles.
+
+Two results disagree with the interface of ``40af5d4``. All 3,250 late checks came where both ports
+were accepted at one edge. The ingress took the lookup in that cycle and egress 0 in the next, in
+which the ingress did not ask, so egress 1 was not marked as held back and lost to the ingress once
+more in the cycle after. No port shows the fourth cycle, because a RELEASE accepted 3 cycles after
+the request still takes effect after the check, but the specification's 3 cycles are not met. The
+RTL is unchanged and this stays open. The second result is the cost of the fix. A beat 0 that
+directly follows another beat 0 can wait two cycles behind egress lookups, so a full pass behind a
+one-beat pass takes up to 146 cycles. The interface now states this case.
+
+The probe's figures are not rerun by any make target. Nothing was run on a netlist or in the
+four-state simulator, the mutants were not rerun on ``40af5d4``, and the 34-cycle bound is
+argued and probed, not proved.
 
 Checks and their failures
 -------------------------
@@ -43,7 +116,7 @@ first beat within 34 cycles, every answer   bound set to 27 in the bench       x
 gap allowed only behind a write of the beat egress pops of beat 77 held one    workload and xor runs fail: ``eg0: gap before
                                             cycle in the RTL                   beat 77 although the decoder was ready, with no
                                                                                write of the beat accepted from edge 687 to 729``
-request checked within 3 cycles             the RTL as it is                   release run fails (above)
+request checked within 3 cycles             the RTL of ``e441745``             release run fails (above)
 =========================================== ================================== ==============================================
 
 The directed case of the xor run (first-beat backlog) prints::
