@@ -246,9 +246,9 @@ since, sees the state before it. For any other beat either outcome is correct.
 cycle sees ``ig_ready`` high through all 144 beats, also while both egress ports stream, except in
 the two cases below. It can drop for a few cycles when bank queues are full, for example when
 passes follow each other directly behind XOR work. It can also drop for up to two cycles when a
-beat 0 directly follows another beat 0 (a one-beat pass or a dropped beat) while an egress request
-waits for its check, because the request's lookup then goes ahead of the ingress. A pass that
-starts this way takes up to 146 cycles.
+beat 0 comes one or two cycles after another beat 0 (behind a pass of one or two beats, or a dropped
+beat 0) while an egress request waits for its check, because the request's lookup then goes ahead
+of the ingress. A pass that starts this way takes up to 146 cycles.
 
 Egress
 ------

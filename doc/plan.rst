@@ -435,12 +435,11 @@ is granted, the rest of the path is the table above, so the decoder takes the be
 the grant. The figures below are cycles after the request's edge, and a grant "in cycle ``c``" is
 made between edges ``c`` and ``c + 1``.
 
-The lookup. The ingress's beat 0 takes the context lookup first, but an egress port that it held
-back in one cycle goes ahead of it in the next, egress 0 before egress 1. The specification allows
-the check 3 cycles after the request, so the first read is sent in cycle 3 at the latest and heads
-its bank's read queue in cycle 5. The RTL can check egress 1 one cycle later than that, when
-egress 0 and the ingress each take a turn ahead of it (``runs/first_beat_contention.rst``). The
-bound below does not rest on this term, because in its worst case rule B holds the read until
+The lookup. The ingress's beat 0 takes the context lookup first, but an egress port that it has
+held back goes ahead of it until granted, egress 0 before egress 1. Where both ports and the
+ingress ask in cycle 1, the ingress goes first, then egress 0 and then egress 1, in cycle 3. The
+first read is therefore sent in cycle 3 at the latest and heads its bank's read queue in cycle 5.
+The bound below does not rest on this term, because in its worst case rule B holds the read until
 cycle 10.
 
 Rule B. The ingress holds at most four beats: the port register, the two skid entries, the check

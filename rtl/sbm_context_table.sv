@@ -86,10 +86,10 @@ module sbm_context_table
   logic [ROW_BITS-1:0]             sram_read_data;
 
   // Port priority
-  // The ingress goes first, so that a pass never waits, but an egress port that it held back in
-  // the last cycle goes ahead of it. The ingress can ask in every cycle (a run of beats 0), and a
+  // The ingress goes first, so that a pass never waits, but an egress port that it has held back
+  // goes ahead of it until granted. The ingress can ask in every cycle (a run of beats 0), and a
   // request must still be checked within 3 cycles. An egress port asks once per request, so the
-  // ingress waits two cycles at most, and only behind a run of beats 0.
+  // ingress waits two cycles at most, and only at a beat 0 within two cycles of another.
   logic [2:1] held_back;
   logic [2:1] overdue;
 
@@ -104,7 +104,7 @@ module sbm_context_table
     if (!rst_n) begin
       held_back <= '0;
     end else begin
-      held_back <= lookup_valid[2:1] & ~lookup_grant[2:1] & {2{lookup_valid[0]}};
+      held_back <= lookup_valid[2:1] & ~lookup_grant[2:1] & ({2{lookup_valid[0]}} | held_back);
     end
   end
 
