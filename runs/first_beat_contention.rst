@@ -90,18 +90,27 @@ it, so EXTEND, SHARE and RELEASE respond only after the run ends: 4 to 15, 24 to
 cycles after its last beat 0, up to 198, 221 and 210 cycles after their acceptance in runs of about
 200 beats. NOP and OPEN answered in 3 cycles.
 
-Two results disagree with the interface of ``40af5d4``. All 3,250 late checks came where both ports
-were accepted at one edge. The ingress took the lookup in that cycle and egress 0 in the next, in
-which the ingress did not ask, so egress 1 was not marked as held back and lost to the ingress once
-more in the cycle after. No port shows the fourth cycle, because a RELEASE accepted 3 cycles after
-the request still takes effect after the check, but the specification's 3 cycles are not met. The
-RTL is unchanged and this stays open. The second result is the cost of the fix. A beat 0 that
-directly follows another beat 0 can wait two cycles behind egress lookups, so a full pass behind a
-one-beat pass takes up to 146 cycles. The interface now states this case.
+Two results disagreed with the interface of ``40af5d4``. All 3,250 late checks came where both
+ports were accepted at one edge. The ingress took the lookup in that cycle and egress 0 in the
+next, in which the ingress did not ask, so egress 1 was not marked as held back and lost to the
+ingress once more in the cycle after. No port shows the fourth cycle, because a RELEASE accepted 3
+cycles after the request still takes effect after the check, but the specification's 3 cycles were
+not met. In ``05bc767`` a port that the ingress held back stays marked until it is granted. The
+same probe on ``05bc767`` (seeds 21 to 24, 1,500 trials of each kind, about 135,000 requests)
+checked every request within 3 cycles (2,394 at 3 on seed 21, none later), refused the ingress two
+cycles at most and found the other figures of the table unchanged: first beat at most 28 cycles,
+``ig_ready`` high checks at 1 cycle, beat 143 checked in the next cycle in all 1,505 passes of each
+seed.
 
-The probe's figures are not rerun by any make target. Nothing was run on a netlist or in the
-four-state simulator, the mutants were not rerun on ``40af5d4``, and the 34-cycle bound is
-argued and probed, not proved.
+The second result is the cost of the fix. A beat 0 that comes one or two cycles after another beat
+0 can wait two cycles behind egress lookups, so a full pass behind a one-beat pass takes up to 146
+cycles (``pass_length`` 144 to 146 on ``05bc767`` too). The interface states this case. With one
+lookup port it can't be avoided: a run of beats 0 needs the context memory in every cycle, a
+request must be checked within 3 cycles, and the ingress can't tell whether a beat 0 starts a full
+pass, so either the request or a pass that follows the run must wait.
+
+The probe's figures are not rerun by any make target. The 34-cycle bound is argued and probed,
+not proved.
 
 Checks and their failures
 -------------------------
@@ -119,28 +128,37 @@ gap allowed only behind a write of the beat egress pops of beat 77 held one    w
 request checked within 3 cycles             the RTL of ``e441745``             release run fails (above)
 =========================================== ================================== ==============================================
 
-The directed case of the xor run (first-beat backlog) prints::
+The check of the younger stream's slip went further in ``7d88fc0``. The bench had accepted one
+gap of any length in the younger of two streams that meet at a sub-bank, while the specification
+says the slip is absorbed and the beats still come one per cycle. The allowance is gone, every run
+passes without it, and a scratch egress whose first pop does not wait its slack cycle fails the
+workload and random runs (``eg1: gap before beat 56 although the decoder was ready, with no write
+of the beat accepted from edge 23799 to 23841``).
 
-    FIGURE first_beat_backlog_cycles 28
-    first beat under backlog 28 cycles, bound 34
+The directed case of the xor run (first-beat backlog) prints, on ``05bc767``::
 
-No input tried produced a gap that the rule allows: XOR passes of beats 0 to 1, 2, 3, 4, 5 and 8
-of one plane, or of two planes in turn, with requests at every offset from 0 to 60 cycles, gave
-none. The directed case that stores five reads in bank 1's read queue of egress 1 holds a read of
-beat 1 for about 17 cycles and is expected to give one.
+    FIGURE first_beat_backlog_cycles 23
+    first beat under backlog 23 cycles, bound 34
+
+Before the fix of the context table it gave 28. No input tried here produced a gap that the rule
+allows: XOR passes of beats 0 to 1, 2, 3, 4, 5 and 8 of one plane, or of two planes in turn, with
+requests at every offset from 0 to 60 cycles, gave none. The case that stores five reads in bank
+1's read queue of egress 1 (``runs/read_queue_full.rst``) gives one in each of its three trials, a
+gap of 5 cycles before beat 4 of egress 1, behind an XOR of that beat, and every run prints the
+number of gaps it allowed (3 in the xor run, 0 in the others).
 
 Mutants
 -------
 
 Survivors 4, 7, 9, 11, 18, 25, 27, 95, 96, 102 and 104 of the top's mutant draw were run through
-all twelve runs on this commit. Every one passes eleven runs and fails the release run with the
-same three errors as the RTL without a mutant, so none is caught by the new checks. Mutant 4 needs
-five stored reads in bank 1's read queue of egress 1, which no case here reaches.
+all twelve runs on ``6729eea``. Each passed eleven runs and failed the release run with the same
+three errors as the RTL without a mutant, so none was caught by the checks of this record. Mutant 4
+is caught by the read-queue case of the xor run. The top's mutant score with all the new cases is
+in the release record.
 
 Runs
 ----
 
-``make bench`` took 5.0 s for all twelve runs on this commit against 4.0 s on ``2275d3e``, on the
-same machine one after the other, with the xor run at 0.75 s against 0.68 s. The release run fails
-on the case above alone. Nothing was run on a netlist or in the
-four-state simulator, and the 34-cycle bound is derived and probed, not proved.
+``make bench`` took 5.0 s for all twelve runs on ``6729eea`` against 4.0 s on ``2275d3e``, on the
+same machine one after the other, with the xor run at 0.75 s against 0.68 s, and 3.4 to 4.1 s on
+``05bc767``. Gate-level runs on both netlists are sign-off's, in the release record.
