@@ -223,3 +223,78 @@ the plan and the two commits, by working cases through them.
      - The table and its derivation follow the new read order.
      - ``doc/plan.rst``, bank queue occupancy
      - done
+
+Verification gaps of release 1.1
+---------------------------------
+
+Release 1.1's records named four places where the top bench checked less than the interface
+promises or the plan claims. Each was worked as a failing case against the interface text and the
+RTL. Closing them brought out a fifth, a fault of the RTL (5.5), whose fix changed the interface's
+ingress rules in one case (5.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 5.1
+     - Bank 1's read queue of egress 1 is specified and built five deep, but no run stores more
+       than three reads in any read queue, so a fault in its last entry (the top's mutant 4)
+       passes every run.
+     - minor
+     - A directed case fills the queue from the ports: XOR passes of beats 0 to 1 of two planes
+       in turn, one pass over beats 0 to 5, egress 1 streaming the XORed plane from inside the
+       burst and egress 0 another plane from 16 cycles earlier.
+     - ``case_read_queue_full`` of ``+test=xor``; ``make bench-occupancy`` for the depth
+     - bench passes and catches mutant 4; the probe shows five stored reads
+   * - 5.2
+     - A decoder can't rely on any first-beat figure while the ingress is busy: the interface
+       gave 10 cycles without contention and nothing under a write backlog, and the bench
+       exempted contended streams.
+     - serious
+     - The interface states 34 cycles under any traffic it allows, derived in ``doc/plan.rst``
+       (Latency), and defines contention. The bench holds every answer of every run to it.
+     - every run; ``case_first_beat_backlog`` of ``+test=xor`` prints
+       ``first_beat_backlog_cycles``
+     - bench passes (23 cycles); fails with the bound at 27
+   * - 5.3
+     - A request 5 cycles after beat 143 of a write pass must find the plane complete, but this
+       was run only without a backlog; under full write queues it was argued.
+     - minor
+     - Beat 143 of a write pass can't be held: the pass itself never runs a bank out of credits,
+       and anything queued before it has been granted long before beat 143. The interface and
+       the plan say so.
+     - the xor run's backlog cases at the bound; a probe of 6,040 passes
+     - argued and probed, not run under full queues, because no input reaches that state
+   * - 5.4
+     - The bench failed any gap in a stream except one slip of the younger stream, of any
+       length, while the interface allows a gap only behind queued writes of the beat and none
+       where streams meet.
+     - minor
+     - A gap passes only when a write or XOR of the beat was accepted in the window in which it
+       can hold the read in its bank. The slip allowance is gone.
+     - every run; ``case_read_queue_full`` gives three allowed gaps
+     - bench passes; a scratch egress without its slack cycle fails
+   * - 5.5
+     - 100 beats 0 of a closed context back to back hold an egress request's check until they
+       end, because every ingress lookup went first. A RELEASE 6 cycles after the request then
+       wins, and the decoder gets an error beat 73 cycles later for a plane that was complete.
+     - serious
+     - An egress port that the ingress held back goes ahead of it until it is granted, and the
+       ingress's beat 0 waits at its source, two cycles at most.
+     - ``case_check_under_beat0_flood`` of ``+test=release``
+     - bench passes; fails on the RTL before the fix
+   * - 5.6
+     - With that fix, a pass that follows a beat 0 of another pass within two cycles, while an
+       egress request waits, sees ``ig_ready`` drop for up to two cycles and takes 146 cycles.
+     - minor
+     - None in the RTL. With one lookup port, either a request or a pass behind a run of beats 0
+       must wait, and the request's check is the interface's ordering rule. The interface states
+       the case, and passes presented as usual keep 144 cycles.
+     - ``+test=workload`` (144 cycles); a probe of 6,000 passes behind beats 0
+     - stated in the interface; passes behind runs of beats 0 took up to 146 cycles
