@@ -316,6 +316,51 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc
 
+# The egress units' gated branches gain more wire delay by routing than the spine's, and on global
+# routes their registers came 35 to 39 ps after the spine's east return registers at SS. Every beat
+# bit from the spine and every skid register behind the decoders' ready then took delay cells.
+# Each such gate is moved up its own branch, judged on global routes, to the net that brings its
+# registers closest to the spine's.
+set_global_routing_layer_adjustment $routing(signal) $routing(adjustment)
+global_route
+estimate_parasitics -global_routing
+set gate_rows {}
+foreach {register_pattern reference_pattern} $cts(aligned_gates) {
+  set reference [get_pins -of_objects [get_cells $reference_pattern] -filter "is_register_clock == 1"]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set registers [get_pins -quiet -of_objects [get_nets [lmap net [domain_nets $gate_net] { $net getName }]] \
+      -filter "is_register_clock == 1"]
+    set names [lmap pin $registers { get_full_name $pin }]
+    if {![llength [lsearch -all -glob $names $register_pattern]]} continue
+    set lag [expr {[mean_arrival $registers] - [mean_arrival $reference]}]
+    set start [$clock_pin getNet]
+    set best [list [expr {abs($lag)}] $start $lag]
+    set net $start
+    while {$lag > 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      global_route
+      estimate_parasitics -global_routing
+      set moved [expr {[mean_arrival $registers] - [mean_arrival $reference]}]
+      if {abs($moved) < [lindex $best 0]} {
+        set best [list [expr {abs($moved)}] $net $moved]
+      }
+      if {$moved < 0} break
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    lappend gate_rows [format "gate %s  lag %5.1f  clocked from %s  lag now %5.1f" \
+      [$gate getName] $lag [[lindex $best 1] getName] [lindex $best 2]]
+  }
+}
+estimate_parasitics -placement
+
 # Reports: each SRAM's lead, each bank's clock pin against the spine registers that face it, and
 # the trees
 set reports $build_dir/reports
@@ -353,6 +398,9 @@ foreach bank [lsort [dict keys $macros(banks)]] {
   set facing [lsort -unique $facing]
   puts $report [format "bank %s  clock pin %6.1f  facing registers %4d  their mean %6.1f" \
     $bank [rise_arrival $pin] [llength $facing] [expr {[llength $facing] ? [mean_arrival $facing] : 0.0}]]
+}
+foreach row $gate_rows {
+  puts $report $row
 }
 close $report
 report_clock_skew -digits 1 >> $reports/9_clock_tree.rpt

@@ -159,6 +159,11 @@ set cts(sram_tap_distance) 80.0
 # the gate. Four or five buffers put the files or the gate's registers too far from the rest.
 set cts(register_delay) {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set cts(sram_buffer_delay) 30.0
+# Clock gates aligned after the tree: the gates of the egress units' registers with the spine's
+# east return registers, which feed them over short paths
+set cts(aligned_gates) {
+  g_egress* u_spine.return_odd_data*
+}
 set cts(scan_enable_slew_margin) 20
 
 # Repair after the tree: setup at the slow corner, hold at the fast one. The hold margin covers
