@@ -193,6 +193,43 @@ proc chain_tail {block scan_out} {
   }
 }
 
+# Repair can hang functional loads on a scan-out driver, which then buffers the chain's last
+# flip-flop for them too. Before the chains are stitched anew, such loads move to a copy of the
+# driver that stays on that flip-flop. A foreign load further down the path to the port is an error.
+proc keep_driver_loads {block driver scan_out} {
+  set path {}
+  set net [[$block findBTerm $scan_out] getNet]
+  while {1} {
+    set inst [[$net getFirstOutput] getInst]
+    lappend path $inst
+    if {$inst eq $driver} break
+    set net [[$inst findITerm A] getNet]
+  }
+  foreach inst $path {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni $path} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} continue
+    if {$inst ne $driver} {
+      error "scan output $scan_out: [$inst getName] on the path to the port drives [llength $loads] other loads"
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "[regsub {_driver$} [$driver getName] {}]_loads_driver"]
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set output [odb::dbNet_create $block "[$copy getName]_output"]
+    [$copy findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts "scan output $scan_out: [llength $loads] loads of [$driver getName] moved to [$copy getName]"
+  }
+}
+
 # Orders the chains of each clock after the tree is built, so that neighbours in a chain share a
 # leaf of the tree where they can, and cross between leaves that are near on the tree. Each chain
 # keeps its ports and its length, so its scan-out driver keeps its polarity. Writes the chain
@@ -272,6 +309,7 @@ proc order_chains_on_tree {block report_file links_file} {
       }
     }
     foreach chain $chains {
+      keep_driver_loads $block [lindex $chain 3] [lindex $chain 1]
       [[lindex $chain 3] findITerm A] disconnect
     }
 
