@@ -34,3 +34,7 @@ power_rows_run = LEVEL=$(1) BUILD_DIR=$(7) THREADS=$(THREADS) CORNER=TT POWER_ST
 # Hold and repair buffers of one database by class: $(call buffer_classes_run,DATABASE,REPORT,LOG)
 buffer_classes_run = CLASSES_DB=$(1) CLASSES_REPORT=$(2) \
   laypnr -threads $(THREADS) -exit -no_splash -log $(3) scripts/buffer_classes.tcl > /dev/null 2>&1
+
+# The scan ordering's guard on a copy of a placed database: $(call scan_order_case_run,LEVEL,DATABASE,CASE,LOG)
+scan_order_case_run = LEVEL=$(1) CASE_DB=$(2) SCAN_ORDER_CASE=$(3) \
+  laypnr -threads $(THREADS) -exit -no_splash -log $(4) scripts/scan_order_case.tcl > /dev/null 2>&1
