@@ -268,6 +268,19 @@ test-checks-top: place-top
 
 ci-top: check-place-top check-floorplan-top check-bumps-top early-top test-checks-top
 
+# The scan ordering on the tree must move a load that repair hung on a scan-out driver to a copy of
+# the driver, and must stop on a load further down the path to the port
+SCAN_ORDER_TEST := $(BUILD)/scan_order_test
+test-scan-order: place-top
+	@rm -rf $(SCAN_ORDER_TEST) && mkdir -p $(SCAN_ORDER_TEST) && cp $(TOP)/8_detail_place.odb $(SCAN_ORDER_TEST)/case.odb
+	@if $(call scan_order_case_run,sbm_top,$(SCAN_ORDER_TEST)/case.odb,tests/cases/scan_out_path_load.tcl,$(SCAN_ORDER_TEST)/case.log); then \
+	  echo "scan_out_path_load: the scan ordering passed a bad input"; exit 1; fi
+	@grep -q "load on the driver's output moved to" $(SCAN_ORDER_TEST)/case.log || \
+	  { echo "scan_out_path_load: the load on the driver's output was not moved (see $(SCAN_ORDER_TEST)/case.log)"; exit 1; }
+	@grep -q "SCAN ORDER CASE: stopped as it should" $(SCAN_ORDER_TEST)/case.log || \
+	  { echo "scan_out_path_load: no stop on the load further down (see $(SCAN_ORDER_TEST)/case.log)"; exit 1; }
+	@echo "scan_out_path_load: failed as it should: $$(grep -m 1 'stopped as it should' $(SCAN_ORDER_TEST)/case.log)"
+
 # The ECO stage on a copy of the filled bank, with the ring clock's uncertainty raised until some
 # endpoints fail. Its report must show failing endpoints before, changed cells, rerouted nets and
 # none failing after. The report check must first reject a report that claims a repair while a
