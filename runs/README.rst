@@ -41,6 +41,13 @@ release pass             sbm_top  85b1030  sign-off          +39.4   0      +6.8
 1.1 record pass          sbm_top  f3cd087   sign-off          +44.1   0      +13.5 -        0     116,331     ``top_release_1_1.rst``
 1.1 clean pass           sbm_bank 99e74b9   sign-off          +46.0   0      +11.8 -        0     -           ``top_release_1_1.rst``
 1.1 clean pass           sbm_top  99e74b9   sign-off          +44.1   0      +13.5 -        0     116,331     ``top_release_1_1.rst``
+1.2, check fixed         sbm_top  40af5d4   GDS               +39.7   0      +12.0 -        0     116,409     ``top_release_1_2.rst``
+1.2, hold margin 10 ps   sbm_top  81756c5   GDS               +49.0   0      +11.5 -        0     116,341     ``top_release_1_2.rst``
+1.2, both ports held     sbm_top  05bc767   GDS               +27.7   0      +9.4  -        0     116,438     ``top_release_1_2.rst``
+1.2, egress gates        sbm_top  eeedaf0   GDS               +30.7   0      +9.4  -        0     116,301     ``top_release_1_2.rst``
+1.2, scan loads kept     sbm_top  2ce3426   GDS               +44.0   0      +9.4  -        0     116,233     ``top_release_1_2.rst``
+1.2 record pass          sbm_bank 2ce3426   sign-off          +46.0   0      +11.8 -        0     -           ``top_release_1_2.rst``
+1.2 record pass          sbm_top  2ce3426   sign-off          +44.2   0      +8.5  -        0     116,233     ``top_release_1_2.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
 The trial global route of the top was run by hand on the placed database, outside the flow,
@@ -50,8 +57,8 @@ rebuild on ``544ffdd`` gave the same figures. GDS rows give the routed, extracte
 and sign-off rows sign-off's own slack.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of the last whole
-sign-off run of each level, both from release 1.1's record pass on ``f3cd087`` (release 1.0's came
-from the release pass of ``85b1030``). The 1.1 candidate's area is the design area after global
+sign-off run of each level, both from release 1.2's record pass on ``2ce3426`` (release 1.1's came
+from its record pass on ``f3cd087``, and release 1.0's from the release pass of ``85b1030``). The 1.1 candidate's area is the design area after global
 routing. The clean pass of
 ``d147d34`` was the first whole sign-off on the top's M7 grid: the bank passed, and the top's only
 open item was its mutant score, with the IR check passed, but its hold slack was +2.3 ps, which

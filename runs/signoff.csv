@@ -15,22 +15,23 @@ sbm_bank,setup_slack_ns,0.046021
 sbm_bank,synth_cells,18267
 sbm_bank,timed_endpoints,18545
 sbm_bank,wire_length_um,281815
+sbm_top,bench_first_beat_backlog_cycles,23
 sbm_top,bench_first_beat_cycles,10
 sbm_top,bench_idle_end_ns,7252
 sbm_top,bench_idle_start_ns,5252
 sbm_top,bench_load_end_ns,4785
 sbm_top,bench_load_start_ns,3003
 sbm_top,bench_plane_cycles,144
-sbm_top,cell_area_um2,5150.52
+sbm_top,cell_area_um2,5051.58
 sbm_top,core_area_um2,224192
 sbm_top,die_area_um2,226279
 sbm_top,excepted_endpoints,377
 sbm_top,exceptions,12
-sbm_top,hold_slack_ns,0.013475
+sbm_top,hold_slack_ns,0.008462
 sbm_top,max_delays_ns,0.943
 sbm_top,period_ns,0.943
-sbm_top,power_mw,285.885
-sbm_top,setup_slack_ns,0.044102
-sbm_top,synth_cells,23152
-sbm_top,timed_endpoints,23051
-sbm_top,wire_length_um,703646
+sbm_top,power_mw,285.824
+sbm_top,setup_slack_ns,0.044249
+sbm_top,synth_cells,23368
+sbm_top,timed_endpoints,23057
+sbm_top,wire_length_um,705703

@@ -18,149 +18,158 @@ reference unit's two register files south of it. The top's placed registers, by 
 
 ## Status
 
-Release 1.1 is commit `2795a6b`, which holds the records of its run. Its
-design, flow and layout are those of `f3cd087`, and its records were first committed as `99e74b9`,
-on which the run was made; the commits since add records only. Release 1.1 changes the layout flow
-alone: the RTL, the benches and the bench runs are those of release 1.0. The design is **not
-signed off**: `sbm_bank` gives SIGNOFF PASS, and `sbm_top` gives SIGNOFF OPEN, with nothing failed
-but its mutant score, which stands in the pending list. Every own check passes. The figures below
-come from `make signoff SIGNOFF_RECORD=--record` on the layouts of `f3cd087`, which wrote
-`runs/signoff.csv`; plain `make signoff` as one command in a clean clone of `99e74b9` with an empty
-build folder (51 minutes) then met every recorded figure, and `make handoff check-handoff` and
-`signoff run --release` on each level followed there (`runs/top_release_1_1.rst`).
+Release 1.2 is the commit that holds the records of its clean-clone run, named below once it is
+made; its design, flow and layout are those of `2ce3426`. Release 1.2 closes four verification
+gaps that release 1.1 left in the top bench, and one of its new cases found a fault of the RTL: an
+egress request could be checked only after a run of beats 0 at the ingress ended. The RTL was
+fixed, the top was synthesized and laid out again, and two flow changes brought its hold buffers
+back under target. The design is **not signed off**: `sbm_bank` gives SIGNOFF PASS, and `sbm_top`
+gives SIGNOFF OPEN, with nothing failed but its mutant score (24 of 30 against 26), which stands in
+the pending list. Every own check passes. The figures below come from
+`make signoff SIGNOFF_RECORD=--record THREADS=8` on `2ce3426`, which wrote `runs/signoff.csv`
+(`runs/top_release_1_2.rst`).
 
-| Run on `99e74b9`, clean clone | Verdict |
+| Run on `2ce3426`, `make signoff SIGNOFF_RECORD=--record THREADS=8` | Verdict |
 |---|---|
-| `make signoff`, `sbm_bank` | SIGNOFF PASS, 29 passed, `record` included |
-| `make signoff`, `sbm_top` | SIGNOFF OPEN: 29 passed, `record` included, open: mutants |
-| `make signoff`, own checks | all pass, flat timing and bank budgets included |
-| `make handoff check-handoff` | every view built, every hand-off SDC equal to the project's constraints at SS setup and FF hold |
-| `signoff run --release`, `sbm_bank` | SIGNOFF PASS, 29 passed |
-| `signoff run --release`, `sbm_top` | SIGNOFF FAIL: 29 passed, failed: mutants (the release bar allows nothing open) |
+| `sbm_bank` | SIGNOFF PASS, 28 passed, `record` writing the figures |
+| `sbm_top` | SIGNOFF OPEN: 28 passed, `record` writing the figures, open: mutants |
+| own checks | all pass, flat timing and bank budgets included |
 
-Release 1.0 is commit `e0a5ac9`, which holds the records of its run; its design, flow and layout
-are those of `85b1030` (`runs/closure_pass.rst`). Plain `make signoff` in a clean clone of
-`85b1030` itself gives SIGNOFF FAIL at both levels, because that commit still carries the earlier
-run's `runs/signoff.csv`: `sbm_bank` fails `record` (setup +43.2 ps against the recorded
-+73.9 ps), and `sbm_top` fails `levels`, which follows the bank's verdict. Build release 1.0 from
-`e0a5ac9`.
+Release 1.1 is commit `2795a6b` (design, flow and layout of `f3cd087`), and release 1.0 is commit
+`e0a5ac9` (those of `85b1030`); each builds from its own commit. Plain `make signoff` in a clean
+clone of `85b1030` itself gives SIGNOFF FAIL at both levels, because that commit still carries an
+earlier run's `runs/signoff.csv`.
 
-What 1.1 changed and why, class by class, is in `runs/top_release_1_1.rst`. In short: the scan
-chains are ordered on the clock tree at both levels, which took the scan links' hold buffers from
-2,654 to 9 at the top and from 312 to 156 in the bank; hold repair at the top starts from the
-second size of delay cell; the top's SRAM clock buffers stand by the SRAMs' clock pins; the ECO
-stage keeps 9 ps of hold at the top; and the west pair's return run keeps to M6 and M7.
+What 1.2 changed, in short:
 
-### Targets of release 1.1
+- The top bench fills a bank read queue to its five entries from the ports
+  (`case_read_queue_full` of the xor run), which catches mutant 4; holds every answer's first beat
+  to the 34 cycles that the interface now states under any traffic, and prints the worst case of
+  its backlog case as `first_beat_backlog_cycles`; allows a gap in a stream only behind a write of
+  its beat, as the interface says, and no longer lets the younger of two streams slip; and checks
+  a request made during a run of beats 0 (`case_check_under_beat0_flood` of the release run).
+  `make bench-occupancy` measures the bank queues' depths outside the sign-off bench.
+- The interface states the first-beat bound, what counts as contention, the window in which a
+  stream may have a gap, why beat 143 of a write pass is never held by a backlog, and the one case
+  in which the fix below costs the ingress two cycles.
+- RTL: an egress port that the ingress's lookup held back goes ahead of the ingress until it is
+  granted (`40af5d4`, `05bc767`). The ingress's beat 0 waits at its source, two cycles at most, so
+  a pass that starts one or two cycles after another beat 0 while a request waits can take 146
+  cycles instead of 144.
+- Flow: hold repair keeps 10 ps of margin instead of 15 and leaves the rest to the ECO stage; the
+  egress units' clock gates move up their branches to meet the spine's east return registers; and
+  the scan ordering keeps functional loads that repair hung on a scan-out driver on their own
+  flip-flop, which had broken equivalence on the first layouts of the fixed RTL.
 
-| Target | Limit | Release 1.0 (`e0a5ac9`, run on `85b1030`) | Release 1.1 (`2795a6b`, run on `f3cd087`) | Run | State |
+### Targets of release 1.2
+
+| Target | Limit | Release 1.1 (`2795a6b`, run on `f3cd087`) | Release 1.2 (run on `2ce3426`) | Run | State |
 |---|---|---|---|---|---|
-| Hold buffers, top | at most 5.0% of cell area | 9.23% | 3.49% (2,384 cells, 180.0 um2) | `make figures-top` | closed |
-| Hold buffers, bank | at most 2.09% | 2.09% | 1.84% (963 cells, 68.0 um2) | `make figures-bank` | closed |
-| Cells, top, final layout | under 39,611 | 39,611 | 35,913 | top sign-off | closed |
-| Standard-cell area, top | under 5,409.6 um2 | 5,409.6 um2 | 5,150.5 um2 | top sign-off | closed |
-| Load power, standard cells, typical | under 81.75 mW | 81.75 mW | 80.77 mW | `make idle-power-ratio` | closed |
-| Idle power, standard cells, typical | under 6.94 mW | 6.94 mW | 6.69 mW | `make idle-power-ratio` | closed |
-| Worst hold slack, top sign-off | at least +6.8 ps | +6.8 ps | +13.5 ps | top sign-off | closed |
-| Worst setup slack, top, SS | positive in both modes | +39.4 ps | +44.1 ps (functional), +562.6 ps (shift) | top sign-off | closed |
+| Survivor 4 | caught | survived | caught by `case_read_queue_full` | top sign-off, mutants | closed |
+| Mutants, top | at least 24 of 30, 16 of 20 in control | 23 of 30, 16 of 20 | 24 of 30, 16 of 20 | top sign-off | closed (sign-off's bar of 26 still open) |
+| First beat under contention | stated in the specification, checked on every request | no figure | 34 cycles; worst case run 23 (`first_beat_backlog_cycles`) | every top run, `+test=xor` | closed |
+| Coverage, top | at least 99.8% of lines, 99.3% of branches | 99.8%, 99.3% | 99.85% (1,303 of 1,305), 99.32% (580 of 584) | top sign-off | closed |
+| Coverage, bank | 100%, 100% | 100%, 100% | 100%, 100% | bank sign-off | closed |
+| Plane time, first beat | 144 and 10 cycles | 144, 10 | 144, 10 | `+test=workload` | closed |
+| Idle to load power, windows of the new bench | at most 15% | 8.3% | 8.4% (6.81 mW over 80.73 mW; load 3017 to 4798 ns, idle 5271 to 7271 ns of the workload run on the netlists) | `make idle-power-ratio` | closed |
 
-The saving by class (scan links, ingress, return data, write and return beats, other) is in
-`runs/top_release_1_1.rst`: hold buffers fell by 4,999 and repair buffers rose by 1,507, most of
-them repeaters on the west return run and the east write run, which 1.1 did not reduce. The
-hold share is that of the flow's one placement draw; on two other draws of the same flow it was
-4.54% and 6.27% after global routing, so another placement can miss the 5.0% target.
+### Results of release 1.1 at release 1.2
 
-### Results of release 1.0 at release 1.1
+The RTL changed, so the layouts are new, and every result of 1.1 was checked again on them. The
+bank's RTL did not change, and its layout came out the same as in 1.1 (the same DEF).
 
-| Target | Limit | Release 1.0 (run on `85b1030`) | Release 1.1 (run on `f3cd087`) | Run |
+| Target | Limit | Release 1.1 (run on `f3cd087`) | Release 1.2 (run on `2ce3426`) | Run |
 |---|---|---|---|---|
-| Core clock, bank | 943 ps, SS setup and FF hold | setup +43.2 ps, hold +12.3 ps | setup +46.0 ps, hold +11.8 ps | bank sign-off |
-| Core clock, top | 943 ps, SS setup and FF hold | setup +39.4 ps, hold +6.8 ps | setup +44.1 ps, hold +13.5 ps | top sign-off |
-| Flat timing across both levels | no negative slack, both modes, SS and FF | setup +31.0 ps (SS), hold +5.2 ps (FF) | setup +46.2 ps (SS), hold +12.7 ps (FF) | `make flat-timing` |
-| Bank boundary, each of the four placements | no negative slack | setup at least +143.6 ps, hold at least +57.1 ps | setup at least +145.6 ps, hold at least +58.2 ps | `make flat-timing` |
-| Bank port budgets, all four placements | the top's side within each budget | all 22 held; closest: control outputs 501.7 ps against 650, write data 535.0 ps against 620 | all 22 held; closest: control outputs 558.7 ps against 650, write data 534.5 ps against 620 | `make flat-budgets` |
+| Hold buffers, top | at most 5.0% of cell area (1.1's target) | 3.49% (2,384 cells) | 3.07% (2,054 cells, 155.0 um2) | `make figures-top` |
+| Hold buffers, bank | at most 2.09% (1.1's target) | 1.84% | 1.84% (963 cells) | `make figures-bank` |
+| Cells, top, final layout | under 39,611 (1.1's target) | 35,913 | 34,280 | top sign-off |
+| Standard-cell area, top | under 5,409.6 um2 (1.1's target) | 5,150.5 um2 | 5,051.6 um2 | top sign-off |
+| Load power, standard cells, typical | under 81.75 mW (1.1's target) | 80.77 mW | 80.73 mW | `make idle-power-ratio` |
+| Idle power, standard cells, typical | under 6.94 mW (1.1's target) | 6.69 mW | 6.81 mW | `make idle-power-ratio` |
+| Core clock, top | 943 ps; hold at least +6.8 ps (1.1's target) | setup +44.1 ps, hold +13.5 ps | setup +44.2 ps (SS), hold +8.5 ps (FF) | top sign-off |
+| Core clock, top, shift | 10 ns | setup +562.6 ps | setup +508.3 ps | top sign-off |
+| Core clock, bank | 943 ps, SS setup and FF hold | setup +46.0 ps, hold +11.8 ps | the same | bank sign-off |
+| Flat timing across both levels | no negative slack, both modes, SS and FF | setup +46.2 ps (SS), hold +12.7 ps (FF) | setup +29.9 ps (SS), hold +11.2 ps (FF) | `make flat-timing` |
+| Bank boundary, each of the four placements | no negative slack | setup at least +145.6 ps, hold at least +58.2 ps | setup at least +190.4 ps, hold at least +56.2 ps | `make flat-timing` |
+| Bank port budgets, all four placements | the top's side within each budget | all 22 held; closest: control outputs 558.7 ps against 650, write data 534.5 ps against 620 | all 22 held; closest: write data 513.5 ps against 620, control outputs 514.1 ps against 650 | `make flat-budgets` |
 | Plane time (`plane_cycles`) | 144 cycles | 144 | 144 | top bench `+test=workload` |
 | First beat (`first_beat_cycles`) | 10 cycles | 10 | 10 | top bench `+test=workload` |
-| Cells, bank | about 22,000 (estimate) | 18,267 synthesized, 22,102 in the final layout | 18,267 synthesized, 21,930 in the final layout | bank sign-off |
-| Cells, top | about 16,000 (estimate) | 23,132 synthesized, 39,611 in the final layout | 23,152 synthesized, 35,913 in the final layout | top sign-off, `doc/plan.rst` |
-| Die area, bank | at most 28,000 um2 | 27,555 um2 (165.9 x 166.1 um) | the same | bank sign-off |
-| Die area, top | at most 229,000 um2 | 226,279 um2 (574.0 x 394.2 um, 1.46:1) | the same | top sign-off |
+| Cells, bank | about 22,000 (estimate) | 18,267 synthesized, 21,930 in the final layout | the same | bank sign-off |
+| Cells, top | about 16,000 (estimate) | 23,152 synthesized, 35,913 in the final layout | 23,368 synthesized, 34,280 in the final layout | top sign-off, `doc/plan.rst` |
+| Die area, bank and top | at most 28,000 and 229,000 um2 | 27,555 and 226,279 um2 | the same | sign-off |
 | Plain channels between partitions | at most 12 um | none | none | `make figures-top` |
 | SLVT share of cells | at most 35% | 0% at both levels | 0% at both levels | `make figures-bank figures-top` |
-| Hold buffers | under 10% of cell area | bank 2.09%, top 9.23% | bank 1.84%, top 3.49% | `make figures-bank figures-top` |
-| Insertion delay | at most 600 ps | bank 289 ps, hierarchy 536 ps (SS) | bank 287 ps, hierarchy 504 ps (SS) | `make clock-table-top` |
-| Skew | 80 ps in a partition, 100 ps across | bank 65 ps, top 43 ps, hierarchy 73 ps (SS) | bank 65 ps, top 60 ps, hierarchy 80 ps (SS) | `make clock-table-top` |
-| Static IR drop, bank share | 0.5% | 0.26% at 63.0 mW | 0.24% at 63.0 mW | bank sign-off |
-| Static IR drop, top share | 2.5% | 2.40% (VSS), 1.98% (VDD) at 287 mW | 2.40% (VSS), 1.98% (VDD) at 286 mW | top sign-off |
-| Idle to load standard-cell power | at most 15% | 8.5% (6.94 mW over 81.75 mW) | 8.3% (6.69 mW over 80.77 mW) | `make idle-power-ratio` |
-| Scan chains | every chain shifts | 25 chains, 26,646 flops | 25 chains, 26,646 flops | `make scan-shift-top` |
+| Insertion delay | at most 600 ps | bank 287 ps, hierarchy 504 ps (SS) | bank 287 ps, hierarchy 493 ps (SS) | `make clock-table-top` |
+| Skew | 80 ps in a partition, 100 ps across | bank 65 ps, top 60 ps, hierarchy 80 ps (SS) | bank 65 ps, top 45 ps, hierarchy 70 ps (SS) | `make clock-table-top` |
+| Static IR drop, bank share | 0.5% | 0.24% at 63.0 mW | 0.24% at 63.0 mW | bank sign-off |
+| Static IR drop, top share | 2.5% | 2.40% (VSS), 1.98% (VDD) at 286 mW | 2.40% (VSS), 1.98% (VDD) at 286 mW | top sign-off |
+| Scan chains | every chain shifts | 25 chains | 25 chains, 26,648 flip-flops at the top and 5,082 in the bank | `make scan-shift-top scan-shift-bank` |
 | Control outputs after reset | none unknown | none, RTL and netlists | none, RTL and netlists | `make reset-x-check reset-x-check-netlist` |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.8% and 99.3% | the same | sign-off's coverage check |
-| Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 by its design bench | the same | bank sign-off |
-| Mutants, top | 26 of 30, 14 of 20 in control | 23 of 30, 16 of 20 | 23 of 30, 16 of 20 | top sign-off |
+| Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | the same | bank sign-off |
+| Hand-off | every view built, SDCs equal to the project's | pass | HANDOFF | `make handoff check-handoff` |
 
-Equivalence of the final netlists with the RTL passes at both levels in every sign-off run of
-release 1.1, and `make handoff check-handoff` passes on its layouts. Figures for the SRAMs rest on
-typical-only models and are estimates.
+Equivalence of the final netlists with the synthesized ones passes at both levels in the record
+run. Figures for the SRAMs rest on typical-only models and are estimates.
 
 ### Clock table
 
 Insertion delay from the clock port to each sink and skew, in ps, late arrivals with the OCV
-derate, from `make clock-table-top` in the record run on `f3cd087`. The SRAMs have
+derate, from `make clock-table-top` in the record run on `2ce3426`. The SRAMs have
 typical-only timing views, so these are estimates. Release 1.0's table is in `doc/plan.rst`.
 
 | Group | Insertion, SS | Skew, SS | Insertion, FF | Skew, FF | Limit |
 |---|---|---|---|---|---|
-| `sbm_top` registers and SRAMs | 444 to 504 | 60 | 263 to 302 | 40 | 600, skew 80 |
-| context SRAM; register files | 444; 445 to 446 | 0; 1 | 267; 263 to 264 | 0; 1 | 600, skew 80 |
-| each of `u_bank0` to `u_bank3` | 425 to 492 | 65 | 268 to 304 | 34 | 600, skew 80 |
-| bank SRAMs by sub-bank (bank alone) | 223 to 228 | 1 | 137 to 139 | 1 | 600, skew 80 |
-| whole hierarchy, `clk` | 425 to 504 | 80 | 263 to 304 | 41 | 600, skew 100 |
-| whole hierarchy, `ring_clk` | 319 to 336 | 17 | 196 to 205 | 9 | 600, skew 100 |
+| `sbm_top` registers and SRAMs | 429 to 474 | 45 | 257 to 286 | 28 | 600, skew 80 |
+| context SRAM; register files | 429; 436 to 437 | 0; 1 | 264; 257 to 259 | 0; 1 | 600, skew 80 |
+| each of `u_bank0` to `u_bank3` | 422 to 493 | 65 | 267 to 308 | 34 | 600, skew 80 |
+| whole hierarchy, `clk` | 422 to 493 | 70 | 257 to 308 | 51 | 600, skew 100 |
+| whole hierarchy, `ring_clk` | 310 to 331 | 21 | 188 to 208 | 20 | 600, skew 100 |
 
 ### Idle power
 
 `make idle-power-ratio` simulates the testbench's workload on both levels' netlists and takes
 standard-cell power at typical, without the SRAMs, over two windows of that run: load from 3017 to
 4798 ns (ingress writes and XOR passes while both decoders stream) and idle from 5271 to 7271 ns
-(every port idle, the ring quiet). In the record run on `f3cd087` load was 80.77 mW and idle
-6.69 mW, 8.3% (release 1.0: 81.75 and 6.94 mW, 8.5%). At idle the root gates of the ingress, both
+(every port idle, the ring quiet). In the record run on `2ce3426` load was 80.73 mW and idle
+6.81 mW, 8.4% (release 1.1: 80.77 and 6.69 mW, 8.3%). At idle the root gates of the ingress, both
 egress units, the spine, the reference unit and each bank are closed. The port capture registers,
 wake logic, reset synchronizers, configuration crossings, the context SRAM and the ring keep
 running (`doc/own_checks.rst`). `make power-classes-top` prices the top's hold and repair buffers
-by class in the same windows (`runs/top_release_1_1.rst`).
+by class in the same windows.
 
 ### Open items
 
 This stands in `signoff/pending` with its figure and cause:
 
-- `sbm_top:mutants:all`: the top's bench catches 23 of 30 mutants (bar 26). From a reading of the
-  RTL, no port shows the survivors: three only hold clock gates open, and the rest need queue
-  depths or reset timing that the top can't produce, or change no value that the specification
-  fixes.
+- `sbm_top:mutants:all`: the top's bench catches 24 of 30 mutants (bar 26) and 16 of 20 in control
+  logic. Survivor 4 is caught by the read-queue case. From a reading of the RTL, no port shows the
+  others: three only hold clock gates open, one needs a reset shorter than the interface allows,
+  and the rest change no value that the specification fixes. Each survivor's reason is in the
+  pending list.
 
-Weaknesses that release 1.1 leaves, with their figures in `runs/top_release_1_1.rst`:
+Weaknesses that release 1.2 leaves, with their figures in `runs/top_release_1_2.rst`:
 
-- The top's hold share is that of the flow's one placement draw (3.49%). Two other draws of the
-  same flow gave 4.54% and 6.27% after global routing, so a changed netlist or placement can miss
-  the 5.0% target.
-- Repeaters on the beats that cross the middle column were not reduced: the west pair's return
-  run took 3,504 (2,674 in 1.0) and the east pair's write run 1,897 (1,209). Placement regions for
-  the spine's registers, derived in `doc/plan.rst`, broke setup by 99 to 147 ps in all three sets
-  tried and are not used, so the east pair's write registers still stand west of the column.
-  Keeping the west return run to M6 and M7 moved little of its wire there, and repair still
-  places its repeaters.
-- Hold buffers on the ingress inputs rose from 491 to 851; the cause of the rise was not isolated.
-  Their delay comes from the input budget, counted from a reference register's early arrival,
-  against the capture registers' late arrival, which the port-register skew bound keeps from
-  moving earlier.
+- A pass that starts one or two cycles after another beat 0 (behind a pass of one or two beats,
+  or a dropped beat 0) while an egress request waits for its check can see `ig_ready` drop for up
+  to two cycles and take 146 cycles instead of 144. With one context-lookup port, a run of beats 0
+  needs the lookup in every cycle, so either a request or a pass behind the run must wait; the
+  interface states the case. Passes presented as usual keep 144 cycles.
+- Under a run of beats 0, EXTEND, SHARE and RELEASE respond only when the run ends (about 200
+  cycles after their acceptance in runs of 200 beats 0), because every lookup goes before the
+  command unit. The interface gives no response bound.
+- The first-beat bound of 34 cycles is derived and probed (about 135,000 requests, worst 28), not
+  proved, and the probe stands outside the repository. Beat 143 of a write pass under full write
+  queues is argued, because no input reaches that state.
+- The top's hold share is that of the flow's one placement draw. On the layouts of this job it
+  was 5.32% before the flow changes, 4.00% and 5.08% on two placements with the hold margin alone,
+  and 3.42% and 3.07% with the egress gates aligned as well, so another netlist can come out near
+  the 5.0% target again.
+- Repeaters on the beats that cross the middle column were not reduced (release 1.1's
+  `runs/top_release_1_1.rst`), and placement regions for the spine's registers are not used.
 
-The top's IR drop is within its share by 0.10 points. Under a write backlog on one beat, a
-stream's first beat can come later than its bound without contention; the wait is bounded, and
-the bench holds it to 30 cycles, but the specification gives no figure. The top's cell count is
-explained in `doc/plan.rst`: the beat path takes half of the synthesized cells, and layout adds
-repair and hold buffers along the spine. The design is neither padded nor cut to meet the
-estimates.
+The top's IR drop is within its share by 0.10 points. The top's cell count is explained in
+`doc/plan.rst`: the beat path takes half of the synthesized cells, and layout adds repair and
+hold buffers along the spine. The design is neither padded nor cut to meet the estimates.
 
 ## Using the repository
 
@@ -193,6 +202,7 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make bench-bank` | the bank testbench's runs |
 | `make bench-backlog` | the backlog cases alone, which also end the xor run |
 | `make bench-occupancy` | every top testbench run under a probe of the bank queues, with the deepest stored entries of each queue per run and over the runs (`doc/plan.rst`, bank queue occupancy) |
+| `make test-scan-order THREADS=8` | the scan ordering's guard on a copy of the placed top: a load that repair hung on a scan-out driver moves to a copy of the driver, and a load further down the path to the port stops the stage (`tests/cases/scan_out_path_load.tcl`) |
 | `make model` | the Murphi model checks (outside CI) |
 
 `make signoff SIGNOFF_RECORD=--record` writes the figures of a run whose layouts moved them to
