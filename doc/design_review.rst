@@ -230,7 +230,8 @@ Verification gaps of release 1.1
 Release 1.1's records named four places where the top bench checked less than the interface
 promises or the plan claims. Each was worked as a failing case against the interface text and the
 RTL. Closing them brought out a fifth, a fault of the RTL (5.5), whose fix changed the interface's
-ingress rules in one case (5.6).
+ingress rules in one case (5.6). The layouts of the fixed RTL then showed a fault of the flow
+(5.7).
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +299,13 @@ ingress rules in one case (5.6).
        the case, and passes presented as usual keep 144 cycles.
      - ``+test=workload`` (144 cycles); a probe of 6,000 passes behind beats 0
      - stated in the interface; passes behind runs of beats 0 took up to 146 cycles
+   * - 5.7
+     - Repair hangs functional loads of a chain's last flip-flop on its scan-out driver, and the
+       chain ordering on the tree moves that driver to a new last flip-flop, so the loads get
+       another register's value (nine registers and a context-SRAM input unequal to the
+       synthesized netlist, every gate-level run failing).
+     - serious
+     - The ordering moves such loads to a copy of the driver first, and stops on a load further
+       down the path to the port.
+     - sign-off's equivalence and gate-level checks; ``make test-scan-order``
+     - both pass on the release layout; the test case fails as it should
