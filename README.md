@@ -9,7 +9,7 @@ level, `sbm_top`, and four copies of a hardened bank partition, `sbm_bank`.
 
 ![Top level after routing](doc/images/sbm_top_routed.png)
 
-The picture shows the routed top of release 1.1: the four banks around the horizontal spine,
+The picture shows the routed top of release 1.2 (layout of `2ce3426`): the four banks around the horizontal spine,
 ingress pins on the west end of the spine and egress pins on its east end, the command, ring and
 clock pins on the north edge of the middle column, the context SRAM north of the spine and the
 reference unit's two register files south of it. The top's placed registers, by unit:
