@@ -211,7 +211,32 @@ with at most 493 ps.
 Release runs
 ------------
 
-RELEASE RUNS
+On ``c96b512``, in a clean clone with an empty build folder, one command each:
+
+========================================== ======= ==============================================
+Run                                        Time    Verdict
+========================================== ======= ==============================================
+``make signoff``                           50 min  ``SIGNOFF PASS sbm_bank: 29 passed`` (record
+                                                   included); ``SIGNOFF OPEN sbm_top (not signed
+                                                   off): 29 passed; open: mutants`` (record
+                                                   included, 22 of 22 figures met); every own
+                                                   check passed; ``make signoff: both sign-off
+                                                   runs ended without a failure outside the
+                                                   pending list, and every own check passed``
+``make handoff check-handoff``              1 min   ``HANDOFF SDC ... PASS, within 1 ps at SS setup
+                                                   and FF hold`` for both levels and both modes
+``signoff run signoff/sbm_bank.toml        10 min  ``SIGNOFF PASS sbm_bank: 29 passed``
+--release``
+``signoff run signoff/sbm_top.toml         35 min  ``SIGNOFF FAIL sbm_top (not signed off): 29
+--release``                                        passed; failed: mutants``, since the release
+                                                   bar allows nothing open
+========================================== ======= ==============================================
+
+The clean run rebuilt both levels from synthesis with the default four threads and met every
+figure that the record run wrote with eight: top hold buffers 3.07%, flat timing setup +29.9 ps
+and hold +11.2 ps, 22 bank budgets held, idle ratio 8.4% (6.814 mW over 80.734 mW), clock
+insertion at most 493 ps. CI (``.ci/run`` with an empty home folder) passed on ``869e902`` in
+16 minutes.
 
 Not run or left open
 --------------------

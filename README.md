@@ -18,22 +18,28 @@ reference unit's two register files south of it. The top's placed registers, by 
 
 ## Status
 
-Release 1.2 is the commit that holds the records of its clean-clone run, named below once it is
-made; its design, flow and layout are those of `2ce3426`. Release 1.2 closes four verification
-gaps that release 1.1 left in the top bench, and one of its new cases found a fault of the RTL: an
-egress request could be checked only after a run of beats 0 at the ingress ended. The RTL was
-fixed, the top was synthesized and laid out again, and two flow changes brought its hold buffers
-back under target. The design is **not signed off**: `sbm_bank` gives SIGNOFF PASS, and `sbm_top`
-gives SIGNOFF OPEN, with nothing failed but its mutant score (24 of 30 against 26), which stands in
-the pending list. Every own check passes. The figures below come from
-`make signoff SIGNOFF_RECORD=--record THREADS=8` on `2ce3426`, which wrote `runs/signoff.csv`
+Release 1.2 is the commit that holds the verdicts of its clean-clone run below; its design, flow
+and layout are those of `2ce3426`, and its records were first committed as `c96b512`, on which the
+clean run was made. Release 1.2 closes four verification gaps that release 1.1 left in the top
+bench, and one of its new cases found a fault of the RTL: an egress request could be checked only
+after a run of beats 0 at the ingress ended. The RTL was fixed, the top was synthesized and laid
+out again, and the flow was changed where the new layouts showed its faults. The design is **not
+signed off**: `sbm_bank` gives SIGNOFF PASS, and `sbm_top` gives SIGNOFF OPEN, with nothing failed
+but its mutant score (24 of 30 against 26), which stands in the pending list. Every own check
+passes. The figures below come from `make signoff SIGNOFF_RECORD=--record THREADS=8` on
+`2ce3426`, which wrote `runs/signoff.csv`; plain `make signoff` as one command in a clean clone of
+`c96b512` with an empty build folder (50 minutes) then met every recorded figure, and
+`make handoff check-handoff` and `signoff run --release` on each level followed there
 (`runs/top_release_1_2.rst`).
 
-| Run on `2ce3426`, `make signoff SIGNOFF_RECORD=--record THREADS=8` | Verdict |
+| Run on `c96b512`, clean clone | Verdict |
 |---|---|
-| `sbm_bank` | SIGNOFF PASS, 28 passed, `record` writing the figures |
-| `sbm_top` | SIGNOFF OPEN: 28 passed, `record` writing the figures, open: mutants |
-| own checks | all pass, flat timing and bank budgets included |
+| `make signoff`, `sbm_bank` | SIGNOFF PASS, 29 passed, `record` included |
+| `make signoff`, `sbm_top` | SIGNOFF OPEN: 29 passed, `record` included, open: mutants |
+| `make signoff`, own checks | all pass, flat timing and bank budgets included |
+| `make handoff check-handoff` | every view built, every hand-off SDC equal to the project's constraints at SS setup and FF hold |
+| `signoff run --release`, `sbm_bank` | SIGNOFF PASS, 29 passed |
+| `signoff run --release`, `sbm_top` | SIGNOFF FAIL: 29 passed, failed: mutants (the release bar allows nothing open) |
 
 Release 1.1 is commit `2795a6b` (design, flow and layout of `f3cd087`), and release 1.0 is commit
 `e0a5ac9` (those of `85b1030`); each builds from its own commit. Plain `make signoff` in a clean
@@ -106,7 +112,7 @@ bank's RTL did not change, and its layout came out the same as in 1.1 (the same 
 | Scan chains | every chain shifts | 25 chains | 25 chains, 26,648 flip-flops at the top and 5,082 in the bank | `make scan-shift-top scan-shift-bank` |
 | Control outputs after reset | none unknown | none, RTL and netlists | none, RTL and netlists | `make reset-x-check reset-x-check-netlist` |
 | Mutants, bank | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | the same | bank sign-off |
-| Hand-off | every view built, SDCs equal to the project's | pass | HANDOFF | `make handoff check-handoff` |
+| Hand-off | every view built, SDCs equal to the project's | pass | pass, both levels and modes | `make handoff check-handoff` |
 
 Equivalence of the final netlists with the synthesized ones passes at both levels in the record
 run. Figures for the SRAMs rest on typical-only models and are estimates.
