@@ -18,8 +18,8 @@ reference unit's two register files south of it. The top's placed registers, by 
 
 ## Status
 
-Release 1.2 is the commit that holds the verdicts of its clean-clone run below; its design, flow
-and layout are those of `2ce3426`, and its records were first committed as `c96b512`, on which the
+Release 1.2 is commit `56e50d8`, which holds the verdicts of its clean-clone run below; its
+design, flow and layout are those of `2ce3426`, and its records were first committed as `c96b512`, on which the
 clean run was made. Release 1.2 closes four verification gaps that release 1.1 left in the top
 bench, and one of its new cases found a fault of the RTL: an egress request could be checked only
 after a run of beats 0 at the ingress ended. The RTL was fixed, the top was synthesized and laid
