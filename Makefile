@@ -8,10 +8,10 @@ BUILD := build
 BANK := $(BUILD)/sbm_bank
 TOP := $(BUILD)/sbm_top
 
-.PHONY: synth-bank synth-top floorplan-bank macros-bank pins-bank power-bank scan-swap-bank gplace-bank \
+.PHONY: synth-bank synth-top floorplan-bank macros-bank pins-bank power-bank scan-swap-bank gplace-bank spares-bank \
   scan-stitch-bank place-bank cts-bank cts-repair-bank groute-bank route-bank fill-bank eco-bank gds-bank views-bank \
   picture-bank picture-routed-bank check-place-bank check-floorplan-bank equivalence-bank early-bank \
-  test-checks ci-bank floorplan-top macros-top pins-top power-top scan-swap-top gplace-top \
+  test-checks ci-bank floorplan-top macros-top pins-top power-top scan-swap-top gplace-top spares-top \
   scan-stitch-top place-top cts-top cts-repair-top groute-top route-top fill-top eco-top gds-top picture-top \
   picture-routed-top picture-registers-top check-place-top check-floorplan-top early-top bumps-top \
   check-bumps-top grid-top test-checks-top ci-top test-eco
@@ -53,7 +53,8 @@ $(eval $(call layout_rule,sbm_bank,3_pins,2_macros,$(BANK_SETTINGS) flow/pins.tc
 $(eval $(call layout_rule,sbm_bank,4_power,3_pins,$(BANK_SETTINGS)))
 $(eval $(call layout_rule,sbm_bank,5_scan_swap,4_power,$(BANK_SETTINGS) flow/scan.tcl))
 $(eval $(call layout_rule,sbm_bank,6_global_place,5_scan_swap,$(BANK_SETTINGS)))
-$(eval $(call layout_rule,sbm_bank,7_scan_stitch,6_global_place,$(BANK_SETTINGS) flow/scan.tcl))
+$(eval $(call layout_rule,sbm_bank,6_spares,6_global_place,$(BANK_SETTINGS)))
+$(eval $(call layout_rule,sbm_bank,7_scan_stitch,6_spares,$(BANK_SETTINGS) flow/scan.tcl))
 $(eval $(call layout_rule,sbm_bank,8_detail_place,7_scan_stitch,$(BANK_SETTINGS)))
 $(eval $(call layout_rule,sbm_bank,9_clock_tree,8_detail_place,$(BANK_SETTINGS) flow/clocks.tcl flow/scan.tcl))
 $(eval $(call layout_rule,sbm_bank,10_post_cts_repair,9_clock_tree,$(BANK_SETTINGS)))
@@ -111,7 +112,8 @@ $(eval $(call layout_rule,sbm_top,3_pins,2_macros,$(TOP_SETTINGS) flow/pins.tcl,
 $(eval $(call layout_rule,sbm_top,4_power,3_pins,$(TOP_SETTINGS),flow/4_power_top.tcl))
 $(eval $(call layout_rule,sbm_top,5_scan_swap,4_power,$(TOP_SETTINGS) flow/scan.tcl))
 $(eval $(call layout_rule,sbm_top,6_global_place,5_scan_swap,$(TOP_SETTINGS) flow/regions.tcl))
-$(eval $(call layout_rule,sbm_top,7_scan_stitch,6_global_place,$(TOP_SETTINGS) flow/scan.tcl))
+$(eval $(call layout_rule,sbm_top,6_spares,6_global_place,$(TOP_SETTINGS)))
+$(eval $(call layout_rule,sbm_top,7_scan_stitch,6_spares,$(TOP_SETTINGS) flow/scan.tcl))
 $(eval $(call layout_rule,sbm_top,8_detail_place,7_scan_stitch,$(TOP_SETTINGS) tools/layout_hooks.tcl))
 $(eval $(call layout_rule,sbm_top,9_clock_tree,8_detail_place,$(TOP_SETTINGS) flow/clocks.tcl flow/scan.tcl,flow/9_clock_tree_top.tcl))
 $(eval $(call layout_rule,sbm_top,10_post_cts_repair,9_clock_tree,$(TOP_SETTINGS) $(TOP_BUDGETS)))
@@ -141,6 +143,7 @@ pins-bank: $(call stamp,sbm_bank,3_pins)
 power-bank: $(call stamp,sbm_bank,4_power)
 scan-swap-bank: $(call stamp,sbm_bank,5_scan_swap)
 gplace-bank: $(call stamp,sbm_bank,6_global_place)
+spares-bank: $(call stamp,sbm_bank,6_spares)
 scan-stitch-bank: $(call stamp,sbm_bank,7_scan_stitch)
 place-bank: $(call stamp,sbm_bank,8_detail_place)
 cts-bank: $(call stamp,sbm_bank,9_clock_tree)
@@ -158,6 +161,7 @@ pins-top: $(call stamp,sbm_top,3_pins)
 power-top: $(call stamp,sbm_top,4_power)
 scan-swap-top: $(call stamp,sbm_top,5_scan_swap)
 gplace-top: $(call stamp,sbm_top,6_global_place)
+spares-top: $(call stamp,sbm_top,6_spares)
 scan-stitch-top: $(call stamp,sbm_top,7_scan_stitch)
 place-top: $(call stamp,sbm_top,8_detail_place)
 cts-top: $(call stamp,sbm_top,9_clock_tree)

@@ -1,6 +1,6 @@
 # Scan stitching by location: each clock's flip-flops split into its chains and ordered along a serpentine
 
-set previous_stage 6_global_place
+set previous_stage 6_spares
 source flow/open.tcl
 source flow/scan.tcl
 

@@ -58,6 +58,35 @@ set scan(chains) {
   ring_clk {ring_scan_in ring_scan_out}
 }
 set scan(enable) scan_en
+
+# Spares for metal-only changes (flow/6_spares.tcl): clusters over the registers' area, every
+# register within the planning radius of one, more clusters where registers are densest until the
+# spares reach their share of the cells. Sizes are those that the design itself uses, in RVT.
+set spares(bin) 6.0
+set spares(radius) 36.0
+set spares(share) 0.013
+set spares(clock) clk
+set spares(clock_pin) CLK
+set spares(tie) TIELOx1_ASAP7_75t_R
+set spares(tie_pin) L
+set spares(cluster) {
+  DFFHQNx1_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
+  BUFx4_ASAP7_75t_R 1
+  AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1
+  OA21x2_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  HB2xp67_ASAP7_75t_R 1
+  HB3xp67_ASAP7_75t_R 1
+}
+# A cluster at the middle of each queue and of each return stage, before the cover
+set spares(anchors) {u_write_queue.* u_read0_queue.* u_read1_queue.* u_return0.* u_return1.*}
 set scan(band) 5.4
 set scan(inverter) INVx2_ASAP7_75t_L
 set scan(buffer) BUFx2_ASAP7_75t_L

@@ -15,6 +15,7 @@ if {[info exists ::env(FIGURES_CASE)] && $::env(FIGURES_CASE) ne ""} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set level [$block getName]
+source flow/kit.tcl
 source flow/$level.tcl
 
 # Specification's limits
@@ -60,6 +61,7 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt_cells
   }
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
@@ -186,6 +188,158 @@ if {[llength $partitions] > 1} {
   }
   if {$plain == 0} {
     judge "plain channels" "none in $gaps gaps between partitions" "at most 12 um" PASS
+  }
+}
+
+# Spares: count, area and leakage by type, every type in every cluster, and the distance from
+# each of the level's registers to the nearest cluster. A spare is used once its output drives a
+# net.
+set spare_limit 0.01
+set spare_reach 50.0
+if {[info exists spares(cluster)]} {
+  set kinds {}
+  foreach {master_name count} $spares(cluster) {
+    dict set kinds $master_name $count
+  }
+
+  # Leakage of each spare type at the typical corner, from the cells' Liberty
+  set leakage {}
+  set leakage_scale 1.0
+  foreach lib [kit_cell_libs TT] {
+    if {[string match *.gz $lib]} {
+      set channel [open $lib rb]
+      zlib push gunzip $channel
+    } else {
+      set channel [open $lib r]
+    }
+    set text [read $channel]
+    close $channel
+    if {[regexp {leakage_power_unit\s*:\s*"?1?([munpf])W"?} $text -> prefix]} {
+      set leakage_scale [dict get {m 1e6 u 1e3 n 1.0 p 1e-3 f 1e-6} $prefix]
+    }
+    foreach master_name [concat [dict keys $kinds] [list $spares(tie)]] {
+      if {[dict exists $leakage $master_name]} continue
+      set start [string first "cell (${master_name})" $text]
+      if {$start < 0} {
+        set start [string first "cell (\"${master_name}\")" $text]
+      }
+      if {$start < 0} continue
+      # The mean of the cell's state-dependent leakage, or its single figure
+      set end [string first "\n  cell (" $text [expr {$start + 1}]]
+      set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+      # State-dependent figures of the supply pin; the ground pin's are zero
+      set values {}
+      foreach {match group} [regexp -all -inline {leakage_power\s*\(\s*\)\s*\{([^\}]*)\}} $body] {
+        if {[regexp {related_pg_pin\s*:\s*"?VSS} $group]} continue
+        if {[regexp {value\s*:\s*"?([0-9.eE+-]+)} $group -> value]} {
+          lappend values $value
+        }
+      }
+      if {[llength $values]} {
+        set sum 0.0
+        foreach value $values {
+          set sum [expr {$sum + $value}]
+        }
+        dict set leakage $master_name [expr {$sum / [llength $values] * $leakage_scale}]
+      } elseif {[regexp {cell_leakage_power\s*:\s*([0-9.eE+-]+)} $body -> value]} {
+        dict set leakage $master_name [expr {$value * $leakage_scale}]
+      }
+    }
+  }
+
+  set clusters {}
+  set spare_cells 0
+  set spare_area 0.0
+  set spare_leakage 0.0
+  set by_type {}
+  set used {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} continue
+    set master [$inst getMaster]
+    set name [$master getName]
+    lassign [$inst getLocation] x y
+    dict lappend clusters $cluster [list $x $y $name]
+    if {$name eq $spares(tie)} continue
+    if {![dict exists $leakage $name]} {
+      puts "LAYOUT FIGURES $level: FAIL, no leakage of spare type $name in the typical Liberty"
+      exit 1
+    }
+    incr spare_cells
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set spare_area [expr {$spare_area + $area}]
+    set spare_leakage [expr {$spare_leakage + [dict get $leakage $name]}]
+    dict incr by_type $name
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend used [list [$inst getName] $name [format "%.1f %.1f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+      }
+    }
+  }
+  if {![dict size $clusters]} {
+    judge "spare cells" "none" "at least 1% of cells" FAIL
+  } else {
+    set spare_share [expr {double($spare_cells) / $cells}]
+    judge "spare cells of all cells" [format "%.2f%% (%d of %d, %d clusters)" [expr {100 * $spare_share}] $spare_cells \
+      $cells [dict size $clusters]] "at least 1%" [expr {$spare_share >= $spare_limit ? "PASS" : "FAIL"}]
+    lappend lines [format "%-36s %-38s %-22s %s" "spare area and leakage" \
+      [format "%.1f um2, %.1f nW at TT" $spare_area $spare_leakage] "no limit" "figure"]
+    foreach name [lsort [dict keys $kinds]] {
+      set count [expr {[dict exists $by_type $name] ? [dict get $by_type $name] : 0}]
+      lappend lines [format "%-36s %-38s %-22s %s" "spare $name" \
+        [format "%d, %.2f nW each at TT" $count [dict get $leakage $name]] "no limit" "figure"]
+    }
+
+    # Every type in every cluster, at its count
+    set short {}
+    set centres {}
+    dict for {cluster members} $clusters {
+      set sx 0.0
+      set sy 0.0
+      set have {}
+      foreach member $members {
+        lassign $member x y name
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        dict incr have $name
+      }
+      lappend centres [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+      dict for {name count} $kinds {
+        if {![dict exists $have $name] || [dict get $have $name] < $count} {
+          lappend short "spare_$cluster $name"
+        }
+      }
+    }
+    judge "spare types in every cluster" [expr {[llength $short] ? "[llength $short] short: [lrange $short 0 3]" : \
+      "all [dict size $kinds] types in all [dict size $clusters]"}] "every type" [expr {[llength $short] ? "FAIL" : "PASS"}]
+
+    # Registers to the nearest cluster's middle
+    set farthest 0.0
+    set farthest_name ""
+    set registers 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isSequential]} continue
+      if {[string match spare_* [$inst getName]]} continue
+      incr registers
+      lassign [$inst getLocation] x y
+      set nearest 1e30
+      foreach centre $centres {
+        lassign $centre cx cy
+        set d [expr {hypot($x - $cx, $y - $cy)}]
+        if {$d < $nearest} {
+          set nearest $d
+        }
+      }
+      set nearest [expr {$nearest / $dbu}]
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [$inst getName]
+      }
+    }
+    judge "register farthest from a spare cluster" [format "%.1f um (%s, of %d)" $farthest $farthest_name $registers] \
+      "within 50 um" [expr {$farthest <= $spare_reach ? "PASS" : "FAIL"}]
+    set used_figure [expr {[llength $used] ? "[llength $used]: [join [lmap entry $used { lindex $entry 0 }] {, }]" : "none"}]
+    lappend lines [format "%-36s %s" "spare cells in use" $used_figure]
   }
 }
 
