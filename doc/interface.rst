@@ -237,18 +237,23 @@ The ingress holds the plane of the pass in progress from its beat 0 until one of
   counted by the table above.
 
 The ingress checks a beat a few cycles after accepting it: at most 4 cycles later while
-``ig_ready`` stays high, and later while bank queues or egress lookups hold the ingress back. A
-beat accepted after the response of a command has been transferred sees that command's effect. A
-beat accepted more than 4 cycles before the command was accepted, with ``ig_ready`` high ever
-since, sees the state before it. For any other beat either outcome is correct.
+``ig_ready`` stays high, and later while bank queues, egress lookups or a command's context memory
+access hold the ingress back. A beat accepted after the response of a command has been transferred
+sees that command's effect. A beat accepted more than 4 cycles before the command was accepted,
+with ``ig_ready`` high ever since, sees the state before it. For any other beat either outcome is
+correct.
 
 ``ig_ready`` is high whenever the block is out of reset and idle. A pass presented one beat per
 cycle sees ``ig_ready`` high through all 144 beats, also while both egress ports stream, except in
 the two cases below. It can drop for a few cycles when bank queues are full, for example when
-passes follow each other directly behind XOR work. It can also drop for up to two cycles when a
-beat 0 comes one or two cycles after another beat 0 (behind a pass of one or two beats, or a dropped
-beat 0) while an egress request waits for its check, because the request's lookup then goes ahead
-of the ingress. A pass that starts this way takes up to 146 cycles.
+passes follow each other directly behind XOR work. It can also drop when a beat 0 comes one or two
+cycles after another beat 0 (behind a pass of one or two beats, or a dropped beat 0) while an
+egress request waits for its check or a command waits for the context memory, because the request's
+lookup or the command's access then goes ahead of the ingress. The egress ports cost the ingress up
+to two cycles there. A command costs it at most one cycle for each of its context memory accesses
+(see Command response time), and only where the beat 0 asks for its lookup in the cycle right after
+the beat 0 ahead of it was granted its own. ``ig_ready`` is low for at most two cycles in a row in
+these cases, and a pass that starts this way takes up to 147 cycles.
 
 Egress
 ------
@@ -308,6 +313,63 @@ then its slots are not free, so an EXTEND in between can be refused NO_SLOTS, an
 COUNT_LIMIT check of a SHARE counts the references that are still to be dropped. The released context number stays busy while any of its planes is still held:
 ``OPEN`` of it answers CTX_BUSY, and the other commands proceed as usual. A stream of a released
 plane runs to its end with the stored data.
+
+Command response time
+---------------------
+
+The response time of a command is counted from the edge at which the command is transferred to
+the edge after which ``cmd_rsp_valid`` is first high. With ``cmd_rsp_ready`` held high, a response
+time of 2 cycles therefore means that the response is transferred at the third edge after the
+command. A command is without contention when no ingress beat is accepted from 34 cycles before
+it until its response, both egress ports are idle in that time (no answer open and no request
+waiting), and no decrement of a deferred release (see Holds and RELEASE) is waiting to be made.
+Without contention the response times are exact:
+
+============================================================== ====== ========
+Command and outcome                                            Cycles Accesses
+============================================================== ====== ========
+``NOP``, ``OPEN`` (any status), opcodes 5 to 15                2      0
+refused CTX_CLOSED, PLANE_IN_USE or SOURCE_INVALID             2      0
+``EXTEND`` refused NO_SLOTS                                    3      0
+``EXTEND`` OK                                                  29     2
+``SHARE`` refused COUNT_LIMIT                                  9      1
+``SHARE`` OK                                                   25     3
+``RELEASE`` OK, no plane returned at once                      5      1
+``RELEASE`` OK, ``n`` planes returned at once                  9 + 9n 1
+============================================================== ====== ========
+
+Here ``n`` is the number of the context's allocated planes that no egress port holds at the
+``RELEASE``, 1 to 4, so a ``RELEASE`` takes up to 45 cycles. The last column gives the command's
+context memory accesses, the number ``A`` below.
+
+The commands that make no context memory access keep their times under any traffic. The others
+share the context memory with the lookups of the ingress and egress ports, and their chain
+walks share the count memories with the link reads that the ports make as they follow a chain.
+Under any traffic their response time is at most
+
+    T + A + 3E + L + 10D
+
+where ``T`` is the time without contention, ``A`` the number of memory accesses from the table,
+``E`` the number of egress requests accepted from the command's transfer until its response, and
+``L`` the number of link reads made in that time. The ingress makes one for every stored beat 0
+and for every stored beat 16, 32, ... 112 of a pass, and an egress port one with the first read of
+a stream and one for each of its beats 16, 32, ... 112. ``D`` is the number of deferred release
+decrements (see Holds and RELEASE) queued ahead of the command's own walks. One is queued when
+the last holder of a released plane ends.
+
+Nothing in this specification limits ``E`` or ``L`` over time, so an ``EXTEND`` that succeeds, a
+``SHARE`` that passes its first checks and a ``RELEASE`` of an open context have no bound under any
+traffic. Two kinds of traffic hold such a command for as long as they last:
+
+- A run of beats 0 while both egress ports request every 6 cycles, 3 cycles apart (for example
+  requests of a closed context, answered with error beats). A new egress lookup then arrives in
+  every cycle in which the command could go ahead of the ingress, and the command never gets the
+  context memory.
+- A run of stored beats 0 of one plane. Each stored beat 0 reads the link of the plane's head
+  slot, so that count memory is read in every cycle and a walk over a chain with a slot in it
+  waits for the whole run.
+
+In both cases the wait ends with the traffic.
 
 Requests meeting on one resource
 --------------------------------
