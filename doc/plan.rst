@@ -440,7 +440,9 @@ held back goes ahead of it until granted, egress 0 before egress 1. Where both p
 ingress ask in cycle 1, the ingress goes first, then egress 0 and then egress 1, in cycle 3. The
 first read is therefore sent in cycle 3 at the latest and heads its bank's read queue in cycle 5.
 The bound below does not rest on this term, because in its worst case rule B holds the read until
-cycle 10.
+cycle 10. The command unit's reads and writes of the context SRAM never hold a lookup of an egress
+port back. They wait for the lookups, and in a command turn (Command response, below) they go ahead
+of the ingress alone, in a cycle in which no egress lookup is valid.
 
 Rule B. The ingress holds at most four beats: the port register, the two skid entries, the check
 stage and the issue stage. ``ig_ready`` rises only when the skid and the port register leave room
@@ -455,16 +457,16 @@ latest, so the last of them is sent in cycle 8. The ingress counts it at the nex
 egress registers the comparison, so the first read is sent in cycle 10 and heads its queue in
 cycle 12.
 
-A beat 0 among the old beats can also wait at the source for its lookup, two cycles at most,
-while egress ports that it held back go first. Such a refusal needs a lookup of the ingress in the
-cycle before as well, and the ingress asks only in cycles in which its check stage can take a
-beat. While the old beats wait for credits, the check stage stays full until the issue stage
-sends, so the first lookup after each send is granted and the next beat can't ask before the
-following credit. A wait therefore happens only while credits are to spare and the beats move one
-per cycle, and each egress request costs the ingress one cycle at most. Rule B still ends with the
-read heading its queue in cycle 12. The rule A chain below keeps its length too, because a bank
-queue that holds writes grants at its own pace whatever the ingress does, and one that runs empty
-starts the chain again with fewer writes ahead of the read.
+A beat 0 among the old beats can also wait at the source for its lookup, two cycles at most, while
+egress ports that it held back go first, or one cycle in a command turn. Either refusal needs a
+lookup of the ingress in the cycle before as well, and the ingress asks only in cycles in which its
+check stage can take a beat. While the old beats wait for credits, the check stage stays full until
+the issue stage sends, so the first lookup after each send is granted and the next beat can't ask
+before the following credit. A wait therefore happens only while credits are to spare and the beats
+move one per cycle, and each egress request or command access costs the ingress one cycle at most.
+Rule B still ends with the read heading its queue in cycle 12. The rule A chain below keeps its
+length too, because a bank queue that holds writes grants at its own pace whatever the ingress
+does, and one that runs empty starts the chain again with fewer writes ahead of the read.
 
 Rule A. When the read heads its queue, it waits for the writes of its beat stored in the write
 queue. The last old beat was sent with at most four writes ahead of it, since the bank has five
@@ -543,6 +545,150 @@ rate, or beats of a closed context, delayed the check for as long as they lasted
 ``40af5d4`` an egress port that the ingress held back goes ahead of it in the next cycle. In the
 second probe the check came at most 4 cycles after the request and the first read at most 8,
 against the 10 derived above (``runs/first_beat_contention.rst``).
+
+Command response
+~~~~~~~~~~~~~~~~
+
+A command's response time is counted from the edge at which the command is transferred to the
+edge after which ``cmd_rsp_valid`` is first high. The command unit moves one state per cycle and
+waits for three shared things only: the context SRAM, whose one port it shares with the lookups,
+the walk queue and the reference unit's register files. Without contention none of them is busy,
+and an ``EXTEND`` runs as follows.
+
+====== ======================================================================
+Edge   Step
+====== ======================================================================
+0      the command register captures the command
+1      the context's flags are registered
+2      the checks are made. ``NOP``, ``OPEN`` and a refused command raise
+       ``cmd_rsp_valid`` here
+3      the quota result of the stage is read and the picks start. NO_SLOTS
+       raises ``cmd_rsp_valid`` here
+4-12   the allocator takes the lowest free slot at each edge and registers
+       the end of the picks at 12
+13     the command unit sees the picks done
+14     the allocation walk enters the walk queue
+15     the reference unit takes the walk
+16-24  one slot per edge enters the update stage, and its row is written at
+       the next edge
+25     the end of the walk is registered
+26     the command unit sees it and asks for the context SRAM
+27     the SRAM reads the context's row
+28     the row with the new head slot is registered
+29     the SRAM writes the row, the plane's allocated bit is set and
+       ``cmd_rsp_valid`` rises
+====== ======================================================================
+
+A ``SHARE`` reads the source context's row at edge 3 and registers its head at 4. Its count walk
+enters the queue at 5, reads the head slot's row at 7 and ends at 8, so COUNT_LIMIT answers at 9.
+Otherwise the increment walk enters the queue at 10, reads its nine slots at edges 12 to 20 and
+ends at 21, and the target row is read at 23 and written at 25. A ``RELEASE`` closes the context
+at edge 2, reads its row at 3 and registers it at 4. It answers at 5 when no plane is to be
+returned at once. Otherwise its ``n`` decrement walks enter the queue from edge 5, one per edge,
+and run back to back, nine edges each. The last ends at ``9n + 7``, the command unit sees no walk
+outstanding at ``9n + 8`` and answers at ``9n + 9``, 45 cycles for four planes. An allocation walk
+is never held back, because it writes only. A count, increment or decrement walk reads a slot's
+row at every step.
+
+The context SRAM. The lookups take the port first, as in First beat under contention above. The
+command unit gets it in a cycle without lookups, and in a command turn: a cycle after an ingress
+grant in which the ingress asks again and no egress lookup is valid. In a turn the ingress's beat
+0 waits at its source for one cycle, so each access costs the ingress one cycle at most, and only
+where two beats 0 ask for their lookups in consecutive cycles. A turn needs an ingress grant in the
+cycle before, and the cycle after a turn grants the ingress, because no egress lookup was valid
+to become overdue. The ingress is therefore never refused three cycles in a row.
+
+Without egress lookups a request waits one cycle at most. If the ingress was granted in the cycle
+before, the request takes the turn at once. If not, the ingress is granted now, and the next cycle
+is a turn or has no lookup. Each egress lookup costs the request at most three cycles: the one or
+two cycles in which it is valid on its own account (it is held back once by the ingress and then
+goes first, or waits one more cycle while the other port goes, a cycle that the other port's lookup
+already counts), and the cycle that follows, in which the ingress is granted because it was not
+granted the cycle before. A request therefore waits at most ``1 + 3k`` cycles, where ``k`` is the
+number of egress lookups valid while it waits. No lookup is valid during two accesses of one
+command, because an access is granted only while no egress lookup is valid and a lookup is valid
+for three cycles at most, while an ``EXTEND``'s read and write are two cycles apart. Summed over
+the command's accesses this gives the interface's ``A + 3E``. A model of the arbitration outside
+the repository, which tries every pattern of ingress lookups and every timing of egress requests
+that the ports allow, finds ``1 + 3k`` as the exact worst case.
+
+``k`` has no limit. An egress port whose error answer is checked in cycle ``g`` shows its error
+beat from edge ``g + 2``, and with the decoder ready it can take its next request at edge
+``g + 5``. With a run of beats 0 and both ports requesting every 6 cycles, 3 cycles apart, every
+cycle that could be a turn has a new egress lookup:
+
+====== ====================================================================
+Cycle  Context SRAM port
+====== ====================================================================
+t      the ingress is granted. It was not granted in ``t - 1``, so this is
+       no turn
+t + 1  egress 1's new lookup is valid, so this is no turn. The ingress is
+       granted and egress 1 is held back
+t + 2  egress 1 goes first
+t + 3  the ingress is granted, as in ``t``
+t + 4  egress 0's new lookup, as in ``t + 1``
+t + 5  egress 0 goes first, and the pattern repeats
+====== ====================================================================
+
+The register files. A walk step reads the file of its slot's parity, and a stream link read of
+that file in the same cycle goes first. Each link read holds its file for one cycle, so each one
+costs a walk one cycle at most, which is the interface's ``L``. The ingress reads the link of the
+head slot for every stored beat 0, and the link of the next slot for beats 16 to 112. A run of
+stored beats 0 of one plane therefore reads one file in every cycle, and a walk over a chain with a
+slot in that file waits for the whole run. A deferred release's decrement walk that the holders
+queue ahead of the command's walk costs it nine cycles and the one cycle in which it takes the
+queue's input first, which is ``10D``.
+
+Both waits were seen in a simulation of the top outside the bench, on the RTL of ``c6b89b6`` with
+the command turn. With 300 cycles of beats 0 and egress requests in the pattern above, a
+``RELEASE`` of one plane waited 292 cycles for its row read and answered 18 cycles after the
+traffic stopped. With passes of one and two beats in turn (beats 0, 0, 1) and both ports requesting
+as soon as they could, a ``RELEASE`` waited for as long as the traffic lasted at every offset tried.
+Under 400 cycles of stored beats 0, a ``SHARE`` took 415 cycles and a ``RELEASE`` of two planes
+422.
+
+The turn can still lengthen a pass by one cycle beyond the two that egress requests cost. The
+beat 0 ahead of the pass's beat 0 can be refused twice by both egress ports, and the pass's own
+beat 0, which then asks in the cycle after that grant, meets a turn. The skid holds the pass's
+beats meanwhile, so ``ig_ready`` is low for two cycles, high for one and low for one more, and the
+pass takes 147 cycles:
+
+====== ====================================================================
+Cycle  Ingress and context SRAM port
+====== ====================================================================
+t      beat 0 ``X`` asks with both new egress lookups and is granted. A
+       command's row read waits
+t + 1  beat 0 ``Y`` asks, egress 0 goes first. The pass's beat 0 is accepted
+t + 2  egress 1 goes first and ``Y`` waits again, ``ig_ready`` is low
+t + 3  ``Y`` is granted, ``ig_ready`` is low
+t + 4  the pass's beat 0 asks in a turn and waits, the command's read is
+       granted. Beat 1 is accepted
+t + 5  the pass's beat 0 is granted, ``ig_ready`` is low
+t + 6  beat 2 is accepted, and the pass goes on at one beat per cycle
+====== ====================================================================
+
+The same simulation tried 1,782 such starts, with one to three beats 0 ahead of the pass and both
+egress requests and a ``RELEASE`` placed at every offset within eleven cycles of them. The longest
+pass took 147 cycles, against 146 on the RTL without the turn. A model of the skid and the
+arbitration gives three lost cycles as the worst case. The first-beat bound is not touched, because
+a turn never refuses an egress lookup and refuses the ingress only while its beats move one per
+cycle (Rule B, above). The twelve bench runs pass on the RTL with the turn.
+
+====================================================== ========= ============ ==================
+Traffic                                                Command   Cycles       ``ig_ready`` low
+====================================================== ========= ============ ==================
+none                                                   each      as in the    0
+                                                                 interface
+beats 0 of a closed context in every cycle             EXTEND    29           2
+                                                       SHARE     25           3
+                                                       RELEASE   27 (2        1
+                                                                 planes)
+300 cycles of beats 0 with egress requests 3 cycles    RELEASE   310 (1       1 cycle in 3, by
+apart, every 6 cycles on each port                               plane)       the egress ports
+400 cycles of stored beats 0 of one plane              SHARE     415          1
+                                                       RELEASE   422 (2       1
+                                                                 planes)
+====================================================== ========= ============ ==================
 
 Floorplan
 ---------
