@@ -246,14 +246,14 @@ correct.
 ``ig_ready`` is high whenever the block is out of reset and idle. A pass presented one beat per
 cycle sees ``ig_ready`` high through all 144 beats, also while both egress ports stream, except in
 the two cases below. It can drop for a few cycles when bank queues are full, for example when
-passes follow each other directly behind XOR work. It can also drop when a beat 0 comes one or two
-cycles after another beat 0 (behind a pass of one or two beats, or a dropped beat 0) while an
-egress request waits for its check or a command waits for the context memory, because the request's
-lookup or the command's access then goes ahead of the ingress. The egress ports cost the ingress up
-to two cycles there. A command costs it at most one cycle for each of its context memory accesses
-(see Command response time), and only where the beat 0 asks for its lookup in the cycle right after
-the beat 0 ahead of it was granted its own. ``ig_ready`` is low for at most two cycles in a row in
-these cases, and a pass that starts this way takes up to 147 cycles.
+passes follow each other directly behind XOR work. It can also drop while a beat 0 waits for its
+lookup. An egress request whose lookup the ingress held back goes first in the next cycle, which
+can cost a beat 0 that comes one or two cycles after another beat 0 (behind a pass of one or two
+beats, or a dropped beat 0) up to two cycles. A command that waits for the context memory costs
+the ingress at most one cycle for each of its accesses (see Command response time). It goes ahead
+of a beat 0 only in a cycle that follows the grant of another lookup, of the ingress or of an
+egress port, and in which no egress lookup is valid. ``ig_ready`` is low for at most three cycles
+in a row in these cases, and a pass takes up to 148 cycles.
 
 Egress
 ------
@@ -308,7 +308,7 @@ Holds and RELEASE
 
 A ``RELEASE`` closes its context at once, but a plane that an egress port holds keeps its slots
 until the last holder ends. The plane's references are then dropped exactly once, whether one or
-two ports held it, at most 100 cycles after the last holder's last beat is transferred. Until
+two ports held it, at most 154 cycles after the last holder's last beat is transferred. Until
 then its slots are not free, so an EXTEND in between can be refused NO_SLOTS, and the
 COUNT_LIMIT check of a SHARE counts the references that are still to be dropped. The released context number stays busy while any of its planes is still held:
 ``OPEN`` of it answers CTX_BUSY, and the other commands proceed as usual. A stream of a released
@@ -323,53 +323,35 @@ time of 2 cycles therefore means that the response is transferred at the third e
 command. A command is without contention when no ingress beat is accepted from 34 cycles before
 it until its response, both egress ports are idle in that time (no answer open and no request
 waiting), and no decrement of a deferred release (see Holds and RELEASE) is waiting to be made.
-Without contention the response times are exact:
+The response times in cycles are:
 
-============================================================== ====== ========
-Command and outcome                                            Cycles Accesses
-============================================================== ====== ========
-``NOP``, ``OPEN`` (any status), opcodes 5 to 15                2      0
-refused CTX_CLOSED, PLANE_IN_USE or SOURCE_INVALID             2      0
-``EXTEND`` refused NO_SLOTS                                    3      0
-``EXTEND`` OK                                                  29     2
-``SHARE`` refused COUNT_LIMIT                                  9      1
-``SHARE`` OK                                                   25     3
-``RELEASE`` OK, no plane returned at once                      5      1
-``RELEASE`` OK, ``n`` planes returned at once                  9 + 9n 1
-============================================================== ====== ========
+================================================== ========== ========= ========= ========
+Command and outcome                                Without    No        Any       Accesses
+                                                   contention decrement traffic
+================================================== ========== ========= ========= ========
+``NOP``, ``OPEN`` (any status), opcodes 5 to 15    2          2         2         0
+refused CTX_CLOSED, PLANE_IN_USE or SOURCE_INVALID 2          2         2         0
+``EXTEND`` refused NO_SLOTS                        3          3         3         0
+``EXTEND`` OK                                      29         39        141       2
+``SHARE`` refused COUNT_LIMIT                      9          23        119       1
+``SHARE`` OK                                       25         70        166       3
+``RELEASE`` OK, no plane returned at once          5          10        10        1
+``RELEASE`` OK, ``n`` planes returned at once      9 + 9n     20 + 24n  116 + 24n 1
+================================================== ========== ========= ========= ========
 
-Here ``n`` is the number of the context's allocated planes that no egress port holds at the
-``RELEASE``, 1 to 4, so a ``RELEASE`` takes up to 45 cycles. The last column gives the command's
-context memory accesses, the number ``A`` below.
+Without contention the times are exact, and otherwise they are upper bounds. Here ``n`` is the
+number of the context's allocated planes that no egress port holds at the ``RELEASE``, 1 to 4, so
+a ``RELEASE`` takes up to 45 cycles without contention and 212 under any traffic. The last column
+gives the command's context memory accesses.
 
-The commands that make no context memory access keep their times under any traffic. The others
-share the context memory with the lookups of the ingress and egress ports, and their chain
-walks share the count memories with the link reads that the ports make as they follow a chain.
-Under any traffic their response time is at most
-
-    T + A + 3E + L + 10D
-
-where ``T`` is the time without contention, ``A`` the number of memory accesses from the table,
-``E`` the number of egress requests accepted from the command's transfer until its response, and
-``L`` the number of link reads made in that time. The ingress makes one for every stored beat 0
-and for every stored beat 16, 32, ... 112 of a pass, and an egress port one with the first read of
-a stream and one for each of its beats 16, 32, ... 112. ``D`` is the number of deferred release
-decrements (see Holds and RELEASE) queued ahead of the command's own walks. One is queued when
-the last holder of a released plane ends.
-
-Nothing in this specification limits ``E`` or ``L`` over time, so an ``EXTEND`` that succeeds, a
-``SHARE`` that passes its first checks and a ``RELEASE`` of an open context have no bound under any
-traffic. Two kinds of traffic hold such a command for as long as they last:
-
-- A run of beats 0 while both egress ports request every 6 cycles, 3 cycles apart (for example
-  requests of a closed context, answered with error beats). A new egress lookup then arrives in
-  every cycle in which the command could go ahead of the ingress, and the command never gets the
-  context memory.
-- A run of stored beats 0 of one plane. Each stored beat 0 reads the link of the plane's head
-  slot, so that count memory is read in every cycle and a walk over a chain with a slot in it
-  waits for the whole run.
-
-In both cases the wait ends with the traffic.
+A command's accesses share the context memory with the lookups of the ingress and egress ports,
+and its chain walks share the count memories with the link reads that the ports make as they
+follow a chain. An access waits at most 5 cycles. A walk step waits at most one cycle for the
+ingress's link reads and two for each link read of an egress stream. A walk also waits for the
+decrements of deferred releases (see Holds and RELEASE) that are queued ahead of it. During one
+command each egress port adds at most two of them, and the column for any traffic allows for all
+four. The column without decrement holds when none of them runs between the command's transfer
+and its response.
 
 Requests meeting on one resource
 --------------------------------
