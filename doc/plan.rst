@@ -82,8 +82,10 @@ being written at the same edge takes the value being written instead of the regi
 output. That is the only forwarding path, and it is what lets updates of one slot follow each
 other every cycle.
 
-Stream link reads (ingress and egress, one per 16 beats each) take priority over walk reads at
-each register file. A walk that loses a cycle simply waits.
+Stream link reads take priority over walk reads at each register file. The ingress reads a link
+for every stored beat 0 and every 16 beats of a pass, and an egress stream every 16 beats. In the
+cycle after an ingress link read, a waiting walk goes ahead of the ingress (a walk turn), so the
+ingress can hold a walk back for every other cycle at most. A walk that loses a cycle simply waits.
 
 Holds
 -----
@@ -457,14 +459,19 @@ latest, so the last of them is sent in cycle 8. The ingress counts it at the nex
 egress registers the comparison, so the first read is sent in cycle 10 and heads its queue in
 cycle 12.
 
-A beat 0 among the old beats can also wait at the source for its lookup, two cycles at most, while
-egress ports that it held back go first, or one cycle in a command turn. Either refusal needs a
-lookup of the ingress in the cycle before as well, and the ingress asks only in cycles in which its
-check stage can take a beat. While the old beats wait for credits, the check stage stays full until
-the issue stage sends, so the first lookup after each send is granted and the next beat can't ask
-before the following credit. A wait therefore happens only while credits are to spare and the beats
-move one per cycle, and each egress request or command access costs the ingress one cycle at most.
-Rule B still ends with the read heading its queue in cycle 12. The rule A chain below keeps its
+A beat 0 among the old beats can also wait at the source for its lookup, while egress ports that
+it held back go first or in a command turn (Command response, below). The ingress asks only in
+cycles in which its check stage can take a beat. An egress port goes first only after a lookup of
+the ingress in the cycle before, but a turn follows the grant of any lookup, so a beat 0 can meet
+one in the first cycle in which it asks. That cycle is the one in which the beat ahead of it moves
+to the issue stage, and a refused beat 0 reaches the issue stage one cycle later. This delays a
+send only if the beat ahead of it is sent at once, without waiting for a credit. While the old
+beats wait for credits, every refusal therefore falls inside a wait, and a delay happens only
+while credits are to spare and the beats move one per cycle. Each egress request or command access
+costs the ingress one cycle at most, and at most five fall in the window of rule B: this request's
+lookup, two requests of the other port and two accesses of one command, with at most three of them
+on one beat 0. With the beats moving that still sends the last old beat in cycle 8 at the latest,
+so rule B still ends with the read heading its queue in cycle 12. The rule A chain below keeps its
 length too, because a bank queue that holds writes grants at its own pace whatever the ingress
 does, and one that runs empty starts the chain again with fewer writes ahead of the read.
 
@@ -502,21 +509,21 @@ wait alone and not the first beat.
 Plane complete under a backlog
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write pass completes its plane when beat 143 leaves the check stage, so the rule that a request
-5 cycles after beat 143 finds the plane complete would break only if beat 143 waited in the
-ingress. It never does. No other beat may come between the beats of a pass, and the pass takes at
-least 143 cycles from beat 0 to beat 143. Every write accepted before the pass has been granted
-33 cycles after its acceptance at the latest (above), so from then on the banks hold only the
-pass's plain writes. The pass sends each bank one write in four cycles at most, and a bank takes a
-plain write in the cycle it arrives unless one or two stream reads hold its sub-bank, so no bank
-has more than two of the pass's writes outstanding and its five credits never run out. The issue
-stage therefore never waits, the check stage advances every cycle, and beat 143 leaves it at the
-second edge after its acceptance. The ingress's link reads do not stall it either, since the
-link for beat 128 is read when beat 112 is checked and stream link reads win the register file.
-Beat 143 needs no lookup, and the pass's beat 0 waits for its lookup two cycles at most, so the
-skid has emptied long before beat 143 arrives. The xor run's backlog cases request a plane
-5 cycles after beat 143 of a write pass that starts right behind 16 to 40 same-beat XORs, and see
-the plane complete every time.
+A write pass completes its plane when beat 143 leaves the check stage, so the rule that a request 5
+cycles after beat 143 finds the plane complete would break only if beat 143 waited in the ingress.
+It never does. No other beat may come between the beats of a pass, and the pass takes at least 143
+cycles from beat 0 to beat 143. Every write accepted before the pass has been granted 33 cycles
+after its acceptance at the latest (above), so from then on the banks hold only the pass's plain
+writes. The pass sends each bank one write in four cycles at most, and a bank takes a plain write in
+the cycle it arrives unless one or two stream reads hold its sub-bank, so no bank has more than two
+of the pass's writes outstanding and its five credits never run out. The issue stage therefore never
+waits, the check stage advances every cycle, and beat 143 leaves it at the second edge after its
+acceptance. The ingress's link reads do not stall it either, since the link for beat 128 is read
+when beat 112 is checked and a walk turn holds that read back one cycle at most. Beat 143 needs no
+lookup, and the pass's beat 0 waits for its lookup three cycles at most, so the skid has emptied
+long before beat 143 arrives. The xor run's backlog cases request a plane 5 cycles after beat 143 of
+a write pass that starts right behind 16 to 40 same-beat XORs, and see the plane complete every
+time.
 
 Measured first beats:
 
@@ -591,104 +598,149 @@ is never held back, because it writes only. A count, increment or decrement walk
 row at every step.
 
 The context SRAM. The lookups take the port first, as in First beat under contention above. The
-command unit gets it in a cycle without lookups, and in a command turn: a cycle after an ingress
-grant in which the ingress asks again and no egress lookup is valid. In a turn the ingress's beat
-0 waits at its source for one cycle, so each access costs the ingress one cycle at most, and only
-where two beats 0 ask for their lookups in consecutive cycles. A turn needs an ingress grant in the
-cycle before, and the cycle after a turn grants the ingress, because no egress lookup was valid
-to become overdue. The ingress is therefore never refused three cycles in a row.
+command unit gets it in a cycle without lookups, and in a command turn: a cycle that follows the
+grant of any lookup and in which no egress lookup is valid. In a turn the ingress's beat 0 waits
+at its source for one cycle. An access takes one turn at most, so it costs the ingress one cycle
+at most. Because a turn can follow an egress grant, the ingress can be refused three cycles in a
+row, by both egress ports and then a turn, and its lookup assertion allows three.
 
-Without egress lookups a request waits one cycle at most. If the ingress was granted in the cycle
-before, the request takes the turn at once. If not, the ingress is granted now, and the next cycle
-is a turn or has no lookup. Each egress lookup costs the request at most three cycles: the one or
-two cycles in which it is valid on its own account (it is held back once by the ingress and then
-goes first, or waits one more cycle while the other port goes, a cycle that the other port's lookup
-already counts), and the cycle that follows, in which the ingress is granted because it was not
-granted the cycle before. A request therefore waits at most ``1 + 3k`` cycles, where ``k`` is the
-number of egress lookups valid while it waits. No lookup is valid during two accesses of one
-command, because an access is granted only while no egress lookup is valid and a lookup is valid
-for three cycles at most, while an ``EXTEND``'s read and write are two cycles apart. Summed over
-the command's accesses this gives the interface's ``A + 3E``. A model of the arbitration outside
-the repository, which tries every pattern of ingress lookups and every timing of egress requests
-that the ports allow, finds ``1 + 3k`` as the exact worst case.
-
-``k`` has no limit. An egress port whose error answer is checked in cycle ``g`` shows its error
-beat from edge ``g + 2``, and with the decoder ready it can take its next request at edge
-``g + 5``. With a run of beats 0 and both ports requesting every 6 cycles, 3 cycles apart, every
-cycle that could be a turn has a new egress lookup:
+A waiting access is refused in a cycle only if an egress lookup is valid, or if the ingress asks and
+nothing was granted in the cycle before. Every cycle with a lookup grants a lookup or the access, so
+the second case can only be the access's first cycle, and the cycle after the last of a run of
+egress lookups is a turn. An access therefore waits at most one cycle more than the longest run of
+cycles in which some egress lookup is valid. A lookup is valid for three cycles at most. An egress
+port whose error answer is checked in cycle ``g`` shows its error beat from edge ``g + 2``, and with
+the decoder ready it takes its next request at edge ``g + 5``, so the port has no lookup for at
+least four cycles after each. With both ports a run lasts four cycles at most, and an access waits 5
+cycles at most:
 
 ====== ====================================================================
 Cycle  Context SRAM port
 ====== ====================================================================
-t      the ingress is granted. It was not granted in ``t - 1``, so this is
-       no turn
-t + 1  egress 1's new lookup is valid, so this is no turn. The ingress is
-       granted and egress 1 is held back
+t      the access and the ingress ask. Nothing was granted in ``t - 1``,
+       so this is no turn and the ingress is granted
+t + 1  egress 1's new lookup is valid. The ingress is granted and egress 1
+       is held back
 t + 2  egress 1 goes first
-t + 3  the ingress is granted, as in ``t``
-t + 4  egress 0's new lookup, as in ``t + 1``
-t + 5  egress 0 goes first, and the pattern repeats
+t + 3  egress 0's new lookup, as in ``t + 1``
+t + 4  egress 0 goes first
+t + 5  no egress lookup is valid, and the access takes the turn
 ====== ====================================================================
 
-The register files. A walk step reads the file of its slot's parity, and a stream link read of
-that file in the same cycle goes first. Each link read holds its file for one cycle, so each one
-costs a walk one cycle at most, which is the interface's ``L``. The ingress reads the link of the
-head slot for every stored beat 0, and the link of the next slot for beats 16 to 112. A run of
-stored beats 0 of one plane therefore reads one file in every cycle, and a walk over a chain with a
-slot in that file waits for the whole run. A deferred release's decrement walk that the holders
-queue ahead of the command's walk costs it nine cycles and the one cycle in which it takes the
-queue's input first, which is ``10D``.
+A model of the arbitration outside the repository tries every pattern of ingress lookups and
+every timing of egress requests that the ports allow, from every reachable state. It finds four
+cycles as the longest egress run and 5 cycles as the exact worst wait, 10 for an ``EXTEND``'s read
+and write and 15 for the three accesses of a ``SHARE``.
 
-Both waits were seen in a simulation of the top outside the bench, on the RTL of ``c6b89b6`` with
-the command turn. With 300 cycles of beats 0 and egress requests in the pattern above, a
-``RELEASE`` of one plane waited 292 cycles for its row read and answered 18 cycles after the
-traffic stopped. With passes of one and two beats in turn (beats 0, 0, 1) and both ports requesting
-as soon as they could, a ``RELEASE`` waited for as long as the traffic lasted at every offset tried.
-Under 400 cycles of stored beats 0, a ``SHARE`` took 415 cycles and a ``RELEASE`` of two planes
-422.
+The register files. A walk step reads the file of its slot's parity, and a stream link read of that
+file in the same cycle goes first, except in a walk turn. In the cycle after an ingress link read a
+waiting walk goes ahead of the ingress, so the ingress holds each walk step back one cycle at most,
+and its own read waits one cycle at most. The egress link reads keep their place. Each one costs a
+walk two cycles at most, the turn that it takes and the next cycle, which goes to the ingress again.
+A stream reads a link with the first read of each slot but the last and issues one read per cycle at
+most, so a port's link reads start at least 16 cycles apart. Outside walks the ingress can hold one
+back, so each port can have a read waiting when a walk starts. A second model tries every pattern of
+ingress link reads, the egress link reads as above and every file for every step. It gives the
+longest time ``W(S)`` that walks with ``S`` read steps in all take back to back:
 
-The turn can still lengthen a pass by one cycle beyond the two that egress requests cost. The
-beat 0 ahead of the pass's beat 0 can be refused twice by both egress ports, and the pass's own
-beat 0, which then asks in the cycle after that grant, meets a turn. The skid holds the pass's
-beats meanwhile, so ``ig_ready`` is low for two cycles, high for one and low for one more, and the
-pass takes 147 cycles:
+=========== === === === === === === === === === === ===
+``S``       1   9   10  18  19  27  36  37  45  54  72
+``W(S)``    10  30  32  54  58  78  102 106 126 150 198
+=========== === === === === === === === === === === ===
+
+For ``S = 9k`` this is ``24k + 6``, which is about two cycles per step, two more for each egress
+link read at one per port in 16 cycles, and the two reads that can wait at the start.
+
+Deferred decrements. An egress port ends a hold at most once in 155 cycles, the 144 beats of a
+stream plus the request, its lookup and the read path (155 in a simulation of back-to-back
+streams). When the last holder of a released plane ends, its decrement walk is in the queue two
+edges later. Ahead of it are at most the walks of the command in progress, four for a
+``RELEASE``, and one decrement of the other port. With its own nine steps that is 54 steps, issued
+within ``W(54) = 150`` cycles, so the walk is done at most 151 cycles after the hold ended. That is
+sooner than its port can end the next hold, which keeps each port to one decrement in the queue.
+A decrement delays a command only if its hold ended less than 151 cycles before the command's
+transfer, or later but before the command's last walk entered the queue. Every command queues its
+last walk within 155 cycles of its transfer, so the window is shorter than two of a port's hold
+intervals. Each port therefore adds at most two decrements to one command, and ``D``, the number
+that run ahead of a command's walks, is at most four.
+
+The bounds. The sequences above give each command's time from its accesses and walks, with an
+access waiting ``m`` cycles (at most 5) and the walks taking ``W`` in place of their steps:
+
+================================ ===================================================
+Command                          Response time
+================================ ===================================================
+``EXTEND`` OK                    29 + m + m + W(9D)
+``SHARE`` COUNT_LIMIT            8 + m + W(1 + 9D)
+``SHARE`` OK                     15 + m + m + m + W(1 + 9D1) + W(9 + 9D2)
+``RELEASE``, no plane returned   5 + m
+``RELEASE``, ``n`` planes        9 + m + W(9(n + D))
+================================ ===================================================
+
+An allocation walk starts at edge 15 or when the decrements ahead of it are done. A ``SHARE``'s
+decrements fall before its count walk (``D1``) or its increment walk (``D2``), and every split of
+four gives 166 or less. With ``D = 0`` and ``D = 4`` these give the interface's columns without
+decrement and for any traffic. The same count bounds a deferred release. The last holder's last beat
+is transferred at edge ``d``, the walk is in the queue in cycle ``d + 2``, its 54 steps are issued
+by cycle ``d + 151``, and the free count includes the slots after edge ``d + 154``, the interface's
+154 cycles. Without other walks it takes 14 cycles.
+
+The turns lengthen a pass by up to four cycles. Beat 0 ``Z`` of a dropped pass, the next beat 0
+``Z'`` and the pass's own beat 0 ``P`` come one cycle apart, while both egress ports request and
+the target row read and write of a ``SHARE`` wait:
 
 ====== ====================================================================
 Cycle  Ingress and context SRAM port
 ====== ====================================================================
-t      beat 0 ``X`` asks with both new egress lookups and is granted. A
-       command's row read waits
-t + 1  beat 0 ``Y`` asks, egress 0 goes first. The pass's beat 0 is accepted
-t + 2  egress 1 goes first and ``Y`` waits again, ``ig_ready`` is low
-t + 3  ``Y`` is granted, ``ig_ready`` is low
-t + 4  the pass's beat 0 asks in a turn and waits, the command's read is
-       granted. Beat 1 is accepted
-t + 5  the pass's beat 0 is granted, ``ig_ready`` is low
-t + 6  beat 2 is accepted, and the pass goes on at one beat per cycle
+t      ``Z`` asks with egress 1's new lookup and is granted
+t + 1  ``Z'`` asks with egress 0's new lookup, egress 1 goes first. ``P``
+       is accepted
+t + 2  egress 0 goes first and ``Z'`` waits again, ``ig_ready`` is low
+t + 3  the row read takes the turn and ``Z'`` waits a third time,
+       ``ig_ready`` is low
+t + 4  ``Z'`` is granted, ``ig_ready`` is low
+t + 5  ``P`` asks in a turn and waits, the row write is granted. Beat 1 is
+       accepted
+t + 6  ``P`` is granted, ``ig_ready`` is low
+t + 7  beat 2 is accepted, and the pass goes on at one beat per cycle
 ====== ====================================================================
 
-The same simulation tried 1,782 such starts, with one to three beats 0 ahead of the pass and both
-egress requests and a ``RELEASE`` placed at every offset within eleven cycles of them. The longest
-pass took 147 cycles, against 146 on the RTL without the turn. A model of the skid and the
-arbitration gives three lost cycles as the worst case. The first-beat bound is not touched, because
-a turn never refuses an egress lookup and refuses the ingress only while its beats move one per
-cycle (Rule B, above). The twelve bench runs pass on the RTL with the turn.
+``ig_ready`` is low for three cycles, high for one and low for one more, and the pass takes 148
+cycles. A model of the skid and the arbitration gives four lost cycles and three in a row as the
+worst cases. A simulation of the top outside the bench, on the RTL of ``c6b89b6`` with the command
+turn and the walk turn, reproduced this pass, which takes 147 cycles with the first version of the
+command turn and 146 without it. A turn never refuses an egress lookup, so a request is still
+checked within 3 cycles and the first-beat bound keeps its derivation (Rule B, above). The twelve
+bench runs pass on this RTL.
 
-====================================================== ========= ============ ==================
-Traffic                                                Command   Cycles       ``ig_ready`` low
-====================================================== ========= ============ ==================
-none                                                   each      as in the    0
-                                                                 interface
-beats 0 of a closed context in every cycle             EXTEND    29           2
-                                                       SHARE     25           3
-                                                       RELEASE   27 (2        1
-                                                                 planes)
-300 cycles of beats 0 with egress requests 3 cycles    RELEASE   310 (1       1 cycle in 3, by
-apart, every 6 cycles on each port                               plane)       the egress ports
-400 cycles of stored beats 0 of one plane              SHARE     415          1
-                                                       RELEASE   422 (2       1
-                                                                 planes)
-====================================================== ========= ============ ==================
+The same simulation gave the following response times. Where the table names stored beats 0, the
+ingress offered beat 0 of one allocated plane in every cycle, and the egress ports requested as soon
+as they were ready, either a closed context (error beats) or a complete plane (streams). Its
+commands ran in a loop of ``EXTEND``, ``SHARE``, ``EXTEND`` and ``RELEASE`` with gaps of 0 to 6
+cycles, and it swept one access against beats 0 and both egress requests at every offset up to 6
+cycles (1,372 trials).
+
+============================================ ========= ============== ===================
+Traffic                                      Command   Cycles         ``ig_ready`` low
+============================================ ========= ============== ===================
+none                                         each      as in the      0
+                                                       interface
+beats 0 of a closed context in every cycle   EXTEND    29             2
+                                             SHARE     25             3
+                                             RELEASE   27 (2 planes)  1
+one access, offsets swept                    RELEASE   wait of 5      not measured
+400 cycles of stored beats 0                 SHARE     26             3
+                                             RELEASE   29 (2 planes)  1
+400 cycles of stored beats 0, error beats    EXTEND    32             up to 3 in a row
+on both ports                                SHARE     32
+                                             RELEASE   39 (3 planes)
+400 cycles of stored beats 0, both ports     EXTEND    29             up to 2 in a row
+streaming                                    SHARE     30
+                                             RELEASE   42 (3 planes)
+============================================ ========= ============== ===================
+
+Before the walk turn and with the first version of the command turn, the same traffic held a
+``RELEASE`` for 292 cycles at its row read and a ``SHARE`` for 415 cycles behind stored beats 0.
 
 Floorplan
 ---------
