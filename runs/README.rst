@@ -50,6 +50,7 @@ release pass             sbm_top  85b1030  sign-off          +39.4   0      +6.8
 1.2 record pass          sbm_top  2ce3426   sign-off          +44.2   0      +8.5  -        0     116,233     ``top_release_1_2.rst``
 1.2 clean pass           sbm_bank c96b512   sign-off          +46.0   0      +11.8 -        0     -           ``top_release_1_2.rst``
 1.2 clean pass           sbm_top  c96b512   sign-off          +44.2   0      +8.5  -        0     116,233     ``top_release_1_2.rst``
+command backlog case     sbm_top  05bc767   RTL bench         -       -      -     -        -     -           ``command_backlog.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
 The trial global route of the top was run by hand on the placed database, outside the flow,
