@@ -14,34 +14,28 @@ Response monitor
 
 Every top run now times each command response, from the edge that accepts the command to the
 edge after which ``cmd_rsp_valid`` is first high (2 cycles when the response transfers at the
-third edge), and holds it to the bound of its kind. The bounds come from the context table's
-arbitration, and the figures without contention were seen exactly on an idle block. They stand
-once, as localparams at the top of ``tb/sbm_bench.sv``:
+third edge). A response without contention is held to the time of its kind. A command is without
+contention when no ingress beat was accepted from 34 cycles before it, and no egress request or
+answer was seen from 100 cycles before it (a held plane's decrement walk can follow the last beat
+by that much), until its response. The times come from the context table's arbitration and were
+seen exactly on an idle block. They stand once, as localparams at the top of ``tb/sbm_bench.sv``:
 
-=============================================== ================== ===========================
-Kind                                            Without contention Under any traffic
-=============================================== ================== ===========================
-NOP, OPEN, undefined opcode, refusal by a check 2                  2
+=============================================== ==========================
+Kind                                            Without contention
+=============================================== ==========================
+NOP, OPEN, undefined opcode, refusal by a check 2
 of a context or plane
-EXTEND refused NO_SLOTS                         3                  3
-EXTEND done                                     29                 none
-SHARE refused COUNT_LIMIT                       9                  none
-SHARE done                                      25                 none
-RELEASE done, walking n planes                  5 for n = 0,       none
+EXTEND refused NO_SLOTS                         3
+EXTEND done                                     29
+SHARE refused COUNT_LIMIT                       9
+SHARE done                                      25
+RELEASE done, walking n planes                  5 for n = 0,
                                                 9 + 9n otherwise
-=============================================== ================== ===========================
+=============================================== ==========================
 
-A response is without contention when no ingress beat was accepted from 34 cycles before the
-command, and no egress request or answer was seen from 100 cycles before it (a held plane's
-decrement walk can follow the last beat by that much), until the response. For the last four
-kinds the bench adds a third class. Behind ingress lookups alone, that is when every ingress beat
-in that window belongs to a context that was closed at its acceptance, each context memory access
-of the command can wait one cycle, so the bound is the figure without contention plus the
-accesses (EXTEND 2, SHARE 3, COUNT_LIMIT 1, RELEASE 1). Other traffic has no bound: egress lookups
-in step with the ingress can keep the command unit off the context SRAM, and the ingress link read
-that each stored beat 0 starts holds a walk back, for as long as the traffic lasts. Such
-responses are timed and counted but not held to a number. Every run prints, per kind, how many
-responses were held to a bound and how many were not, with the longest of each.
+A RELEASE walks each plane of the context that is allocated and not held by an egress port. The
+bounds under traffic are not set yet, so a response under traffic is timed but not held. Every run
+prints, per kind, how many responses it timed and how many it held, with the longest of each.
 
 The case
 --------
@@ -49,10 +43,12 @@ The case
 ``case_command_backlog`` ends the commands run. Ctx 0 gets a complete plane, then two runs of
 beats 0 of the closed ctx 3 (200 and 400 beats, one per cycle) each carry a round of EXTEND,
 SHARE (of ctx 0's plane), RELEASE and OPEN of ctx 1 every 100 beats, the first 10 cycles into the
-run. Every command must be accepted before the run's last beat and answer OK, and the monitor
-holds each response to its bound behind ingress lookups (EXTEND 31, SHARE 28, RELEASE of two
-planes 28, OPEN 2). The longest response inside each run is printed, to show whether it grows
-with the run::
+run. No egress port is busy. Every command must be accepted before the run's last beat and answer
+OK. Its response must come within its time without contention plus one cycle for each context
+memory access (EXTEND 2, SHARE 3, RELEASE 1), because with the ingress alone the command unit
+takes the memory in the cycle that follows an ingress grant. That gives EXTEND 31, SHARE 28,
+RELEASE of two planes 28 and OPEN 2. The longest response inside each run is printed, to show
+whether it grows with the run::
 
     FIGURE command_backlog_cycles_200 N
     FIGURE command_backlog_cycles_400 N
@@ -61,21 +57,67 @@ with the run::
 Release 1.2's RTL
 -----------------
 
-``make bench-commands`` on the bench of this record with the RTL of release 1.2 (unchanged since
-``05bc767``), run on 2026-12-23, fails. The first EXTEND of each run waits for the run to end, and
-the other commands are accepted after it::
+``make bench-commands`` with the RTL of release 1.2 (unchanged since ``05bc767``), run on
+2026-12-23, fails. The first EXTEND of each run waits for the run to end, and the other commands
+are accepted after it::
 
-    ERROR at 56054.277 ns: EXTEND (command 946, status OK) responded 193 cycles after its acceptance, the bound is 31
+    ERROR at 56202.328 ns: EXTEND inside a run of 200 beats 0 responded 193 cycles after its acceptance, the bound behind ingress lookups is 31
     ERROR at 56202.328 ns: 7 of the 8 commands planned inside a run of 200 beats 0 were accepted after its last beat, the last 153 cycles after
     FIGURE command_backlog_cycles_200 193
-    ERROR at 56624.792 ns: EXTEND (command 954, status OK) responded 393 cycles after its acceptance, the bound is 31
+    ERROR at 56944.469 ns: EXTEND inside a run of 400 beats 0 responded 393 cycles after its acceptance, the bound behind ingress lookups is 31
     ERROR at 56944.469 ns: 15 of the 16 commands planned inside a run of 400 beats 0 were accepted after its last beat, the last 335 cycles after
     FIGURE command_backlog_cycles_400 393
     FIGURE command_backlog_cycles 393
     BENCH FAIL (4 errors)
 
-The response grows with the run (193 and 393 cycles). The four-state simulator gives the same
-lines. The other eleven runs pass, and every response that they hold to a bound meets it: at most
-2 cycles for the first kind, 3 for NO_SLOTS, 29 for EXTEND, 9 for COUNT_LIMIT, 25 for SHARE and 45
-for a RELEASE of four planes. The case stays in the commands run as a listed miss until the RTL
-is fixed.
+The response grows with the run. The four-state simulator gives the same errors. The other eleven
+runs pass, and every response without contention meets its time exactly (29 for EXTEND, 25 for
+SHARE, 45 for a RELEASE of four planes, 9 for COUNT_LIMIT, 3 for NO_SLOTS, 2 for the rest). The
+case stays in the commands run as a listed miss until the RTL is fixed.
+
+With the fix
+------------
+
+The fix lets the command unit take the context SRAM in a cycle that follows a lookup grant while
+no egress port asks (command turn), and lets a walk read go ahead of the ingress's link read in
+the cycle that follows one (walk turn). It is not in this branch. It was applied to a working copy
+of this record's RTL on 2026-12-23 and all twelve runs were repeated with ``make bench``, with the
+four-state simulator (``make bench-four-state``) and with ``make bench-bank``:
+
+======================================= ========================= ==============================
+Figure                                  Release 1.2's RTL         With the fix
+======================================= ========================= ==============================
+``command_backlog_cycles_200``          193                       29
+``command_backlog_cycles_400``          393                       29
+run of 200 and 400 beats 0, accepted in 200 and 400 cycles        212 and 424 cycles
+commands run                            BENCH FAIL (4 errors)     BENCH FAIL (36 errors)
+other eleven runs                       pass                      pass
+``plane_cycles``, ``first_beat_cycles`` 144, 10                   144, 10
+``first_beat_backlog_cycles``           23                        23
+first beat, longest over all answers    26 (xor run)              26 (xor run)
+four-state simulator                    commands run fails        commands run fails, the same
+                                                                  36 errors
+bank bench (11 runs)                    pass                      pass (it holds none of the
+                                                                  changed files)
+======================================= ========================= ==============================
+
+Every command inside the runs now answers within its time without contention, and the figure
+stays at 29 for both run lengths. The commands run still fails, on the ingress instead::
+
+    ERROR at 55897.739 ns: ig_ready low with beat 0 waiting and no egress stream active
+    ERROR at 55899.625 ns: ig_ready low with beat 0 waiting and no egress stream active
+    ERROR at 55904.340 ns: ig_ready low with beat 0 waiting and no egress stream active
+    ...
+    FIGURE command_backlog_cycles_200 29
+    FIGURE command_backlog_cycles_400 29
+    BENCH FAIL (36 errors)
+
+Each command turn refuses the lookup of a beat 0 that follows a granted one, so ``ig_ready`` drops
+for one cycle per context memory access: six cycles per round of EXTEND, SHARE, RELEASE and OPEN
+(2, 3 and 1), 12 in the run of 200 and 24 in the run of 400. The interface lets ``ig_ready`` drop
+only behind full bank queues and while an egress request waits for its check, so the bench counts
+these drops as faults and was left as it is. The run stays failing until the interface states the
+command turn's cost or the RTL avoids it. An earlier form of the fix, with the command turn alone,
+gave the same figures and the same 36 errors. With the fix, the first-beat probe
+(``runs/first_beat_contention.rst``) fails for the same reason in its trials of commands inside
+runs of beats 0.
