@@ -109,8 +109,64 @@ lookup port it can't be avoided: a run of beats 0 needs the context memory in ev
 request must be checked within 3 cycles, and the ingress can't tell whether a beat 0 starts a full
 pass, so either the request or a pass that follows the run must wait.
 
-The probe's figures are not rerun by any make target. The 34-cycle bound is argued and probed,
-not proved.
+The figures of that scratch probe were not kept as a target. ``make bench-first-beat`` (below)
+now repeats its seven kinds of traffic at the ports. The 34-cycle bound is argued and probed, not
+proved.
+
+The probe as a target
+~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-first-beat`` builds ``tb/sbm_first_beat_tb.sv``, a probe top around the unchanged
+bench, and runs seeds 21 to 24 side by side, 1,500 trials of each kind per seed. The probe drives
+the bench's own drivers, so every trial passes the bench's checks and model, the 34-cycle bound on
+every answer among them. Its table comes from ``scripts/first_beat_table.py``, which fails on a
+run that does not end in BENCH PASS, a missing or cut table, a kind with no answer, a first beat
+over 34 cycles or a full pass over the interface's 146 cycles. The seven kinds follow the list
+above:
+
+=============== ===================================================================================
+Kind            Traffic of one trial
+=============== ===================================================================================
+random          20 to 100 one-beat writes or XORs of beat 0 of three planes, some after 1 to 3 idle
+                cycles, with one beat in eight of a closed context
+closed_runs     20 to 150 beats of a closed context: beats 0 alone, 0 and 1 in turn, or a mix
+pass_behind     a full write pass directly behind one to four beats 0
+command_runs    rounds of EXTEND, SHARE, RELEASE and OPEN inside a run of 30 to 200 beats 0
+xor_backlog     16 to 60 XORs of beat 0 of two planes with beats 0 of a closed context mixed in
+backlog_pairs   the xor run's first-beat backlog case (50 XORs, egress 1 streaming the second
+                plane, egress 0 asking 20 to 50 cycles in) with pairs of beats 0 added
+both_ports      beats 0 and 1 in turn, of a closed context or as two-beat XOR passes, with both
+                ports asking at one edge
+=============== ===================================================================================
+
+In the first five kinds egress 0 asks once inside the traffic and egress 1 is idle, asks within 3
+cycles of it, streams from the start of the trial or sends three error requests back to back. On
+the RTL of release 1.2 (unchanged since ``05bc767``), on 2026-12-23, the target passed in 61 s::
+
+    kind                  seed 21        seed 22        seed 23        seed 24        all seeds
+    random             3380    27     3308    25     3342    26     3407    25      13437    27
+    closed_runs        3327    13     3335    14     3401    13     3447    14      13510    14
+    pass_behind        3384    17     3346    17     3391    18     3374    17      13495    18
+    command_runs       3372    12     3443    12     3383    12     3268    12      13466    12
+    xor_backlog        3471    27     3355    27     3384    25     3370    25      13580    27
+    backlog_pairs      3000    28     3000    28     3000    28     3000    28      12000    28
+    both_ports         3000    23     3000    23     3000    23     3000    23      12000    23
+    requests answered: 91488, longest first beat 28 cycles (bound 34), longest full pass 146 cycles (limit 146)
+
+The worst first beat, 28 cycles in the backlog kind on every seed, and the longest pass, 146
+cycles, are the figures given above. The number of requests is not: 91,488 here against about
+135,000, because the trials were rebuilt from the description above and ask fewer requests each.
+The target sees the ports only, so it does not repeat the figures that the scratch probe read
+inside the design (check within 3 cycles, lookup refusals, ingress checks, beat 143 of a pass,
+stay of a write), nor the 5,000 trials of each backlog kind on seeds 31 to 34. Those stay
+unrepeated.
+
+The table script was seen to fail on each bad input: the logs of the run above with the bound set
+to 27 (``FAIL: a first beat came 28 cycles after its request, the bound is 27``) and with the pass
+limit set to 145, a missing log, a log with its last row cut, and a row with no answers. With the
+fix of ``runs/command_backlog.rst`` applied, the target fails in its command kind on ``ig_ready low
+with beat 0 waiting and no egress stream active``, as the commands run does. A scratch copy that
+allows those drops gives the table above unchanged on the fixed RTL.
 
 Checks and their failures
 -------------------------
