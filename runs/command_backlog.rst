@@ -121,3 +121,49 @@ command turn's cost or the RTL avoids it. An earlier form of the fix, with the c
 gave the same figures and the same 36 errors. With the fix, the first-beat probe
 (``runs/first_beat_contention.rst``) fails for the same reason in its trials of commands inside
 runs of beats 0.
+
+Checks of the checks
+--------------------
+
+Each new check was seen to fail, on release 1.2's RTL or in a scratch copy of the bench:
+
+=============================================== ========================================= ====================================================
+Check                                           Bad input                                 Result
+=============================================== ========================================= ====================================================
+response of the case behind ingress lookups     release 1.2's RTL                         commands run fails: ``EXTEND inside a run of 200
+                                                                                          beats 0 responded 193 cycles after its acceptance,
+                                                                                          the bound behind ingress lookups is 31``
+commands accepted inside the run                release 1.2's RTL                         ``7 of the 8 commands planned inside a run of 200
+                                                                                          beats 0 were accepted after its last beat``
+commands inside the run answer OK               SHARE from an unallocated plane           ``command 1 inside a run of 200 beats 0 answered
+                                                                                          SOURCE_INVALID``
+no egress traffic near the case                 a request on egress 1 before each run     ``bench: egress traffic near a run of beats 0 with
+                                                                                          commands``
+response without contention                     EXTEND time set to 28                     workload run fails: ``EXTEND (command 1, status OK)
+                                                                                          without contention responded 29 cycles after its
+                                                                                          acceptance, the bound is 28``
+answers held to the 10-cycle first-beat check   the count taken on error answers only     workload run fails: ``no answer of the workload was
+                                                                                          held to the 10-cycle first-beat check``
+=============================================== ========================================= ====================================================
+
+Every run now prints ``answers held to the 10-cycle first-beat check: N``, the answers without
+contention (no ingress beat accepted from 34 cycles before the request, the other port idle).
+On release 1.2's RTL the workload run holds 27, the xor run 51, the ring run 13, the release run
+15, the commands run 6, the others 2 or 3, and the three random runs none, because their ingress
+is never quiet for 34 cycles. Only the workload run fails on none.
+
+Run time
+--------
+
+``make bench`` took 3.6 to 4.3 s for the twelve runs of ``c6b89b6`` and 3.8 to 4.5 s with this
+record's bench, one after the other on a loaded machine. Their processor time, the smallest of
+three repeats, was 3.60 s and 3.71 s, the commands run 0.68 s and 0.70 s. The case and the check
+after it take the commands run from 56 to 59 us of simulated time.
+
+Not run
+-------
+
+Sign-off was not run. Its gate-level runs, coverage and mutants have not seen the new case or
+monitor, and on the netlists of release 1.2 the commands run will fail as it does on the RTL. The
+bounds of a command response under traffic are not set, so the monitor times those responses and
+holds none of them; only the case holds commands under traffic, behind ingress lookups alone.
