@@ -14,28 +14,32 @@ Response monitor
 
 Every top run now times each command response, from the edge that accepts the command to the
 edge after which ``cmd_rsp_valid`` is first high (2 cycles when the response transfers at the
-third edge). A response without contention is held to the time of its kind. A command is without
-contention when no ingress beat was accepted from 34 cycles before it, and no egress request or
-answer was seen from 100 cycles before it (a held plane's decrement walk can follow the last beat
-by that much), until its response. The times come from the context table's arbitration and were
-seen exactly on an idle block. They stand once, as localparams at the top of ``tb/sbm_bench.sv``:
+third edge), and holds it to the bound of its kind and of the traffic that it met. The bounds are
+derived from the context table's and the reference unit's arbitration with the command and walk
+turns of the fix below, and the figures without contention were seen exactly on an idle block.
+They stand once, as localparams at the top of ``tb/sbm_bench.sv``:
 
-=============================================== ==========================
-Kind                                            Without contention
-=============================================== ==========================
-NOP, OPEN, undefined opcode, refusal by a check 2
+=============================================== ============ ================ =============
+Kind                                            Without      Under traffic,   Under any
+                                                contention   no walk pending  traffic
+=============================================== ============ ================ =============
+NOP, OPEN, undefined opcode, refusal by a check 2            2                2
 of a context or plane
-EXTEND refused NO_SLOTS                         3
-EXTEND done                                     29
-SHARE refused COUNT_LIMIT                       9
-SHARE done                                      25
-RELEASE done, walking n planes                  5 for n = 0,
-                                                9 + 9n otherwise
-=============================================== ==========================
+EXTEND refused NO_SLOTS                         3            3                3
+EXTEND done                                     29           39               141
+SHARE refused COUNT_LIMIT                       9            23               119
+SHARE done                                      25           70               166
+RELEASE done, no plane walked                   5            10               10
+RELEASE done, 1, 2, 3 or 4 planes walked        18, 27,      44, 68,          140, 164,
+                                                36, 45       92, 116          188, 212
+=============================================== ============ ================ =============
 
-A RELEASE walks each plane of the context that is allocated and not held by an egress port. The
-bounds under traffic are not set yet, so a response under traffic is timed but not held. Every run
-prints, per kind, how many responses it timed and how many it held, with the longest of each.
+A RELEASE walks each plane of the context that is allocated and not held by an egress port. A
+command is without contention when no ingress beat was accepted and no egress request or answer
+was seen from 34 cycles before it until its response, and no walk is pending. A walk is pending
+for 155 cycles after the hold of a released plane ends, which is the longest a deferred decrement
+walk takes under any traffic with the fix. Every run prints, per kind and column, how many
+responses it held and the longest of them.
 
 The case
 --------
@@ -57,23 +61,30 @@ whether it grows with the run::
 Release 1.2's RTL
 -----------------
 
-``make bench-commands`` with the RTL of release 1.2 (unchanged since ``05bc767``), run on
-2026-12-23, fails. The first EXTEND of each run waits for the run to end, and the other commands
-are accepted after it::
+``make bench`` with the RTL of release 1.2 (unchanged since ``05bc767``), run on 2026-12-23, fails
+two runs. In the commands run the first EXTEND of each run of beats 0 waits for the run to end,
+and the other commands are accepted after it::
 
+    ERROR at 56054.277 ns: EXTEND (command 946, status OK) under traffic responded 193 cycles after its acceptance, the bound is 39
     ERROR at 56202.328 ns: EXTEND inside a run of 200 beats 0 responded 193 cycles after its acceptance, the bound behind ingress lookups is 31
     ERROR at 56202.328 ns: 7 of the 8 commands planned inside a run of 200 beats 0 were accepted after its last beat, the last 153 cycles after
     FIGURE command_backlog_cycles_200 193
+    ERROR at 56624.792 ns: EXTEND (command 954, status OK) under traffic responded 393 cycles after its acceptance, the bound is 39
     ERROR at 56944.469 ns: EXTEND inside a run of 400 beats 0 responded 393 cycles after its acceptance, the bound behind ingress lookups is 31
     ERROR at 56944.469 ns: 15 of the 16 commands planned inside a run of 400 beats 0 were accepted after its last beat, the last 335 cycles after
     FIGURE command_backlog_cycles_400 393
     FIGURE command_backlog_cycles 393
-    BENCH FAIL (4 errors)
+    BENCH FAIL (6 errors)
 
-The response grows with the run. The four-state simulator gives the same errors. The other eleven
-runs pass, and every response without contention meets its time exactly (29 for EXTEND, 25 for
-SHARE, 45 for a RELEASE of four planes, 9 for COUNT_LIMIT, 3 for NO_SLOTS, 2 for the rest). The
-case stays in the commands run as a listed miss until the RTL is fixed.
+The response grows with the run. The release run fails on the RELEASE of its flood case (100 beats
+0 of a closed context), which waits for the flood to end::
+
+    ERROR at 38904.879 ns: RELEASE (command 580, status OK) under traffic responded 68 cycles after its acceptance, the bound is 44
+    BENCH FAIL (1 errors)
+
+The four-state simulator gives the same errors. The other ten runs pass, and every response
+without contention meets its time exactly. Both failures stay in the bench as listed misses until
+the RTL is fixed.
 
 With the fix
 ------------
@@ -90,19 +101,25 @@ Figure                                  Release 1.2's RTL         With the fix
 ``command_backlog_cycles_200``          193                       29
 ``command_backlog_cycles_400``          393                       29
 run of 200 and 400 beats 0, accepted in 200 and 400 cycles        212 and 424 cycles
-commands run                            BENCH FAIL (4 errors)     BENCH FAIL (36 errors)
-other eleven runs                       pass                      pass
+commands run                            BENCH FAIL (6 errors)     BENCH FAIL (36 errors)
+release run                             BENCH FAIL (1 error)      pass
+other ten runs                          pass                      pass
 ``plane_cycles``, ``first_beat_cycles`` 144, 10                   144, 10
 ``first_beat_backlog_cycles``           23                        23
 first beat, longest over all answers    26 (xor run)              26 (xor run)
-four-state simulator                    commands run fails        commands run fails, the same
-                                                                  36 errors
+longest response under traffic, all     EXTEND 393, SHARE 28,     EXTEND 30, SHARE 28,
+runs, no walk pending                   RELEASE 68                RELEASE 51
+longest response behind a held plane's  EXTEND 40, SHARE 33,      EXTEND 40, SHARE 30,
+walk, all runs                          RELEASE 49                RELEASE 48
+four-state simulator                    commands and release runs commands run fails, the same
+                                        fail, the same errors     36 errors
 bank bench (11 runs)                    pass                      pass (it holds none of the
                                                                   changed files)
 ======================================= ========================= ==============================
 
-Every command inside the runs now answers within its time without contention, and the figure
-stays at 29 for both run lengths. The commands run still fails, on the ingress instead::
+Every command inside the runs now answers within its time without contention, the figure stays
+at 29 for both run lengths, and every response of the twelve runs meets its bound. The commands
+run still fails, on the ingress instead::
 
     ERROR at 55897.739 ns: ig_ready low with beat 0 waiting and no egress stream active
     ERROR at 55899.625 ns: ig_ready low with beat 0 waiting and no egress stream active
@@ -118,7 +135,7 @@ for one cycle per context memory access: six cycles per round of EXTEND, SHARE, 
 only behind full bank queues and while an egress request waits for its check, so the bench counts
 these drops as faults and was left as it is. The run stays failing until the interface states the
 command turn's cost or the RTL avoids it. An earlier form of the fix, with the command turn alone,
-gave the same figures and the same 36 errors. With the fix, the first-beat probe
+gave the same case figures and the same 36 errors. With the fix, the first-beat probe
 (``runs/first_beat_contention.rst``) fails for the same reason in its trials of commands inside
 runs of beats 0.
 
@@ -139,6 +156,9 @@ commands inside the run answer OK               SHARE from an unallocated plane 
                                                                                           SOURCE_INVALID``
 no egress traffic near the case                 a request on egress 1 before each run     ``bench: egress traffic near a run of beats 0 with
                                                                                           commands``
+response under traffic                          release 1.2's RTL                         release run fails: ``RELEASE (command 580, status
+                                                                                          OK) under traffic responded 68 cycles after its
+                                                                                          acceptance, the bound is 44``
 response without contention                     EXTEND time set to 28                     workload run fails: ``EXTEND (command 1, status OK)
                                                                                           without contention responded 29 cycles after its
                                                                                           acceptance, the bound is 28``
@@ -155,15 +175,18 @@ is never quiet for 34 cycles. Only the workload run fails on none.
 Run time
 --------
 
-``make bench`` took 3.6 to 4.3 s for the twelve runs of ``c6b89b6`` and 3.8 to 4.5 s with this
-record's bench, one after the other on a loaded machine. Their processor time, the smallest of
-three repeats, was 3.60 s and 3.71 s, the commands run 0.68 s and 0.70 s. The case and the check
-after it take the commands run from 56 to 59 us of simulated time.
+The twelve runs of ``c6b89b6`` and of this record's bench were run in turn on the same machine.
+The processor time of each run, the smallest of six repeats, adds up to 3.31 s before and 3.43 s
+after (commands run 0.64 and 0.71 s, release run 0.50 and 0.54 s). ``make bench`` took 3.6 to
+5.2 s before and 3.8 to 5.5 s after, as the machine's load changed. The case and the check after
+it take the commands run from 56 to 59 us of simulated time.
 
 Not run
 -------
 
 Sign-off was not run. Its gate-level runs, coverage and mutants have not seen the new case or
-monitor, and on the netlists of release 1.2 the commands run will fail as it does on the RTL. The
-bounds of a command response under traffic are not set, so the monitor times those responses and
-holds none of them; only the case holds commands under traffic, behind ingress lookups alone.
+monitor, and on the netlists of release 1.2 the commands and release runs will fail as they do on
+the RTL. The bounds under traffic are derived for the fix, not proved in the RTL, and the bench
+takes a walk as pending after the end of every hold of a released plane, the last holder's or
+not, so it applies the loosest column more often than needed. Only the case holds commands behind
+ingress lookups alone to the tighter bound of one cycle per memory access.

@@ -119,7 +119,9 @@ The probe as a target
 ``make bench-first-beat`` builds ``tb/sbm_first_beat_tb.sv``, a probe top around the unchanged
 bench, and runs seeds 21 to 24 side by side, 1,500 trials of each kind per seed. The probe drives
 the bench's own drivers, so every trial passes the bench's checks and model, the 34-cycle bound on
-every answer among them. Its table comes from ``scripts/first_beat_table.py``, which fails on a
+every answer among them. The bounds of command responses are the one exception: commands only
+shape the lookups here, so the probe counts the responses over their bounds and the commands run
+holds them. Its table comes from ``scripts/first_beat_table.py``, which fails on a
 run that does not end in BENCH PASS, a missing or cut table, a kind with no answer, a first beat
 over 34 cycles or a full pass over the interface's 146 cycles. The seven kinds follow the list
 above:
@@ -141,7 +143,8 @@ both_ports      beats 0 and 1 in turn, of a closed context or as two-beat XOR pa
 
 In the first five kinds egress 0 asks once inside the traffic and egress 1 is idle, asks within 3
 cycles of it, streams from the start of the trial or sends three error requests back to back. On
-the RTL of release 1.2 (unchanged since ``05bc767``), on 2026-12-23, the target passed in 61 s::
+the RTL of release 1.2 (unchanged since ``05bc767``), on 2026-12-23, the target passed in 61 to 83
+s, with 1,408 to 1,426 command responses per seed over their bounds (``runs/command_backlog.rst``)::
 
     kind                  seed 21        seed 22        seed 23        seed 24        all seeds
     random             3380    27     3308    25     3342    26     3407    25      13437    27
@@ -166,7 +169,10 @@ to 27 (``FAIL: a first beat came 28 cycles after its request, the bound is 27``)
 limit set to 145, a missing log, a log with its last row cut, and a row with no answers. With the
 fix of ``runs/command_backlog.rst`` applied, the target fails in its command kind on ``ig_ready low
 with beat 0 waiting and no egress stream active``, as the commands run does. A scratch copy that
-allows those drops gives the table above unchanged on the fixed RTL.
+allows those drops gives the table above unchanged on the fixed RTL, with no command response over
+its bound. The longest pass stays at 146 cycles there too. No kind of this target starts a full
+pass while a command waits for the context SRAM, so a pass that loses cycles to a command's turn
+is not tried.
 
 Checks and their failures
 -------------------------

@@ -181,6 +181,10 @@ module sbm_first_beat_tb;
     while (top.test_bench == null) #1;
     while (top.test_bench.ready_seen != 4'hF) @(posedge top.ports.clk);
 
+    // Commands here only shape the lookups. The commands run holds their responses, and the probe
+    // counts those over their bounds.
+    top.test_bench.hold_command_bounds = 1'b0;
+
     top.test_bench.open_context(0);
     for (int p = 0; p < PLANES; p++) begin
       top.test_bench.extend_plane(0, p, 0);
