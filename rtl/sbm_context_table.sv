@@ -88,17 +88,22 @@ module sbm_context_table
   // Port priority
   // The ingress goes first, so that a pass never waits, but an egress port that it has held back
   // goes ahead of it until granted. The ingress can ask in every cycle (a run of beats 0), and a
-  // request must still be checked within 3 cycles. An egress port asks once per request, so the
-  // ingress waits two cycles at most, and only at a beat 0 within two cycles of another.
+  // request must still be checked within 3 cycles. An egress port asks once per request.
+  // The command unit takes the port when no lookup is valid, and also ahead of the ingress in a
+  // cycle that follows a lookup grant while no egress port asks (command turn). A run of beats 0
+  // thus leaves a waiting command a cycle in every gap between egress lookups. The ingress waits
+  // three cycles at most: two egress ports it held back, then a command turn.
   logic [2:1] held_back;
   logic [2:1] overdue;
+  logic       command_turn;
 
   assign overdue = lookup_valid[2:1] & held_back;
-  assign lookup_grant[0] = core_ready & lookup_valid[0] & ~|overdue;
+  assign command_turn = mem_request & |lookup_done & ~|lookup_valid[2:1];
+  assign lookup_grant[0] = core_ready & lookup_valid[0] & ~|overdue & ~command_turn;
   assign lookup_grant[1] = core_ready & lookup_valid[1] & (overdue[1] | ~(lookup_valid[0] | overdue[2]));
   assign lookup_grant[2] = core_ready & lookup_valid[2] & ~lookup_grant[1] & (overdue[2] | ~lookup_valid[0]);
   assign any_grant = |lookup_grant;
-  assign mem_grant = core_ready & mem_request & ~|lookup_valid;
+  assign mem_grant = core_ready & mem_request & (~|lookup_valid | command_turn);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

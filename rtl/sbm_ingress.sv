@@ -356,15 +356,16 @@ module sbm_ingress
   end
 
 `ifndef SYNTHESIS
-  // The egress ports ask once per request, so a lookup waits two cycles at most
+  // The egress ports ask once per request and a command takes one cycle after them, so a lookup
+  // waits three cycles at most
   logic [1:0] lookup_refused;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       lookup_refused <= '0;
     end else begin
-      assert (!(lookup_valid && !lookup_grant && lookup_refused == 2'd2))
-        else $error("ingress lookup refused three cycles in a row");
+      assert (!(lookup_valid && !lookup_grant && lookup_refused == 2'd3))
+        else $error("ingress lookup refused four cycles in a row");
       lookup_refused <= (lookup_valid && !lookup_grant) ? lookup_refused + 2'd1 : 2'd0;
     end
   end

@@ -117,11 +117,17 @@ module sbm_reference_unit
     end
   end
 
-  // Streams first, in port order
+  // Streams first, in port order, but a walk read goes ahead of the ingress in a cycle that
+  // follows an ingress link read (walk turn), so that stored beats 0 in every cycle leave the walk
+  // every other cycle. The egress streams read a link once every 16 beats and keep their place.
+  logic walk_turn;
+
+  assign walk_turn = active & ~op_alloc & link_done[0];
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < 3; i++) begin
-        stream_request[p][i] = link_valid[i] & (link_slot[i][0] == p[0]);
+        stream_request[p][i] = link_valid[i] & (link_slot[i][0] == p[0]) & ~(i == 0 && walk_turn);
       end
       stream_grant[p][0] = stream_request[p][0];
       stream_grant[p][1] = stream_request[p][1] & ~stream_request[p][0];
