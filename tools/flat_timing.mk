@@ -1,7 +1,7 @@
 # How the hand-off parasitics and the flat timing run the layout tool (laypnr)
 
-# Parasitics of one level's filled layout at one corner: $(call spef_stage,LEVEL,CORNER,BUILD_DIR)
-spef_stage = LEVEL=$(1) CORNER=$(2) BUILD_DIR=$(3) THREADS=$(THREADS) \
+# Parasitics of one level's final layout at one corner: $(call spef_stage,LEVEL,CORNER,BUILD_DIR,STAGE)
+spef_stage = LEVEL=$(1) CORNER=$(2) BUILD_DIR=$(3) STAGE=$(4) THREADS=$(THREADS) \
   laypnr -threads $(THREADS) -exit -no_splash -log $(3)/logs/spef_$(2).log flow/spef.tcl > /dev/null
 
 # Flat timing at one corner and mode:
