@@ -14,7 +14,7 @@ TOP := $(BUILD)/sbm_top
   test-checks ci-bank floorplan-top macros-top pins-top power-top scan-swap-top gplace-top spares-top \
   scan-stitch-top place-top cts-top cts-repair-top groute-top route-top fill-top eco-top gds-top picture-top \
   picture-routed-top picture-registers-top check-place-top check-floorplan-top early-top bumps-top \
-  check-bumps-top grid-top test-checks-top ci-top test-eco
+  check-bumps-top grid-top test-checks-top ci-top test-eco test-eco-patch
 
 # Content keys: a stage is redone when the content of its inputs, the command that runs it, or
 # the key of the stage before it changes. Each stage leaves a stamp named by its key.
@@ -122,14 +122,90 @@ $(eval $(call layout_rule,sbm_top,12_detail_route,11_global_route,$(TOP_SETTINGS
 $(eval $(call layout_rule,sbm_top,13_fill,12_detail_route,$(TOP_SETTINGS)))
 $(eval $(call layout_rule,sbm_top,14_eco,13_fill,$(TOP_SETTINGS)))
 
+# Release 1.3 ships its RTL fix as a patch of the base layout, the layout of release 1.3's base
+# commit, which the flow rebuilds from that commit's own files with its own build (BASE_COMMIT).
+# The patch: the base's netlist against the netlist of the current RTL, the changed functions built
+# from new cells at their loads (ECO_CELLS=new) or from the spares alone (ECO_CELLS=spares), the
+# patched netlist proved against the synthesized one before anything is routed, then routing of the
+# touched nets and the setup repair. The bank ships its base layout, which the current files rebuild.
+BASE_COMMIT := 2cfc6da1b294ee1305c37f8903951bfc390a8230
+BASE := $(BUILD)/base
+ECO := $(TOP)/eco
+ECO_CELLS ?= new
+sbm_bank_final := 14_eco
+sbm_top_final := 15_3_timing
+
+$(BASE)/stamps/source.$(BASE_COMMIT):
+	rm -rf $(BASE)/src $(BASE)/stamps && mkdir -p $(BASE)/src $(BASE)/stamps $(BASE)/build
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
+	ln -sfn $(abspath $(BASE)/build) $(BASE)/src/build
+	touch $@
+
+$(BASE)/stamps/layout.$(BASE_COMMIT).$(THREADS): $(BASE)/stamps/source.$(BASE_COMMIT)
+	rm -f $(BASE)/stamps/layout.*
+	$(MAKE) --no-print-directory -C $(BASE)/src THREADS=$(THREADS) gds-top > $(BASE)/layout.log 2>&1 || \
+	  { tail -20 $(BASE)/layout.log; echo "the base layout of $(BASE_COMMIT) failed (see $(BASE)/layout.log)"; exit 1; }
+	touch $@
+
+sbm_top_base_key := $(call key,flow/kit.tcl,base $(BASE_COMMIT) $(THREADS))
+$(TOP)/stamps/base.$(sbm_top_base_key): $(BASE)/stamps/layout.$(BASE_COMMIT).$(THREADS)
+	rm -f $(TOP)/stamps/base.* && mkdir -p $(TOP)/stamps $(TOP)/base
+	cp $(BASE)/build/sbm_top/14_eco.odb $(TOP)/base.odb
+	cp $(BASE)/build/sbm_top/final/sbm_top.def $(TOP)/base/sbm_top.def
+	touch $@
+
+# The patch's inputs: the base's netlist and the place of every cell. The bank's layout must be the
+# base's.
+sbm_top_eco_inputs_key := $(call key,flow/15_eco_inputs.tcl $(LAYOUT_INPUTS) $(TOP_SETTINGS),$(value layout_stage) \
+  $(THREADS) $(sbm_top_base_key) $(sbm_bank_views_key) $(sbm_bank_gds_key))
+$(TOP)/stamps/eco_inputs.$(sbm_top_eco_inputs_key): $(TOP)/stamps/base.$(sbm_top_base_key) $(call stamp,sbm_bank,views) \
+  $(BANK)/stamps/gds.$(sbm_bank_gds_key)
+	rm -f $(TOP)/stamps/eco_inputs.* && mkdir -p $(TOP)/logs $(TOP)/reports $(ECO)
+	@cmp -s $(BASE)/build/sbm_bank/final/sbm_bank.def $(BANK)/final/sbm_bank.def || \
+	  { echo "the bank's layout differs from the base's ($(BANK)/final/sbm_bank.def)"; exit 1; }
+	$(call layout_stage,sbm_top,flow/15_eco_inputs.tcl,$(TOP),$(TOP)/synth/sbm_top.v)
+	touch $@
+
+sbm_top_eco_patch_key := $(call key,scripts/eco_patch.py tools/eco_check.sh tools/remove_ports.py,$(value eco_patch) \
+  $(ECO_CELLS) $(THREADS) $(sbm_top_eco_inputs_key) $(sbm_top_synth_key))
+$(TOP)/stamps/eco_patch.$(sbm_top_eco_patch_key): $(TOP)/stamps/eco_inputs.$(sbm_top_eco_inputs_key) $(call stamp,sbm_top,synth)
+	rm -f $(TOP)/stamps/eco_patch.* $(ECO)/patch.tcl $(ECO)/counterexamples.json
+	$(call eco_patch,$(ECO)/base.v,$(TOP)/synth/sbm_top.v,$(ECO)/places.txt,$(BANK)/views/sbm_bank_SS.lib,$(ECO),$(ECO_CELLS)) || \
+	  { tail -5 $(ECO)/patch.log; exit 1; }
+	@grep -E "^(endpoints whose|round|attempt|patch:)" $(ECO)/patch.log
+	touch $@
+
+$(eval $(call layout_rule,sbm_top,15_1_patch,eco_patch,$(TOP_SETTINGS)))
+
+# The netlist that the patched layout writes, proved against the synthesized one before routing
+sbm_top_eco_check_key := $(call key,tools/eco_check.sh tools/remove_ports.py,$(value eco_check) $(sbm_top_15_1_patch_key))
+$(TOP)/stamps/eco_check.$(sbm_top_eco_check_key): $(call stamp,sbm_top,15_1_patch)
+	rm -f $(TOP)/stamps/eco_check.*
+	$(call eco_check,$(TOP)/synth/sbm_top.v,$(ECO)/patched.v,$(BANK)/views/sbm_bank_SS.lib,$(ECO)/patched_check)
+	touch $@
+
+$(eval $(call layout_rule,sbm_top,15_2_route,eco_check,$(TOP_SETTINGS)))
+$(eval $(call layout_rule,sbm_top,15_3_timing,15_2_route,$(TOP_SETTINGS)))
+
+# The check of the patch must fail on a patch with one input moved to another net
+ECO_PATCH_TEST := $(BUILD)/eco_patch_test/sbm_top
+test-eco-patch: $(call stamp,sbm_top,15_1_patch)
+	@rm -rf $(ECO_PATCH_TEST) && mkdir -p $(ECO_PATCH_TEST)/logs $(ECO_PATCH_TEST)/reports $(ECO_PATCH_TEST)/eco
+	@cp $(TOP)/base.odb $(ECO_PATCH_TEST)/ && sed -f tests/cases/eco_patch_wrong_input.sed $(ECO)/patch.tcl > $(ECO_PATCH_TEST)/eco/patch.tcl
+	@cmp -s $(ECO)/patch.tcl $(ECO_PATCH_TEST)/eco/patch.tcl && { echo "eco_patch_wrong_input: the case changed nothing"; exit 1; } || true
+	@$(call layout_stage,sbm_top,flow/15_1_patch.tcl,$(ECO_PATCH_TEST),$(TOP)/synth/sbm_top.v)
+	@if $(call eco_check,$(TOP)/synth/sbm_top.v,$(ECO_PATCH_TEST)/eco/patched.v,$(BANK)/views/sbm_bank_SS.lib,$(ECO_PATCH_TEST)/check); then \
+	  echo "eco_patch_wrong_input: the check passed a wrong patch"; exit 1; fi
+	@echo "eco_patch_wrong_input: failed as it should"
+
 # GDS of the top after the ECO stage, with the bank's own GDS in place of its abstract. The top's
 # SRAMs and the bank's have no layout in the kit and stay empty boxes.
 TOP_EMPTY := fakeregfile_128x64 fakeram_32x46 fakeram_256x128
 stream_top_gds = klayout -zz -r scripts/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(2) -rd layers=$(kit_layers) \
   -rd lefs='$(call kit_lefs,$(TOP_EMPTY)) $(abspath $(3))' -rd cell_gds='$(kit_cell_gds) $(4)' -rd empty='$(TOP_EMPTY)'
 
-sbm_top_gds_key := $(call key,scripts/def_to_gds.py flow/kit.tcl,$(value stream_top_gds) $(sbm_top_14_eco_key) $(sbm_bank_gds_key))
-$(TOP)/stamps/gds.$(sbm_top_gds_key): $(call stamp,sbm_top,14_eco) $(BANK)/stamps/gds.$(sbm_bank_gds_key)
+sbm_top_gds_key := $(call key,scripts/def_to_gds.py flow/kit.tcl,$(value stream_top_gds) $(sbm_top_$(sbm_top_final)_key) $(sbm_bank_gds_key))
+$(TOP)/stamps/gds.$(sbm_top_gds_key): $(call stamp,sbm_top,$(sbm_top_final)) $(BANK)/stamps/gds.$(sbm_bank_gds_key)
 	rm -f $(TOP)/stamps/gds.* $(TOP)/final/sbm_top.gds
 	$(call stream_top_gds,$(TOP)/final/sbm_top.def,$(TOP)/final/sbm_top.gds,$(BANK)/views/sbm_bank.lef,$(BANK)/final/sbm_bank.gds) \
 	  > $(TOP)/logs/gds.log 2>&1
@@ -169,8 +245,9 @@ cts-repair-top: $(call stamp,sbm_top,10_post_cts_repair)
 groute-top: $(call stamp,sbm_top,11_global_route)
 route-top: $(call stamp,sbm_top,12_detail_route)
 fill-top: $(call stamp,sbm_top,13_fill)
-eco-top: $(call stamp,sbm_top,14_eco)
-	@cat $(TOP)/reports/14_eco.rpt
+eco-top: $(call stamp,sbm_top,$(sbm_top_final))
+	@grep -E "^(endpoints whose|round|attempt|patch:)" $(ECO)/patch.log
+	@cat $(TOP)/reports/15_3_timing.rpt
 gds-top: $(TOP)/stamps/gds.$(sbm_top_gds_key)
 
 # Layout picture of the placed bank

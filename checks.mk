@@ -100,7 +100,7 @@ FIGURES_NAME ?= figures
 # $(call figures,LEVEL)
 define figures
 	@mkdir -p $(OWN)/$(FIGURES_NAME)
-	@database=$$(ls -t $(BUILD)/$(1)/*.odb 2>/dev/null | head -n 1); \
+	@database=$$(ls $(BUILD)/$(1)/$($(1)_final).odb 2>/dev/null || ls -t $(BUILD)/$(1)/*.odb 2>/dev/null | head -n 1); \
 	  [ -n "$$database" ] || { echo "LAYOUT FIGURES $(1): FAIL, no database"; exit 1; }; \
 	  report=$(OWN)/$(FIGURES_NAME)/$(1).rpt; log=$(OWN)/$(FIGURES_NAME)/$(1).log; rm -f $$report; \
 	  $(call layout_figures_run,$$database,$$report,$$log,$(FIGURES_CASE)); status=$$?; \
@@ -147,8 +147,9 @@ power-classes-top:
 
 # Clock table of a level at the slow and the fast corner, a session each, from its newest database
 # with a clock tree. The top adds the bank's own insertion delay to the arrival at each bank.
-CLOCK_STAGES := 9_clock_tree 10_post_cts_repair 11_global_route 12_detail_route 13_fill 14_eco
-clock_stage = $$(ls -t $(foreach stage,$(CLOCK_STAGES),$(BUILD)/$(1)/$(stage).odb) 2>/dev/null | head -n 1 | xargs -r basename -s .odb)
+CLOCK_STAGES := 9_clock_tree 10_post_cts_repair 11_global_route 12_detail_route 13_fill 14_eco 15_1_patch 15_2_route \
+  15_3_timing
+clock_stage = $$({ ls $(BUILD)/$(1)/$($(1)_final).odb 2>/dev/null || ls -t $(foreach stage,$(CLOCK_STAGES),$(BUILD)/$(1)/$(stage).odb) 2>/dev/null; } | head -n 1 | xargs -r basename -s .odb)
 CLOCK_NAME ?= clock_table
 
 # $(call clock_table,LEVEL[,BANK_ROWS,CASE])

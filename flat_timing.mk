@@ -9,10 +9,10 @@ FLAT := $(BUILD)/flat_timing
 SPEF_CORNERS := SS TT FF
 
 define spef_rule
-$(1)_spef_key := $$(call key,flow/spef.tcl flow/kit.tcl $(2),$$(value spef_stage) $(SPEF_CORNERS) $(THREADS) $$($(1)_14_eco_key))
-$(BUILD)/$(1)/stamps/spef.$$($(1)_spef_key): $(BUILD)/$(1)/stamps/14_eco.$$($(1)_14_eco_key)
+$(1)_spef_key := $$(call key,flow/spef.tcl flow/kit.tcl $(2),$$(value spef_stage) $(SPEF_CORNERS) $(THREADS) $($(1)_final) $$($(1)_$($(1)_final)_key))
+$(BUILD)/$(1)/stamps/spef.$$($(1)_spef_key): $(BUILD)/$(1)/stamps/$($(1)_final).$$($(1)_$($(1)_final)_key)
 	rm -f $(BUILD)/$(1)/stamps/spef.* $(BUILD)/$(1)/final/$(1)_*.spef
-	$$(foreach corner,$(SPEF_CORNERS),$$(call spef_stage,$(1),$$(corner),$(BUILD)/$(1)) &&) true
+	$$(foreach corner,$(SPEF_CORNERS),$$(call spef_stage,$(1),$$(corner),$(BUILD)/$(1),$($(1)_final)) &&) true
 	touch $$@
 endef
 

@@ -2,18 +2,18 @@
 include tools/handoff.mk
 HANDOFF := $(BUILD)/handoff
 
-# The stage that writes each level's final folder. Views, constraints and copies follow it.
-FINAL_STAGE ?= 14_eco
+# The stage that writes each level's final folder ($(LEVEL)_final in the Makefile). Views,
+# constraints and copies follow it.
 HANDOFF_MODES := func shift
 
 .PHONY: views-top handoff check-handoff test-handoff
 
 # Top views, a session a corner, with the banks timed by their own views
 sbm_top_views_key := $(call key,flow/views.tcl $(LAYOUT_INPUTS) $(TOP_SETTINGS),$(value view_stage) \
-  $(VIEW_CORNERS) $(THREADS) $(FINAL_STAGE) $(sbm_top_$(FINAL_STAGE)_key) $(sbm_bank_views_key))
-$(call stamp,sbm_top,views): $(call stamp,sbm_top,$(FINAL_STAGE)) $(call stamp,sbm_bank,views)
+  $(VIEW_CORNERS) $(THREADS) $(sbm_top_final) $(sbm_top_$(sbm_top_final)_key) $(sbm_bank_views_key))
+$(call stamp,sbm_top,views): $(call stamp,sbm_top,$(sbm_top_final)) $(call stamp,sbm_bank,views)
 	rm -rf $(TOP)/views $(TOP)/stamps/views.*
-	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,sbm_top,$(FINAL_STAGE),$(corner),$(TOP)) &&) true
+	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,sbm_top,$(sbm_top_final),$(corner),$(TOP)) &&) true
 	touch $@
 
 views-top: $(call stamp,sbm_top,views)
@@ -22,7 +22,7 @@ views-top: $(call stamp,sbm_top,views)
 # $(call handoff_sdc,LEVEL,MODE)
 handoff_sdc = $(foreach corner,SS FF,$(call handoff_resolve,$(1),$(2),$(corner),$(HANDOFF),$(HANDOFF)/resolved/$(1)_$(2)_$(corner),$(HANDOFF)/logs/$(1)_$(2)_$(corner).log) &&) \
   python3 scripts/handoff_sdc.py --level $(1) --mode $(2) --constraints constraints/$(1).sdc \
-    --layout '$(BUILD)/$(1)/final, stage $(FINAL_STAGE), content key $($(1)_$(FINAL_STAGE)_key)' \
+    --layout '$(BUILD)/$(1)/final, stage $($(1)_final), content key $($(1)_$($(1)_final)_key)' \
     --slow $(HANDOFF)/resolved/$(1)_$(2)_SS --fast $(HANDOFF)/resolved/$(1)_$(2)_FF --out $(HANDOFF)/$(1)/$(1)_$(2).sdc
 
 # One level's hand-off folder: GDS, abstract, timing views, netlist, parasitics and one SDC a mode.
@@ -31,11 +31,11 @@ handoff_stamp = $(HANDOFF)/stamps/$(1).$($(1)_handoff_key)
 define handoff_rule
 $(1)_handoff_key := $$(call key,flow/handoff_open.tcl flow/handoff_sdc.tcl scripts/handoff_sdc.py tools/layout_hooks.tcl \
   flow/kit.tcl flow/$(1).tcl constraints/$(1).sdc,$$(value handoff_resolve) $$(value handoff_sdc) $(HANDOFF_MODES) \
-  $(VIEW_CORNERS) $(SPEF_CORNERS) $(THREADS) $(FINAL_STAGE) $$($(1)_$(FINAL_STAGE)_key) $$($(1)_gds_key) $$($(1)_views_key) \
+  $(VIEW_CORNERS) $(SPEF_CORNERS) $(THREADS) $($(1)_final) $$($(1)_$($(1)_final)_key) $$($(1)_gds_key) $$($(1)_views_key) \
   $$($(1)_spef_key) $(3))
-$(HANDOFF)/stamps/$(1).$$($(1)_handoff_key): $(call stamp,$(1),$(FINAL_STAGE)) $(call stamp,$(1),gds) \
+$(HANDOFF)/stamps/$(1).$$($(1)_handoff_key): $(call stamp,$(1),$($(1)_final)) $(call stamp,$(1),gds) \
   $(call stamp,$(1),views) $(call stamp,$(1),spef) $(3)
-	@if [ "$(2)" != "$(FINAL_STAGE)" ]; then echo "handoff: the $(1) views come from $(2), not from $(FINAL_STAGE)"; exit 1; fi
+	@if [ "$(2)" != "$($(1)_final)" ]; then echo "handoff: the $(1) views come from $(2), not from $($(1)_final)"; exit 1; fi
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/resolved/$(1)_* $(HANDOFF)/stamps/$(1).*
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/resolved $(HANDOFF)/logs $(HANDOFF)/stamps
 	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/views/$(1).lef \
@@ -46,7 +46,7 @@ $(HANDOFF)/stamps/$(1).$$($(1)_handoff_key): $(call stamp,$(1),$(FINAL_STAGE)) $
 endef
 
 $(eval $(call handoff_rule,sbm_bank,$(BANK_VIEW_STAGE)))
-$(eval $(call handoff_rule,sbm_top,$(FINAL_STAGE),$(call handoff_stamp,sbm_bank)))
+$(eval $(call handoff_rule,sbm_top,$(sbm_top_final),$(call handoff_stamp,sbm_bank)))
 
 handoff: $(call handoff_stamp,sbm_bank) $(call handoff_stamp,sbm_top)
 

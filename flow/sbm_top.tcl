@@ -221,3 +221,8 @@ foreach flavour {L R} {
     lappend fill(cells) ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# Late fixes (flow/15_*.tcl). Cells that the patch adds stand at their loads in LVT; the setup repair
+# after the patch swaps threshold voltages and adds buffers, and moves no cell of the base.
+set eco(add_cells) 1
+set eco(setup_margin) 3

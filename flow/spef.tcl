@@ -7,7 +7,7 @@ source flow/kit.tcl
 source flow/$level.tcl
 set_thread_count $::env(THREADS)
 
-read_db $build_dir/14_eco.odb
+read_db $build_dir/$::env(STAGE).odb
 
 # The kit's rules hold a single model, so every corner gets the same wires. The file is still
 # written per corner, because the level above and sign-off ask for it by corner.
