@@ -12,7 +12,7 @@ threads=${THREADS:-4}
 rm -rf "$work" && mkdir -p "$work/in" || exit 5
 python3 tools/remove_ports.py "$golden" "$work/in/golden.v" scan_out ring_scan_out || exit 5
 python3 tools/remove_ports.py "$CANDIDATE" "$work/in/candidate.v" scan_out ring_scan_out || exit 5
-libraries=$(printf "'%s', " "$@")
+libraries=$(for library in "$@"; do printf "'%s', " "$(realpath "$library")"; done)
 {
   echo "input_paths: ['in/golden.v', 'in/candidate.v']"
   echo "verilog_design1_top: 'sbm_top'"
