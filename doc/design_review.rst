@@ -298,7 +298,9 @@ ingress rules in one case (5.6). The layouts of the fixed RTL then showed a faul
        must wait, and the request's check is the interface's ordering rule. The interface states
        the case, and passes presented as usual keep 144 cycles.
      - ``+test=workload`` (144 cycles); a probe of 6,000 passes behind beats 0
-     - stated in the interface; passes behind runs of beats 0 took up to 146 cycles
+     - stated in the interface, which allows 148 cycles once a command's turns are counted;
+       passes behind runs of beats 0 took up to 146 cycles (``make bench-first-beat`` on
+       ``26796b0``)
    * - 5.7
      - Repair hangs functional loads of a chain's last flip-flop on its scan-out driver, and the
        chain ordering on the tree moves that driver to a new last flip-flop, so the loads get

@@ -91,9 +91,9 @@ With the fix
 
 The fix lets the command unit take the context SRAM in a cycle that follows a lookup grant while
 no egress port asks (command turn), and lets a walk read go ahead of the ingress's link read in
-the cycle that follows one (walk turn). It is not in this branch. It was applied to a working copy
-of this record's RTL on 2026-12-23 and all twelve runs were repeated with ``make bench``, with the
-four-state simulator (``make bench-four-state``) and with ``make bench-bank``:
+the cycle that follows one (walk turn). It was first applied to a working copy of this record's RTL
+on 2026-12-23, and all twelve runs were repeated with ``make bench``, with the four-state
+simulator (``make bench-four-state``) and with ``make bench-bank``. It is now in ``26796b0``:
 
 ======================================= ========================= ==============================
 Figure                                  Release 1.2's RTL         With the fix
@@ -134,10 +134,105 @@ for one cycle per context memory access: six cycles per round of EXTEND, SHARE, 
 (2, 3 and 1), 12 in the run of 200 and 24 in the run of 400. The interface lets ``ig_ready`` drop
 only behind full bank queues and while an egress request waits for its check, so the bench counts
 these drops as faults and was left as it is. The run stays failing until the interface states the
-command turn's cost or the RTL avoids it. An earlier form of the fix, with the command turn alone,
+command turn's cost or the RTL avoids it. The interface now states it, and the next section brings
+the check in line. An earlier form of the fix, with the command turn alone,
 gave the same case figures and the same 36 errors. With the fix, the first-beat probe
 (``runs/first_beat_contention.rst``) fails for the same reason in its trials of commands inside
 runs of beats 0.
+
+The ingress check under the new rule
+------------------------------------
+
+The interface (Ingress, ``ig_ready``) now lets ``ig_ready`` drop outside full bank queues only
+while a beat 0 waits for its lookup. Each egress request whose lookup the ingress held back costs
+one cycle, and at most two fall on a beat 0 that comes one or two beats after another beat 0. Each
+context memory access of a command costs one cycle (the Accesses column of Command response time).
+``ig_ready`` is never low for more than three cycles in a row, and a pass takes up to 148 cycles.
+The bench's former check allowed any drop within 32 cycles of egress activity and none without it.
+We replaced it with the rule above, held in every cycle in which ``ig_ready`` is low, with or
+without a beat offered, unless the run has marked a bank queue backlog (the directed backlog
+cases do). Such a cycle fails unless:
+
+- a beat 0 is among the last three beats accepted, since a waiting beat 0 has at most two beats
+  behind it in the ingress, and
+- it can be charged to a cost that is still open: an egress request accepted 3 or 4 edges before,
+  where the waiting beat 0 came behind another beat 0 and has had fewer than two such cycles, or
+  a context memory access of a command, from the fourth edge after its acceptance to the edge at
+  which its response is first valid. Where both can explain it, the one whose window closes first
+  is charged. At the response, a command that was charged more cycles than its kind has accesses
+  fails the run (an EXTEND refused NO_SLOTS has none), and
+- it is at most the third in a row.
+
+A pass presented one beat per cycle with no backlog marked fails if it takes more than 148 cycles.
+The figure stands once in ``tb/sbm_bench.sv``, and ``make bench-first-beat`` takes its pass limit
+from there (it was 146). The reference model's deferred return (``RETURN_CYCLES``) went from 100
+to the interface's 154 cycles, and the command monitor now takes a deferred walk as pending for
+those 154 cycles after the hold ends, where it took 155.
+
+The windows come from the arbitration. A request accepted at edge ``a`` asks from cycle ``a + 1``
+and is granted by cycle ``a + 3``, so it can refuse the ingress only in cycles ``a + 2`` and
+``a + 3``, seen at edges ``a + 3`` and ``a + 4``. A command's first access is granted in cycle 3
+at the earliest. A first form of the check charged an egress request first, with windows two edges
+longer, and failed 48 cycles in the probe's trials of commands and of runs of beats 0 on this RTL,
+because it gave the last access of an EXTEND to a request accepted one edge before and then had
+nothing left for the request's own refusal. A trace of the probe in a scratch copy of the check,
+before the start of the command window was added, charged 19,042 cycles to egress requests, all at
+3 or 4 edges, and 47,836 to commands, all from the fourth edge after acceptance to the response
+edge.
+
+``make bench``, ``make bench-four-state`` and ``make bench-bank`` on ``26796b0`` with this bench,
+on 2026-12-23: all twelve runs pass under both simulators, and the bank bench's eleven runs pass::
+
+    commands run: ig_ready low outside bank queue backlogs, behind lookups: 36 cycles
+    release run:  ig_ready low outside bank queue backlogs, behind lookups: 2 cycles
+    random_2 run: ig_ready low outside bank queue backlogs, behind lookups: 1 cycles
+    other runs:   ig_ready low outside bank queue backlogs, behind lookups: 0 cycles
+
+=================================== ============== ============== =============== =============
+Run                                 Answers held   Longest first  ``ig_ready``    Result
+                                    to 10 cycles   beat (cycles)  low, behind
+                                                                  lookups
+=================================== ============== ============== =============== =============
+workload                            27             11             0               pass
+xor                                 51             26             0               pass
+commands                            5              10             36              pass
+release                             15             12             2               pass
+drops                               3              10             0               pass
+idle                                3              10             0               pass
+core_reset                          3              12             0               pass
+ring_reset                          2              11             0               pass
+ring                                13             11             0               pass
+random_1, random_2, random_3        0, 0, 0        11, 11, 11     0, 1, 0         pass
+=================================== ============== ============== =============== =============
+
+The workload run gives ``plane_cycles`` 144 and ``first_beat_cycles`` 10, the xor run
+``first_beat_backlog_cycles`` 23, and the commands run ``command_backlog_cycles`` 29 in the runs
+of 200 and of 400 beats 0 (accepted in 212 and 424 cycles). The longest responses under traffic
+are EXTEND 30, SHARE 28 and RELEASE 51 with no walk pending, and EXTEND 40, SHARE 30 and RELEASE
+48 behind a held plane's walk, as with the fix above.
+
+Each part of the check was seen to fail, on a scratch copy of the repository:
+
+=============================================== ================================================
+Bad input                                       Result of ``make bench``
+=============================================== ================================================
+RTL whose command turn also refuses the         commands run (36 errors) and release run (1)
+ingress's lookup in the next cycle, so that     fail: ``ig_ready low with beat 0 offered, beyond
+each access costs two cycles                    what egress lookups and command accesses allow
+                                                (beat 0 behind a beat 0 1, its egress cycles 0,
+                                                command outstanding 1)``
+bench that sees each drop outside a backlog     commands (40 errors), release (8) and random_2
+for four edges                                  (3) runs fail, 14 times on ``ig_ready low for 4
+                                                cycles in a row with no bank queue backlog, the
+                                                limit is 3`` and otherwise on the costs
+bench that sees ``ig_ready`` low where beat 70  every run fails: ``ig_ready low with beat 70
+directly follows beat 69                        offered and no beat 0 waiting for its lookup (69
+                                                beats since the last beat 0)``
+pass limit set to 143                           every run fails: ``a pass presented one beat per
+                                                cycle took 144 cycles with no bank queue
+                                                backlog, the limit is 143``
+deferred return set to 3 cycles in the model    every run passes (see Not run)
+=============================================== ================================================
 
 Checks of the checks
 --------------------
@@ -181,6 +276,12 @@ after (commands run 0.64 and 0.71 s, release run 0.50 and 0.54 s). ``make bench`
 5.2 s before and 3.8 to 5.5 s after, as the machine's load changed. The case and the check after
 it take the commands run from 56 to 59 us of simulated time.
 
+With the ingress check above, the twelve runs of ``26796b0`` were timed against those of its own
+bench (whose commands run fails) on 2026-12-23, on a machine with a load average of 5 to 6. The
+processor time, the smallest of twelve repeats of each run, adds up to 3.66 s against 3.90 s
+(commands run 0.74 and 0.73 s, xor run 0.69 and 0.81 s), a difference within the load's noise.
+``make bench`` took 4.6 to 5.7 s.
+
 Not run
 -------
 
@@ -190,3 +291,12 @@ the RTL. The bounds under traffic are derived for the fix, not proved in the RTL
 takes a walk as pending after the end of every hold of a released plane, the last holder's or
 not, so it applies the loosest column more often than needed. Only the case holds commands behind
 ingress lookups alone to the tighter bound of one cycle per memory access.
+
+The bench has no mark of its own for full bank queues in the random runs, so they are held to the
+lookup rule throughout. None of their drops came from a full queue here, but one that did would be
+reported as a fault. No run or probe kind starts a full pass while a command waits, so the
+148-cycle pass is not tried (the longest seen is 146). The deferred return is checked only through
+commands issued ``RETURN_CYCLES`` + 10 cycles after the last holder ends. A return without other
+walks takes 14 cycles (``doc/plan.rst``), so a model that allows only 3 still passes every run, and
+an RTL that took up to about 12 cycles longer than 154 would pass too. Sign-off was not run for the
+new check either, so its gate-level runs, coverage and mutants have not seen it.

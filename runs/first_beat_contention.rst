@@ -174,6 +174,48 @@ its bound. The longest pass stays at 146 cycles there too. No kind of this targe
 pass while a command waits for the context SRAM, so a pass that loses cycles to a command's turn
 is not tried.
 
+On the RTL of 26796b0
+~~~~~~~~~~~~~~~~~~~~~
+
+With the command and walk turns in the RTL (``26796b0``) and the bench's ingress check following
+the interface's new ``ig_ready`` rule (``runs/command_backlog.rst``), ``make bench-first-beat`` and
+``make bench-occupancy`` were run on 2026-12-23. The pass limit of the table is now the
+interface's 148 cycles, which the target reads from ``tb/sbm_bench.sv``. In the closed_runs and
+command_runs kinds, which mark no bank queue backlog, every cycle of ``ig_ready`` low is held to
+the new rule. The target passed in 67 s::
+
+    kind                  seed 21        seed 22        seed 23        seed 24        all seeds
+    random             3380    27     3308    25     3342    26     3407    25      13437    27
+    closed_runs        3327    13     3335    14     3401    13     3447    14      13510    14
+    pass_behind        3384    17     3346    17     3391    18     3374    17      13495    18
+    command_runs       3372    12     3443    12     3383    12     3268    12      13466    12
+    xor_backlog        3471    27     3355    27     3384    25     3370    25      13580    27
+    backlog_pairs      3000    28     3000    28     3000    28     3000    28      12000    28
+    both_ports         3000    23     3000    23     3000    23     3000    23      12000    23
+    requests answered: 91488, longest first beat 28 cycles (bound 34), longest full pass 146 cycles (limit 148)
+
+The table is the same as on release 1.2's RTL. No command response went over its bound (``command
+responses over their bound, not held: 0`` on every seed, against 1,408 to 1,426 before the fix), and
+each seed had 16,597 to 16,814 cycles of ``ig_ready`` low behind lookups, all within what egress
+requests and command accesses allow. The longest pass stays at 146 cycles because no kind starts
+a full pass while a command waits.
+
+``make bench-occupancy`` passed all twelve runs, and its maximum over the runs is the table of
+release 1.2 (``runs/top_release_1_2.rst``):
+
+======== ===== ===== ===== =====
+Queue    Bank0 Bank1 Bank2 Bank3
+======== ===== ===== ===== =====
+write    5     4     2     1
+read0    3     1     1     1
+read1    5     5     1     1
+return0  5     5     5     5
+return1  5     5     5     5
+======== ===== ===== ===== =====
+
+The write queues reach 5 in the xor and core reset runs, the read queues 5 in the xor run, and the
+return FIFOs 5 in the workload, xor, release, core reset and random runs.
+
 Checks and their failures
 -------------------------
 
