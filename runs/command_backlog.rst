@@ -211,28 +211,28 @@ of 200 and of 400 beats 0 (accepted in 212 and 424 cycles). The longest response
 are EXTEND 30, SHARE 28 and RELEASE 51 with no walk pending, and EXTEND 40, SHARE 30 and RELEASE
 48 behind a held plane's walk, as with the fix above.
 
-Each part of the check was seen to fail, on a scratch copy of the repository:
+Each part of the check was seen to fail, on a scratch copy of the repository. The first bad
+input is an RTL whose command turn also refuses the ingress's lookup in the cycle after it, so
+that each access costs two cycles. The next two are bench copies in which the check sees each drop
+outside a backlog for four edges, or sees ``ig_ready`` low wherever beat 70 directly follows beat
+69. The last two set the pass limit to 143 cycles and the model's deferred return to 3 cycles:
 
-=============================================== ================================================
-Bad input                                       Result of ``make bench``
-=============================================== ================================================
-RTL whose command turn also refuses the         commands run (36 errors) and release run (1)
-ingress's lookup in the next cycle, so that     fail: ``ig_ready low with beat 0 offered, beyond
-each access costs two cycles                    what egress lookups and command accesses allow
-                                                (beat 0 behind a beat 0 1, its egress cycles 0,
-                                                command outstanding 1)``
-bench that sees each drop outside a backlog     commands (40 errors), release (8) and random_2
-for four edges                                  (3) runs fail, 14 times on ``ig_ready low for 4
-                                                cycles in a row with no bank queue backlog, the
-                                                limit is 3`` and otherwise on the costs
-bench that sees ``ig_ready`` low where beat 70  every run fails: ``ig_ready low with beat 70
-directly follows beat 69                        offered and no beat 0 waiting for its lookup (69
-                                                beats since the last beat 0)``
-pass limit set to 143                           every run fails: ``a pass presented one beat per
-                                                cycle took 144 cycles with no bank queue
-                                                backlog, the limit is 143``
-deferred return set to 3 cycles in the model    every run passes (see Not run)
-=============================================== ================================================
+================================= ================================================================
+Bad input                         Result of ``make bench``
+================================= ================================================================
+two-cycle command turn            commands run (36 errors) and release run (1) fail: ``ig_ready low
+                                  with beat 0 offered, beyond what egress lookups and command
+                                  accesses allow (beat 0 behind a beat 0 1, its egress cycles 0,
+                                  command outstanding 1)``
+each drop seen for four edges     commands (40 errors), release (8) and random_2 (3) runs fail, 14
+                                  times on ``ig_ready low for 4 cycles in a row with no bank queue
+                                  backlog, the limit is 3`` and otherwise on the costs
+drop seen at beat 70              every run fails: ``ig_ready low with beat 70 offered and no beat
+                                  0 waiting for its lookup (69 beats since the last beat 0)``
+pass limit of 143 cycles          every run fails: ``a pass presented one beat per cycle took 144
+                                  cycles with no bank queue backlog, the limit is 143``
+deferred return of 3 cycles       every run passes (see Not run)
+================================= ================================================================
 
 Checks of the checks
 --------------------
