@@ -234,6 +234,64 @@ pass limit of 143 cycles          every run fails: ``a pass presented one beat p
 deferred return of 3 cycles       every run passes (see Not run)
 ================================= ================================================================
 
+A stream gap behind stored beats 0
+----------------------------------
+
+A scratch probe outside the bench found that, with no walk queued, an egress stream's link read
+can wait behind the ingress's link reads of stored beats 0. Each stored beat 0 reads the first
+link of its chain, and at the register file of that slot's parity the ingress's read goes ahead
+of both egress ports, so one-beat write passes over beat 0 of one plane, one per cycle, keep that
+file busy. The interface (Egress) lets a gap open in a stream with the decoder ready "only where a
+read of the stream waits in its bank behind queued writes of the same beat", which needs a write
+or XOR of that beat. Nothing writes the streamed plane here, so the interface does not allow the
+gap.
+
+``case_egress_gap_behind_beat0_stores`` now ends the release run. Ctx 24 and 25 get four planes
+each, and plane 0 of ctx 24 is written. In each trial one port requests that plane, and 12 cycles
+later 48 one-beat write passes over beat 0 of another of the seven planes follow, one per cycle.
+Slot numbers, and with them the register file, can't be seen at the ports, so the trials take
+each of the seven planes on each port (14 trials). The run's own gap check holds the streams, and
+their data is compared. The case marks a bank queue backlog, since bank 0 takes the stores more
+slowly than they come while the stream reads its sub-banks. It fails with a bench error if the
+stores end before the stream's beat 16 is taken, which a scratch copy with 4 stores showed
+(``bench: the stores of beat 0 ended 11 cycles before eg1 took beat 16``, 14 times). The gap
+messages of every run now give the gap's length. The case's streams are requested from an idle
+block, so the release run now holds 29 answers to the 10-cycle first-beat check (15 before), and
+its longest first beat stays at 12 cycles.
+
+``make bench`` and the four-state simulator, on 2026-12-23:
+
+============================================ ================================ ======================
+RTL                                          Release run                      Streams with a gap
+============================================ ================================ ======================
+``26796b0``                                  BENCH FAIL (8 errors)            8 of 14, 4 on each
+                                                                              port, 30 cycles
+                                                                              before beat 32
+``26796b0``, four-state simulator            fails, the same 8 errors         the same
+release 1.2's RTL (``rtl/`` of ``4f5bab8``)  BENCH FAIL (9 errors), the flood the same
+                                             case's RELEASE at 68 cycles too
+============================================ ================================ ======================
+
+::
+
+    ERROR at 41418.917 ns: eg1: gap of 30 cycles before beat 32 although the decoder was ready, with no write of the beat accepted from edge 43839 to 43910
+    ...
+    ERROR at 44105.524 ns: eg0: gap of 30 cycles before beat 32 although the decoder was ready, with no write of the beat accepted from edge 46688 to 46759
+    case_egress_gap_behind_beat0_stores: 8 of 14 streams with a gap, longest 30 cycles
+    BENCH FAIL (8 errors)
+
+The stream reads the link of its second slot with its read of beat 16 and needs it for beat 32.
+The read goes through only when the stores stop, so the gap grows with their number. A scratch
+sweep of the case in the xor run gave no gap with 16 stores, 6 cycles with 24, 14 with 32 and 30
+with 48 (stores from 12 cycles after the request), in 8 of the 14 trials wherever there was a gap.
+The RTL is not changed in this release, so the release run stays failing as a listed miss, with
+rows ``sbm_top:bench`` and ``sbm_top:gatesim`` in ``signoff/pending``. The gate-level runs were not
+made, because no netlist of ``26796b0`` has been built, and the row says so. While the release run
+fails, sign-off's mutant check, which needs every run to pass without a mutant, can't score the
+bench, and ``make bench-occupancy`` stops on the release run. ``signoff run signoff/sbm_top.toml
+--only design,bench`` gives ``OPEN bench`` with the release run as the only failure, matched by the
+pending row, and takes every recorded figure from the other runs.
+
 Checks of the checks
 --------------------
 
@@ -280,7 +338,9 @@ With the ingress check above, the twelve runs of ``26796b0`` were timed against 
 bench (whose commands run fails) on 2026-12-23, on a machine with a load average of 5 to 6. The
 processor time, the smallest of twelve repeats of each run, adds up to 3.66 s against 3.90 s
 (commands run 0.74 and 0.73 s, xor run 0.69 and 0.81 s), a difference within the load's noise.
-``make bench`` took 4.6 to 5.7 s.
+``make bench`` took 4.6 to 5.7 s. With the gap case in the release run, the twelve runs take
+3.74 s of processor time (release run 0.61 s against 0.56 s, and 46 us of simulated time against
+41 us), and ``make bench`` 4.6 to 5.1 s.
 
 Not run
 -------

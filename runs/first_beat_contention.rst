@@ -216,6 +216,10 @@ return1  5     5     5     5
 The write queues reach 5 in the xor and core reset runs, the read queues 5 in the xor run, and the
 return FIFOs 5 in the workload, xor, release, core reset and random runs.
 
+Both targets were run before the release run gained ``case_egress_gap_behind_beat0_stores``
+(``runs/command_backlog.rst``). Since then ``make bench-occupancy`` stops on the release run, which
+fails on that case, and ``make bench-first-beat``, which does not run it, gives the same table.
+
 Checks and their failures
 -------------------------
 
