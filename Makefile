@@ -191,6 +191,7 @@ $(eval $(call layout_rule,sbm_top,15_3_timing,15_2_route,$(TOP_SETTINGS)))
 ECO_PATCH_TEST := $(BUILD)/eco_patch_test/sbm_top
 test-eco-patch: $(call stamp,sbm_top,15_1_patch)
 	@rm -rf $(ECO_PATCH_TEST) && mkdir -p $(ECO_PATCH_TEST)/logs $(ECO_PATCH_TEST)/reports $(ECO_PATCH_TEST)/eco
+	@ln -sfn $(abspath $(BANK)) $(dir $(ECO_PATCH_TEST))sbm_bank
 	@cp $(TOP)/base.odb $(ECO_PATCH_TEST)/ && sed -f tests/cases/eco_patch_wrong_input.sed $(ECO)/patch.tcl > $(ECO_PATCH_TEST)/eco/patch.tcl
 	@cmp -s $(ECO)/patch.tcl $(ECO_PATCH_TEST)/eco/patch.tcl && { echo "eco_patch_wrong_input: the case changed nothing"; exit 1; } || true
 	@$(call layout_stage,sbm_top,flow/15_1_patch.tcl,$(ECO_PATCH_TEST),$(TOP)/synth/sbm_top.v)

@@ -7,13 +7,13 @@ synth = "build/sbm_top/synth/sbm_top.v"
 def = "build/sbm_top/final/sbm_top.def"
 gds = "build/sbm_top/final/sbm_top.gds"
 
-# Release 1.3's RTL fix reaches the layout as a patch of the base layout (Makefile, BASE_COMMIT). No
-# cell of the base moves or goes; the fill that the new cells displace is placed again.
+# Release 1.3's RTL fix reaches the layout as a patch of the base layout (Makefile, BASE_COMMIT): no
+# cell of the base moves or goes. A patch on the spares alone, which would keep the base layers too,
+# missed setup by 250 ps (runs/eco_1_3.rst), so the patch adds cells at their loads.
 [frozen]
 start = "build/sbm_top/base/sbm_top.def"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "the patch adds cells at their loads and repairs setup by threshold-voltage swaps and buffers; fill around them is removed and placed again"
+reason = "the patch adds cells at their loads and repairs setup by threshold-voltage swaps and buffers, and moves or removes no cell of the base"
 
 [[mode]]
 name = "func"
