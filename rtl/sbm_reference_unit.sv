@@ -117,17 +117,23 @@ module sbm_reference_unit
     end
   end
 
-  // Streams first, in port order, but a walk read goes ahead of the ingress in a cycle that
-  // follows an ingress link read (walk turn), so that stored beats 0 in every cycle leave the walk
-  // every other cycle. The egress streams read a link once every 16 beats and keep their place.
-  logic walk_turn;
+  // Streams first, in port order, but in a cycle that follows an ingress link read the ingress
+  // gives way: to a walk read (walk turn) and to an egress stream's link read of the same file.
+  // Stored beats 0 in every cycle thus leave the walk every other cycle, and an egress stream waits
+  // one cycle at most for the ingress. The egress streams read a link once every 16 beats and keep
+  // their place ahead of the walk.
+  logic       walk_turn;
+  logic [1:0] ingress_yield;
 
   assign walk_turn = active & ~op_alloc & link_done[0];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      ingress_yield[p] = link_done[0] & ((link_valid[1] & (link_slot[1][0] == p[0]))
+                                         | (link_valid[2] & (link_slot[2][0] == p[0])));
       for (int i = 0; i < 3; i++) begin
-        stream_request[p][i] = link_valid[i] & (link_slot[i][0] == p[0]) & ~(i == 0 && walk_turn);
+        stream_request[p][i] = link_valid[i] & (link_slot[i][0] == p[0])
+                               & ~(i == 0 && (walk_turn || ingress_yield[p]));
       end
       stream_grant[p][0] = stream_request[p][0];
       stream_grant[p][1] = stream_request[p][1] & ~stream_request[p][0];
