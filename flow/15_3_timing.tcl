@@ -63,7 +63,88 @@ if {$failing && $eco(add_cells)} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco(setup_margin) -sequence {vt_swap buffer} -skip_last_gasp
+  # First the patch's own cells, sized and buffered while every base cell is held; then threshold
+  # voltages of any cell, which keep footprints and places. The few cells of a patch weigh nothing
+  # against the die, so the repair may spend area for slack.
+  set_opt_config -area_per_period $eco(area_per_period)
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_patch_cell_* [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  repair_timing -setup -setup_margin $eco(setup_margin) -sequence {size buffer}
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  repair_timing -setup -setup_margin $eco(setup_margin) -sequence {vt_swap}
+
+  # Capture registers that still fail setup, where hold at FF and the paths that they launch have
+  # room, get their clock a buffer later (eco(skew_cell)), one buffer for each clock net
+  set skewed {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {![llength $clock_pin]} continue
+    set hold [find_timing_paths -path_delay min -to $pin -scenes [dict get $scenes "func FF"]]
+    set launch [find_timing_paths -path_delay max -from $clock_pin -scenes [dict get $scenes "func SS"]]
+    if {![llength $hold] || [get_property [lindex $hold 0] slack] < $hold_target + $eco(skew_hold_room)} continue
+    if {[llength $launch] && [get_property [lindex $launch 0] slack] < $eco(skew_setup_room)} continue
+    dict lappend skewed [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  set index 0
+  dict for {net clock_pins} $skewed {
+    insert_buffer -buffer_cell $eco(skew_cell) -load_pins $clock_pins -buffer_name eco_skew_$index -net_name eco_skew_net_$index
+    puts "clock skew: [llength $clock_pins] registers of $net a $eco(skew_cell) later"
+    incr index
+  }
+
+  # Hold: a delay cell ahead of each endpoint under the target at FF, in either mode, where its setup
+  # has room, as the ECO stage of the base does
+  set hold_aim [expr {$hold_target + 2.0}]
+  unset_dont_use [get_lib_cells $repair(eco_hold_cell)]
+  for {set round 1} {$round <= 3} {incr round} {
+    set hold_short {}
+    foreach scene [list [dict get $scenes "func FF"] [dict get $scenes "shift FF"]] {
+      foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_aim \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[get_property $end slack] >= $hold_aim} continue
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} continue
+        dict set hold_short [get_full_name $pin] $pin
+      }
+    }
+    set inserted 0
+    dict for {pin_name pin} $hold_short {
+      # The delay cell goes ahead of the endpoint, or, where its setup has no room, ahead of the
+      # latest input pin on the short path whose setup has
+      set target {}
+      set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+      if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] >= $repair(eco_hold_setup)} {
+        set target $pin
+      } else {
+        set short [lindex [find_timing_paths -path_delay min -to $pin -scenes [dict get $scenes "func FF"]] 0]
+        foreach point [lreverse [get_property $short points]] {
+          set through [get_property $point pin]
+          if {[get_full_name $through] eq $pin_name || [get_property $through direction] ne "input"} continue
+          if {[get_property $through is_port]} break
+          set through_paths [find_timing_paths -path_delay max -through $through -group_path_count 1]
+          if {![llength $through_paths] || [get_property [lindex $through_paths 0] slack] >= $repair(eco_hold_setup)} {
+            set target $through
+            break
+          }
+        }
+      }
+      if {$target eq ""} continue
+      insert_buffer -buffer_cell $repair(eco_hold_cell) -load_pins $target -buffer_name eco_hold -net_name eco_hold_net
+      incr inserted
+    }
+    puts "hold round $round: [dict size $hold_short] endpoints under $hold_aim ps, $inserted delay cells"
+    if {!$inserted} break
+  }
+  set_dont_use [get_lib_cells $repair(eco_hold_cell)]
   set locked {}
   foreach inst [$block getInsts] {
     if {![dict exists $before_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue

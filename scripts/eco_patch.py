@@ -912,6 +912,7 @@ def search(args, cells, constants, forced, say):
     used = set()
     new_net_index = [0]
     memo = {}
+    excluded = set()
 
     # Nets of the base by signature, each with its complement
     def base_index():
@@ -1015,6 +1016,8 @@ def search(args, cells, constants, forced, say):
                         subset.append(load)
                 if subset and len(subset) < len(all_loads):
                     variants.append(subset)
+                if (repr(net), candidate) in excluded:
+                    continue
                 for loads_variant in variants:
                     trials += 1
                     left = trial(base, sim_base, common, failing, new_values, candidate, loads_variant, target_value)
@@ -1045,6 +1048,8 @@ def search(args, cells, constants, forced, say):
         screened.sort(key=lambda entry: (-entry[0], entry[1], entry[2], entry[3], entry[4]))
         failing_nets = {item for name in failing for item in base.endpoint_nets(name)}
         for gain, candidate, op, gate_input, gate_inverted, replaced in screened[:40]:
+            if (repr(('gate', candidate, op, gate_input, gate_inverted)), candidate) in excluded:
+                continue
             all_loads = [load for load in base.loads.get(candidate, []) if load[0] != 'alias']
             variants = [None]
             subset = [load for load in all_loads if load_reach(base, load) & failing_nets]
@@ -1059,6 +1064,9 @@ def search(args, cells, constants, forced, say):
                     best = (score, ('gate', candidate, op, gate_input, gate_inverted), candidate, False, left,
                             loads_variant)
 
+        if best is None:
+            say(f'round {round_number}: no candidate left ({trials} trials); the patch stops here')
+            break
         (weighted, cone_size, distance, partial), net, candidate, inverted, left, chosen_loads = best
         left_count = len(left)
         if left_count >= len(failing):
@@ -1082,6 +1090,20 @@ def search(args, cells, constants, forced, say):
 
         # The new function, from base nets near the patch, as a tree over the new cone's gates
         downstream = fanout_cone(base, candidate)
+        staged = []
+
+        def stage_cell(master, inputs, output_pin):
+            key = (master, tuple(sorted(inputs.items())), output_pin)
+            if key in memo:
+                return memo[key]
+            NEW_CELL_COUNT[0] += 1
+            name = f'eco_patch_cell_{NEW_CELL_COUNT[0]}'
+            places[name] = centre
+            new_net_index[0] += 1
+            output = f'eco_patch_net_{new_net_index[0]}'
+            staged.append((name, master, dict(inputs), output_pin, output))
+            memo[key] = output
+            return output
 
         def build(current):
             if not is_new.get(current):
@@ -1091,11 +1113,22 @@ def search(args, cells, constants, forced, say):
                 # Every base copy lies behind the replaced net: build it too
                 driver = new.driver.get(current)
                 if not driver or driver[0] != 'gate' or current in new.variables:
-                    raise SystemExit(f'every base net with the function of {current} lies behind {candidate}')
+                    raise Unbuildable(f'every base net with the function of {current} lies behind {candidate}')
             instance, pin, tree = new.driver[current][1]
             cell_name, connections = new.netlist.instances[instance]
             leaves = {input_pin: build(connections[input_pin])
                       for input_pin in cells[cell_name].inputs if input_pin in connections}
+            if NEW_CELLS:
+                # A copy of the new netlist's gate, in LVT, fed by base nets or earlier copies
+                inputs = {}
+                for input_pin, leaf in leaves.items():
+                    if leaf[0] == 'not':
+                        leaf = ('net', stage_cell(NEW_CELL_MASTERS['INVx1'], {'A': leaf[1][1]}, 'Y'))
+                    inputs[input_pin] = leaf[1]
+                master = re.sub(r'_R$', '_L', cell_name)
+                if master not in cells:
+                    master = cell_name
+                return ('net', stage_cell(master, inputs, pin))
 
             def substitute(node):
                 if node[0] == 'pin':
@@ -1105,17 +1138,29 @@ def search(args, cells, constants, forced, say):
                 return (node[0],) + tuple(substitute(child) for child in node[1:])
             return substitute(tree)
 
-        if isinstance(net, tuple):
-            _, gated, op, gate_input, gate_inverted = net
-            term = build(gate_input)
-            function = (op, ('net', gated), ('not', term) if gate_inverted else term)
-        else:
-            function = build(net)
+        try:
+            if isinstance(net, tuple):
+                _, gated, op, gate_input, gate_inverted = net
+                term = build(gate_input)
+                function = (op, ('net', gated), ('not', term) if gate_inverted else term)
+            else:
+                function = build(net)
+        except Unbuildable as reason:
+            dropped = {item[4] for item in staged}
+            for key in [key for key, value in memo.items() if value in dropped]:
+                del memo[key]
+            say(f'round {round_number}: {reason}; the choice is dropped and the round runs again')
+            excluded.add((repr(net), candidate))
+            continue
         if inverted:
             function = ('not', function)
 
         first_cell = len(patch_cells)
-        output_net = map_function(function, centre, spares, places, used, patch_cells, new_net_index, memo)
+        patch_cells.extend(staged)
+        if simplify(function)[0] == 'net':
+            output_net = simplify(function)[1]
+        else:
+            output_net = map_function(function, centre, spares, places, used, patch_cells, new_net_index, memo)
         rewires.append((candidate, output_net, loads))
 
         # The base as patched, for the next round
@@ -1305,6 +1350,10 @@ def match_form(node, form, bindings):
 
 
 class NoSpare(Exception):
+    pass
+
+
+class Unbuildable(Exception):
     pass
 
 
