@@ -13,7 +13,7 @@ TOP := $(BUILD)/sbm_top
   picture-bank picture-routed-bank check-place-bank check-floorplan-bank equivalence-bank early-bank \
   test-checks ci-bank floorplan-top macros-top pins-top power-top scan-swap-top gplace-top spares-top \
   scan-stitch-top place-top cts-top cts-repair-top groute-top route-top fill-top eco-top gds-top picture-top \
-  picture-routed-top picture-registers-top check-place-top check-floorplan-top early-top bumps-top \
+  picture-routed-top picture-registers-top picture-spares-top check-place-top check-floorplan-top early-top bumps-top \
   check-bumps-top grid-top test-checks-top ci-top test-eco test-eco-patch
 
 # Content keys: a stage is redone when the content of its inputs, the command that runs it, or
@@ -272,6 +272,13 @@ picture-registers-top: place-top
 	REGISTERS_DEF=$(TOP)/8_detail_place.def REGISTERS_MACROS='fakeregfile_128x64 fakeram_32x46' \
 	  REGISTERS_LEFS=$(BANK)/views/sbm_bank.lef REGISTERS_FILE=doc/images/sbm_top_registers.svg \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(TOP)/logs/picture_registers.log scripts/register_picture.tcl > /dev/null
+
+# Picture of the routed top's spare clusters, the spares in use and the cells that the late fix added,
+# as SVG
+picture-spares-top: gds-top
+	SPARES_DEF=$(TOP)/final/sbm_top.def SPARES_MACROS='fakeregfile_128x64 fakeram_32x46' \
+	  SPARES_LEFS=$(BANK)/views/sbm_bank.lef SPARES_FILE=doc/images/sbm_top_spares.svg \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(TOP)/logs/picture_spares.log scripts/spares_picture.tcl > /dev/null
 
 # Layout picture of the routed top
 picture-routed-top: gds-top
