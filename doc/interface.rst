@@ -289,14 +289,14 @@ any traffic that this specification allows, the first beat of an answer is valid
 cycles after the request is accepted, and the decoder captures it at most 34 cycles after.
 
 While the decoder keeps ``egN_ready`` high, the beats of a stream come one per cycle with no gap,
-also while the ingress port and the other egress port are busy. A gap can open only where a read
-of the stream waits in its bank behind queued writes of the same beat, which takes a write
-backlog on that beat. At the ports this means that a gap before beat ``b`` needs a write or XOR
-of beat ``b`` of the stream's chain, through any context that shares it, accepted on the ingress
-port at least 13 cycles before the decoder takes beat ``b``. It must also have been accepted no
-more than 34 cycles before the stream's read of beat ``b`` can reach its bank, which is 3 cycles
-after the request for beats 0 to 19 and the edge at which the decoder took beat ``b − 20`` for
-later beats.
+also while the ingress port and the other egress port are busy, for example while the ingress
+stores a one-beat pass of beat 0 in every cycle. A gap can open only where a read of the stream
+waits in its bank behind queued writes of the same beat, which takes a write backlog on that
+beat. At the ports this means that a gap before beat ``b`` needs a write or XOR of beat ``b`` of
+the stream's chain, through any context that shares it, accepted on the ingress port at least 13
+cycles before the decoder takes beat ``b``. It must also have been accepted no more than 34 cycles
+before the stream's read of beat ``b`` can reach its bank, which is 3 cycles after the request for
+beats 0 to 19 and the edge at which the decoder took beat ``b − 20`` for later beats.
 
 When both ports stream and their reads meet at one bank sub-bank, the stream whose request was
 accepted first (egress 0 if both were accepted in one cycle) keeps its rate. The other stream's
@@ -347,7 +347,10 @@ gives the command's context memory accesses.
 A command's accesses share the context memory with the lookups of the ingress and egress ports,
 and its chain walks share the count memories with the link reads that the ports make as they
 follow a chain. An access waits at most 5 cycles. A walk step waits at most one cycle for the
-ingress's link reads and two for each link read of an egress stream. A walk also waits for the
+ingress's link reads and two for each link read of an egress stream. The ports' own link reads
+never wait for a walk. The ingress's link read waits one cycle at most, and an egress stream's
+waits one cycle at most for the ingress and three for the ingress and the other egress port
+together. Neither wait lowers ``ig_ready`` or opens a gap in a stream. A walk also waits for the
 decrements of deferred releases (see Holds and RELEASE) that are queued ahead of it. During one
 command each egress port adds at most two of them, and the column for any traffic allows for all
 four. The column without decrement holds when none of them runs between the command's transfer

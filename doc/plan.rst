@@ -82,10 +82,11 @@ being written at the same edge takes the value being written instead of the regi
 output. That is the only forwarding path, and it is what lets updates of one slot follow each
 other every cycle.
 
-Stream link reads take priority over walk reads at each register file. The ingress reads a link
-for every stored beat 0 and every 16 beats of a pass, and an egress stream every 16 beats. In the
-cycle after an ingress link read, a waiting walk goes ahead of the ingress (a walk turn), so the
-ingress can hold a walk back for every other cycle at most. A walk that loses a cycle simply waits.
+Stream link reads take priority over walk reads at each register file. The ingress reads a link for
+every stored beat 0 and every 16 beats of a pass, and an egress stream every 16 beats. In the cycle
+after an ingress link read the ingress gives way, both to a waiting walk (a walk turn) and to a
+waiting egress link read of the same file. The ingress can therefore hold a walk back for every
+other cycle at most and an egress link read for one cycle. A walk that loses a cycle simply waits.
 
 Holds
 -----
@@ -519,11 +520,11 @@ the cycle it arrives unless one or two stream reads hold its sub-bank, so no ban
 of the pass's writes outstanding and its five credits never run out. The issue stage therefore never
 waits, the check stage advances every cycle, and beat 143 leaves it at the second edge after its
 acceptance. The ingress's link reads do not stall it either, since the link for beat 128 is read
-when beat 112 is checked and a walk turn holds that read back one cycle at most. Beat 143 needs no
-lookup, and the pass's beat 0 waits for its lookup three cycles at most, so the skid has emptied
-long before beat 143 arrives. The xor run's backlog cases request a plane 5 cycles after beat 143 of
-a write pass that starts right behind 16 to 40 same-beat XORs, and see the plane complete every
-time.
+when beat 112 leaves the check stage and waits one cycle at most (Link reads of the ports, below).
+Beat 143 needs no lookup, and the pass's beat 0 waits for its lookup three cycles at most, so the
+skid has emptied long before beat 143 arrives. The xor run's backlog cases request a plane 5 cycles
+after beat 143 of a write pass that starts right behind 16 to 40 same-beat XORs, and see the plane
+complete every time.
 
 Measured first beats:
 
@@ -552,6 +553,78 @@ rate, or beats of a closed context, delayed the check for as long as they lasted
 ``40af5d4`` an egress port that the ingress held back goes ahead of it in the next cycle. In the
 second probe the check came at most 4 cycles after the request and the first read at most 8,
 against the 10 derived above (``runs/first_beat_contention.rst``).
+
+Link reads of the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A port follows a plane's chain one slot ahead. An egress stream starts the link read of a slot with
+its read of the slot's first beat ``16k`` and needs the link for its read of beat ``16k + 16``. If
+the read of beat ``16k`` goes out in cycle ``r`` and the link read waits ``w`` cycles, the request
+is registered at edge ``r + 1``, granted in cycle ``r + 1 + w``, and the link is valid from edge
+``r + 3 + w``. The stream issues one read per cycle at most, so the read of beat ``16k + 16`` comes
+in cycle ``r + 16`` at the earliest, and a wait of up to 13 cycles costs it nothing. The ingress
+works the same way. It starts the link read when beat ``16k`` (or a pass's beat 0) leaves the check
+stage and needs the link when beat ``16k + 16`` is checked, at least 16 cycles later, so its check
+stage never waits for a link and ``ig_ready`` never drops for one. A stream's first read needs no
+link, because its head slot comes from the context memory, so the first-beat bounds above do not
+depend on link reads at all.
+
+At a register file the ingress goes first, then egress 0, egress 1 and the walk. In a cycle that
+follows an ingress link read, the ingress gives way to a waiting egress link read of the same file
+(an ingress yield) and, while a read walk runs, to the walk. A cycle in which it gives way grants it
+nothing, so in the next one the ingress goes first again. A walk never holds a port's link read
+back, and a port starts its link reads at least 16 cycles apart, so egress 1 meets egress 0's read
+once at most. That gives these waits:
+
+============ ============ =====================================================
+Link read    Longest wait Behind
+============ ============ =====================================================
+ingress      1 cycle      a walk turn or a waiting egress link read
+egress 0     1 cycle      the ingress
+egress 1     3 cycles     the ingress, egress 0 and the ingress again
+============ ============ =====================================================
+
+A small model of this arbitration, outside the repository, lets the ingress ask for either file or
+none in every cycle and each port start a link read whenever its spacing allows, and explores every
+reachable state. It gives exactly these waits. Each is far inside the 13 cycles above, so a stream
+can still only be held back in its bank, which is the interface's gap rule. The ingress's own wait
+of one cycle is what it was with the walk turn alone.
+
+In ``26796b0`` the ingress gave way to the walk alone, and before it to nothing. With no walk
+queued, stores of beat 0 in every cycle make the ingress read a link in every cycle, because each
+stored beat 0 starts a new chain, and an egress link read of the same file then waited until the
+stores stopped. The same model without this yield finds no bound.
+``case_egress_gap_behind_beat0_stores`` of the release run streams a plane beside 48 such stores and
+showed a 30-cycle gap before beat 32 in 8 of its 14 streams, on ``26796b0`` and on release 1.2's RTL
+(``runs/command_backlog.rst``). On ``d2eda30`` the case has no gap (``make bench``, release run:
+``0 of 14 streams with a gap``).
+
+A simulation of the top outside the bench, with monitors on the reference unit's link reads and the
+ingress's check stage, ran two kinds of traffic on both versions. In the first, stores of beat 0 of
+one plane come in every cycle for 600 cycles while both egress ports stream another plane back to
+back, with egress 1 starting 0 to 40 cycles after egress 0 and the stored plane's head in either
+register file (82 runs, 1,148 requests). The second adds a loop of ``OPEN``, ``EXTEND``, ``SHARE``,
+``EXTEND`` and ``RELEASE`` of three planes, with 0 to 6 idle cycles between, which adds allocation,
+increment and decrement walks (41 runs, 328 requests):
+
+============================== =========== =========== ============= =============
+Figure                         Stores and  Stores and  With commands With commands
+                               streams,    streams,    ``26796b0``   ``d2eda30``
+                               ``26796b0`` ``d2eda30``
+============================== =========== =========== ============= =============
+ports with a gap, all runs     21 of 164   0           38 of 82      0
+longest gap                    10          0           15            0
+longest egress link wait       24, 19      1, 2        29, 29        1, 3
+longest ingress link wait      0           1           1             1
+check stage waiting for a link 0           0           0             0
+longest walk step wait         no walks    no walks    5             5
+longest EXTEND, SHARE, RELEASE no commands no commands 31, 31, 47    31, 31, 46
+============================== =========== =========== ============= =============
+
+The figures are cycles, and the egress link waits are given for egress 0 and egress 1. The command
+times are the longest of each kind and stay inside the interface's column without decrement (39, 70
+and 92 for a ``RELEASE`` of three planes). The figures without contention and the 14 cycles of a
+deferred release without other walks were the same on both versions.
 
 Command response
 ~~~~~~~~~~~~~~~~
@@ -638,10 +711,11 @@ waiting walk goes ahead of the ingress, so the ingress holds each walk step back
 and its own read waits one cycle at most. The egress link reads keep their place. Each one costs a
 walk two cycles at most, the turn that it takes and the next cycle, which goes to the ingress again.
 A stream reads a link with the first read of each slot but the last and issues one read per cycle at
-most, so a port's link reads start at least 16 cycles apart. Outside walks the ingress can hold one
-back, so each port can have a read waiting when a walk starts. A second model tries every pattern of
-ingress link reads, the egress link reads as above and every file for every step. It gives the
-longest time ``W(S)`` that walks with ``S`` read steps in all take back to back:
+most, so a port's link reads start at least 16 cycles apart. Outside walks the ingress holds one
+back for a cycle at most, but a read can also start just as a walk does, so each port can have a
+read waiting when a walk starts. A second model tries every pattern of ingress link reads, the
+egress link reads as above and every file for every step. It gives the longest time ``W(S)`` that
+walks with ``S`` read steps in all take back to back:
 
 =========== === === === === === === === === === === ===
 ``S``       1   9   10  18  19  27  36  37  45  54  72
@@ -650,6 +724,13 @@ longest time ``W(S)`` that walks with ``S`` read steps in all take back to back:
 
 For ``S = 9k`` this is ``24k + 6``, which is about two cycles per step, two more for each egress
 link read at one per port in 16 cycles, and the two reads that can wait at the start.
+
+The ingress yield (Link reads of the ports, above) leaves this derivation as it is. While a read
+walk runs, every cycle that follows an ingress link read is a walk turn, in which the ingress reads
+no file at all, so the yield changes nothing there. Outside walks it only moves the ports' link
+reads, and the model already starts from every state that they can leave. With the yield added the
+model gives the same ``W(S)`` for every ``S`` in the table, so the command bounds below and the
+deferred release's 154 cycles stand.
 
 Deferred decrements. An egress port ends a hold at most once in 155 cycles, the 144 beats of a
 stream plus the request, its lookup and the read path (155 in a simulation of back-to-back
