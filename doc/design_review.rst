@@ -311,3 +311,91 @@ ingress rules in one case (5.6). The layouts of the fixed RTL then showed a faul
        down the path to the port.
      - sign-off's equivalence and gate-level checks; ``make test-scan-order``
      - both pass on the release layout; the test case fails as it should
+
+Verification gaps of release 1.2
+---------------------------------
+
+Release 1.2 listed commands inside a run of beats 0 as a weakness, because the interface gave no
+bound for a command's response, and its first-beat figures rested on a probe that no target
+repeated. Each was worked as a failing case against the interface text and the RTL. The bounds
+that closed the first brought out a fault that only the derivation showed (6.2) and a statement of
+the interface that did not hold (6.3). A bench case written for the new arbitration then showed a
+fault of the egress streams (6.4). The state column names the commit that each result was run on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 6.1
+     - Every lookup of the context memory goes before the command unit, so an EXTEND, SHARE or
+       RELEASE inside a run of beats 0 waits until the run ends, with no bound in the interface.
+       ``case_command_backlog`` of ``+test=commands``: EXTEND answers after 193 and 393 cycles in
+       runs of 200 and 400 beats 0 on release 1.2's RTL (``runs/command_backlog.rst``).
+     - serious
+     - ``26796b0``: the command unit takes the memory in a cycle that follows a lookup grant while
+       no egress lookup is valid (command turn). The interface gives each command's time without
+       contention and its bounds under traffic, derived in ``doc/plan.rst`` (Command response).
+     - ``case_command_backlog`` (``command_backlog_cycles``); the command monitor on every
+       response of every run
+     - bench passes, ``command_backlog_cycles`` 29 at both lengths on ``26796b0``
+       (``runs/command_backlog.rst``) and on ``d2eda30``; the bounds under traffic are derived,
+       not proved
+   * - 6.2
+     - Found by derivation: stream link reads always went before a walk's reads, and a beat 0
+       stored in every cycle makes the ingress read a link in every cycle, so a SHARE's or
+       RELEASE's walk never advanced while such stores lasted. A simulation outside the bench then
+       held a SHARE for 415 cycles behind 400 cycles of stored beats 0.
+     - serious
+     - ``26796b0``: in the cycle after an ingress link read a waiting walk goes first (walk turn),
+       so the ingress holds a walk step back one cycle at most. Walks take at most ``W(S)``
+       cycles for ``S`` read steps (``doc/plan.rst``, Command response).
+     - ``W(S)`` from a model of the arbitration; the command monitor on every response of every
+       run
+     - argued, and simulated outside the bench on ``d2eda30``: SHARE 26 cycles and RELEASE of
+       two planes 29 behind 400 cycles of stored beats 0, as on ``26796b0``. No directed case of
+       the bench runs a walk behind stores of beat 0 in every cycle
+   * - 6.3
+     - The interface said that a deferred release drops a held plane's references at most 100
+       cycles after the last holder's last beat. A decrement walk queued behind a command's four
+       walks and the other port's decrement, under the worst link reads, takes longer, and before
+       the walk turn it had no bound at all.
+     - minor
+     - The interface states 154 cycles, from ``W(54)`` (``doc/plan.rst``, Command response), and
+       the reference model's ``RETURN_CYCLES`` is 154.
+     - the reference model's deferred return, through commands issued ``RETURN_CYCLES`` + 10
+       cycles after the last holder ends
+     - unchecked: a return without other walks takes 14 cycles, so a model value of 3 still
+       passes every run (``runs/command_backlog.rst``), and no run comes near 154
+   * - 6.4
+     - With no walk queued, one-beat write passes over beat 0 of another plane, one per cycle,
+       hold an egress stream's link read behind the ingress's link reads of the same register
+       file, so the stream stops with no write of its beat, which the interface's gap rule does
+       not allow. ``case_egress_gap_behind_beat0_stores`` of ``+test=release``: 8 of 14 streams
+       have a 30-cycle gap before beat 32 on ``26796b0`` and on release 1.2's RTL
+       (``runs/command_backlog.rst``).
+     - serious
+     - ``d2eda30``: in the cycle after an ingress link read the ingress also gives way to a
+       waiting egress link read of the same file. An egress link read waits one cycle at most for
+       the ingress and three with the other port, against the 13 cycles that a stream can spare
+       (``doc/plan.rst``, Link reads of the ports).
+     - ``case_egress_gap_behind_beat0_stores`` of ``+test=release``; the gap check of every run
+     - ``make bench`` on ``d2eda30``: release run passes with 0 of 14 streams with a gap, and all
+       twelve runs pass. Sign-off's gate-level runs have not run the case
+   * - 6.5
+     - The first-beat figures under contention (303,818 requests, worst 28 cycles) came from a
+       probe that was not kept, and no run showed how many of its answers the 10-cycle
+       first-beat check held, so a run that held none passed that check unseen.
+     - minor
+     - ``make bench-first-beat`` repeats the probe's seven kinds of traffic at the ports. Every
+       run prints the answers held to the 10-cycle check, and the workload run fails on none.
+     - ``make bench-first-beat``; every run of ``make bench``
+     - 91,488 requests, longest first beat 28 cycles against 34, longest pass 146 against 148,
+       on ``26796b0`` (``runs/first_beat_contention.rst``) and on ``d2eda30``. The workload run
+       holds 27 answers (``runs/command_backlog.rst``). The probe's figures read inside the
+       design are not repeated
