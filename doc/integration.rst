@@ -22,7 +22,8 @@ synthesized netlist         ``build/sbm_top/synth/sbm_top.v``, ``build/sbm_bank/
 bank abstract (LEF)         ``build/sbm_bank/views/sbm_bank.lef``
 bank timing views           ``build/sbm_bank/views/sbm_bank_{SS,TT,FF}.lib``, each written in a
                             session of its own corner
-final netlist, DEF, GDS     ``build/<level>/final/``, written by the ECO stage
+final netlist, DEF, GDS     ``build/<level>/final/``, written by the bank's ECO stage and by the
+                            top's patch (``15_3_timing``)
 parasitics (SPEF)           ``build/<level>/final/<level>_<corner>.spef``, one file per corner
                             (``make spef-bank``, ``make spef-top``)
 constraints (SDC)           ``constraints/sbm_top.sdc`` and ``constraints/sbm_bank.sdc``, one file
@@ -81,6 +82,31 @@ left the worst slack at +5.8 ps. The target fails unless
 ``scripts/check_eco_report.tcl`` finds failing endpoints before, changed cells, rerouted nets and
 none failing after, and that script must first reject ``tests/cases/eco_report_hold_left.rpt``, a
 report that claims a repair while a row still fails.
+
+Spare cells and late fixes
+--------------------------
+
+Both levels carry spare cells for metal-only changes, placed by ``flow/6_spares.tcl`` after global
+placement: clusters of 18 spares (two plain flip-flops on the core clock, two each of NAND2, NOR2
+and inverters, BUFx2, BUFx4, AND2, OR2, AO21, OA21, XOR2, AO22 and two delay cells), each with a
+tie cell that holds the gate inputs low. Every register of a level lies within 50 um of a cluster:
+15 clusters and 270 spares in the bank, 22 and 396 at the top (``make figures-bank figures-top``
+counts them by type with area and leakage). The gates are dont_touch; the flip-flops hang on the
+clock tree and stay out of the scan chains, so a metal-only change that uses one loses that
+register's scan access. ``make picture-spares-top`` draws the clusters, the spares in use and any
+cells that a patch added (``doc/images/sbm_top_spares.svg``).
+
+Release 1.3 took its RTL fix into the top as a patch of the layout of its base commit
+(``BASE_COMMIT`` in the ``Makefile``), which the flow rebuilds from that commit's files. The steps
+(``15_eco_inputs``, ``eco_patch``, ``15_1_patch``, ``eco_check``, ``15_2_route``,
+``15_3_timing``) compare the base netlist with the netlist of the new RTL, build the changed
+functions from base nets, prove the patched netlist equal to the synthesized one before routing,
+route the touched nets and repair timing; ``runs/eco_1_3.rst`` records the patch. A patch from
+the spares alone missed setup by 250 ps on the context table's lookup grant, so the shipped
+patch adds cells at their loads and moves no base cell; sign-off's ``frozen`` check compares the
+final top with the base. ``ECO_CELLS=spares`` builds the patch from the spares alone, for a
+change whose logic is off the critical paths; the setup repair after it still adds cells where it
+needs them.
 
 Pins
 ----

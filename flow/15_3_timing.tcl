@@ -79,26 +79,29 @@ if {$failing && $eco(add_cells)} {
   }
   repair_timing -setup -setup_margin $eco(setup_margin) -sequence {vt_swap}
 
-  # Capture registers that still fail setup, where hold at FF and the paths that they launch have
-  # room, get their clock a buffer later (eco(skew_cell)), one buffer for each clock net
-  set skewed {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    set inst [get_cells -of_objects $pin]
-    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-    if {![llength $clock_pin]} continue
-    set hold [find_timing_paths -path_delay min -to $pin -scenes [dict get $scenes "func FF"]]
-    set launch [find_timing_paths -path_delay max -from $clock_pin -scenes [dict get $scenes "func SS"]]
-    if {![llength $hold] || [get_property [lindex $hold 0] slack] < $hold_target + $eco(skew_hold_room)} continue
-    if {[llength $launch] && [get_property [lindex $launch 0] slack] < $eco(skew_setup_room)} continue
-    dict lappend skewed [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
-  }
-  set index 0
-  dict for {net clock_pins} $skewed {
-    insert_buffer -buffer_cell $eco(skew_cell) -load_pins $clock_pins -buffer_name eco_skew_$index -net_name eco_skew_net_$index
-    puts "clock skew: [llength $clock_pins] registers of $net a $eco(skew_cell) later"
-    incr index
+  # Cells on paths that still fail setup go from RVT to their LVT twin, of the same footprint, in
+  # place: flip-flops too, which the repair's own swaps leave
+  set swapped 0
+  foreach round {1 2 3} {
+    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {![string match *_ASAP7_75t_R $master]} continue
+        set twin [get_lib_cells -quiet */[string range $master 0 end-1]L]
+        if {![llength $twin]} continue
+        replace_cell $cell [lindex $twin 0]
+        incr swapped
+        incr changed
+      }
+    }
+    puts "swap round $round: $changed cells on [llength $paths] failing paths to LVT"
+    if {!$changed} break
   }
 
   # Hold: a delay cell ahead of each endpoint under the target at FF, in either mode, where its setup

@@ -227,9 +227,3 @@ foreach flavour {L R} {
 set eco(add_cells) 1
 set eco(setup_margin) 3
 set eco(area_per_period) 30
-# Registers that still fail setup after the repair take their clock one buffer later where their
-# hold at FF keeps this much over the hold target and the paths that they launch this much setup
-# slack at SS, in ps
-set eco(skew_cell) BUFx2_ASAP7_75t_L
-set eco(skew_hold_room) 12
-set eco(skew_setup_room) 100

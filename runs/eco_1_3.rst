@@ -1,0 +1,168 @@
+Release 1.3: spares, the command bound and the late fix of the top
+===================================================================
+
+Release 1.3 adds spare cells to both levels, records that spared layout as the base, bounds every
+command response in the RTL, and takes the RTL fix into the top as a patch of the base layout. The
+bank ships its base layout unchanged. Commands were run with ``THREADS=8`` unless a line says
+otherwise.
+
+Spares
+------
+
+``flow/6_spares.tcl`` (commit ``1151ee5``) runs after global placement. It bins the level's
+registers on a 6 um grid, puts one cluster at the middle of each named unit (the context table,
+the command unit and the reference unit at the top; the write queue, both read queues and both
+return stages in the bank), then adds clusters by greedy cover until every register lies within
+36 um of a cluster's first cell, and more in the densest bins until the spares reach 1.3% of the
+cells placed so far. Each cluster holds 18 spares and a tie cell: two ``DFFHQNx1`` (the design's
+flip-flop; its reset is synchronous, in the logic), two ``NAND2x1``, two ``NOR2x1``, two
+``INVx1``, ``BUFx2``, ``BUFx4``, ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``XOR2x1``,
+``AO22x1``, ``HB2xp67`` and ``HB3xp67``, all RVT. Gate inputs hang on the cluster's ``TIELOx1``,
+outputs are open, gates, ties and tie nets are dont_touch. The flip-flops take the core clock and
+are left to the tree builder, which hangs them on its leaves; they are plain flip-flops, so the
+stitching leaves them out of the chains.
+
+``make figures-bank figures-top`` counts them on the final layouts (record run of the base,
+``2cfc6da``):
+
+==================================  ==========================  ==========================
+Figure                              ``sbm_bank``                ``sbm_top``
+==================================  ==========================  ==========================
+clusters                            15                          22
+spare cells (of all cells)          270 of 22,109 (1.22%)       396 of 35,379 (1.12%)
+every type in every cluster         yes, 14 types in 15         yes, 14 types in 22
+area                                30.4 um2                    44.6 um2
+leakage at TT (state mean)          34.6 nW                     50.7 nW
+register farthest from a cluster    35.4 um (``port_wr_data``)  38.3 um (``u_ingress.capture``)
+==================================  ==========================  ==========================
+
+Leakage per type at TT, from the kit's Liberty: ``DFFHQNx1`` 0.23 nW, ``XOR2x1`` 0.23,
+``BUFx4`` 0.24, ``OA21x2`` 0.18, ``AND2x2`` and ``OR2x2`` 0.15, ``BUFx2`` 0.14, ``AO21x1``
+0.12, ``AO22x1`` 0.11, ``NAND2x1`` 0.09, ``NOR2x1`` 0.08, ``INVx1`` 0.05, the delay cells 0.04.
+The spare flip-flops are clocked: 74 at the top and 30 in each bank, which the idle-power figure
+below includes.
+
+The base
+--------
+
+``make signoff SIGNOFF_RECORD=--record THREADS=8`` on ``1151ee5`` (55 minutes), records committed
+as ``2cfc6da``, the 1.3 base. The RTL is release 1.2's.
+
+=====================================  ============================  ============================
+Figure                                 Release 1.2 (``2ce3426``)      1.3 base (``2cfc6da``)
+=====================================  ============================  ============================
+``sbm_bank`` verdict                   SIGNOFF PASS                  SIGNOFF PASS (28 passed)
+``sbm_top`` verdict                    OPEN on mutants alone         OPEN on mutants alone
+mutants, top                           24 of 30, 16 of 20            24 of 30, 16 of 20
+top setup SS / hold FF                 +44.2 / +8.5 ps               +54.5 / +10.9 ps
+bank setup SS / hold FF                +46.0 / +11.8 ps              +46.9 / +11.6 ps
+top cells, cell area                   34,280, 5,051.6 um2           35,379, 5,164.3 um2
+top hold buffers of cell area          3.07% (2,054 cells)           4.71% (3,240 cells)
+bank hold buffers                      1.84%                         1.51% (741 cells)
+flat timing SS setup / FF hold         +29.9 / +11.2 ps              +40.5 / +6.1 ps
+bank port budgets                      22 held                       22 held
+clock table, worst insertion           493 ps (hierarchy)            516 ps (``u_bank0``)
+hierarchy skew, ``clk``                70 ps                         88 ps
+IR drop, top                           2.40%                         2.41%
+idle over load power                   8.4%                          9.2% (7.52 over 81.51 mW)
+scan                                   25 chains                     25 chains, 26,648 flip-flops
+=====================================  ============================  ============================
+
+The top's hold share came out at 4.71%, under the 5.0% target but well above 1.2's 3.07%: the
+spares change the placement draw, and ``runs/top_release_1_2.rst`` gave the spread of draws as
+3.07% to 5.32%.
+
+The command bound
+-----------------
+
+``runs/command_backlog.rst`` holds the bench side. On release 1.2's RTL ``case_command_backlog``
+fails: the first EXTEND inside runs of 200 and 400 beats 0 answered after 193 and 393 cycles, and
+7 of 8 planned commands were accepted only after the run. The release run's flood case failed the
+new monitor too (RELEASE 68 cycles against 44).
+
+The fix (``26796b0``) gives the command unit the context SRAM in a cycle after a lookup grant
+while no egress port asks (command turn), and a walk read the reference unit's register file in
+the cycle after an ingress link read (walk turn). Version 1 of the turn, which needed an ingress
+grant in the cycle before, was found by derivation and simulation to starve a command under
+egress lookups 3 cycles apart (292 cycles), and walks still starved behind stored beats 0, so it
+never reached the repository. A new bench case, ``case_egress_gap_behind_beat0_stores``, then
+found that an egress stream's link read waited behind the ingress's link reads of stored beats 0
+(a 30-cycle gap before beat 32 in 8 of 14 streams, on release 1.2's RTL too), which the gap rule
+forbids; ``d2eda30`` lets a waiting egress link read go first in the cycle after an ingress link
+read. ``doc/interface.rst`` states every command's bound and ``doc/plan.rst`` derives them.
+
+After the fix ``command_backlog_cycles`` is 29 at 200 and at 400 beats 0 (the bound of EXTEND
+without contention is 29, under any traffic 141), every response of every run meets its bound,
+``plane_cycles`` is 144, ``first_beat_cycles`` 10, the worst pass 146 cycles against the 148 that
+the interface now allows, and ``make bench-first-beat`` gives 91,488 requests with a worst first
+beat of 28 cycles against 34.
+
+The patch
+---------
+
+The top's final layout is a patch of the base. The flow rebuilds the base from the base commit's
+own files (``git archive`` of ``BASE_COMMIT`` into ``build/base/``, its own ``make gds-top``), and
+the rebuilt DEF of both levels equalled the record run's byte for byte. Then:
+
+1. ``flow/15_eco_inputs.tcl`` writes the base's netlist and every cell's place.
+2. ``scripts/eco_patch.py`` simulates both netlists on 16,384 patterns at every register's next
+   state, clock-gate enable, macro pin and output, with registers, macro outputs and inputs as
+   shared cut points (matched by name), each pattern chunk with its own bias per signal. 597 of
+   8,519 endpoints changed (below). It then searches, round by round, for a base net whose loads,
+   given the function of a net of the new netlist (or the base net gated by a small new
+   function), mend the most endpoints, and builds that function from base nets. The patched
+   netlist goes to the equivalence checker against the synthesized one; where it finds a
+   difference, the solver gives a pattern on which the named point differs, and the search runs
+   again with it.
+3. ``flow/15_1_patch.tcl`` makes the connections and saves ``15_1_patch.odb``; the netlist it
+   writes is proved equal to the synthesized one before routing (``eco_check`` stamp).
+4. ``flow/15_2_route.tcl`` routes the touched nets incrementally; ``flow/15_3_timing.tcl``
+   extracts, times both modes at SS and FF and repairs.
+
+Changed endpoints by unit (the patch's registers; the count is of flip-flops, or pins):
+
+=====================================  =========================================================
+Unit                                   Endpoints
+=====================================  =========================================================
+ingress                                ``check`` (269), ``queue`` (209), ``queue_*`` (6),
+                                       ``check_*`` (8), ``link_request``, ``link_wait``,
+                                       ``link_discard``, ``ig_ready_reg``
+reference unit                         walk issue and update registers (47), ``link_done``,
+                                       ``link_parity``, register file read address and enable
+                                       (16 pins)
+context table                          ``lookup_*``, ``done_plane``, SRAM address and write (6 pins)
+command unit                           ``state`` (5), ``status``
+holders, walk queue, egress            ``holder_*`` (5), ``read_pointer``, ``used`` (7),
+                                       ``link_request`` of both ports
+=====================================  =========================================================
+
+Three patches on the spares alone, each proved equal to the synthesized netlist and routed without
+a router violation, missed setup at SS:
+
+==  ==========================================================  ======  =========  =============
+#   Patch                                                       Spares  Nets       Setup at SS
+==  ==========================================================  ======  =========  =============
+1   RTL of ``26796b0``, each spare the nearest free one of its  25      4 replaced -250.1 ps
+    form (version 2 of the command turn)
+2   the same, all spares of a function from the nearest         26      4 replaced -257.2 ps
+    cluster that holds them
+3   command turn from registers alone (held-back egress ports   41      5 replaced -979.6 ps
+    in place of their requests), nearest spares
+==  ==========================================================  ======  =========  =============
+
+In the first, the worst path runs from an egress port's ``lookup_wait`` through the patch (AO22,
+NOR2, AND2, NOR2 in clusters 8, 0 and 18, 62 to 113 ps each at x1 RVT with wires of 12 to 13 fF
+between clusters) into the ingress queue's write enable, whose buffer tree has 8 stages. The
+changed function sits on the context table's lookup grant, which was already on the top's
+critical path (base slack +54.5 ps), and decomposing the new netlist's gates into the spare forms
+made it four to eight gates deep. The second attempt kept the cells together where a cluster held
+them, but no cluster holds a whole function. The third moved the turn's condition to registers in
+the RTL, which made the patch wider and deeper. So 1.3 ships the fix as a patch that moves no
+base cell: the changed functions are copies of the new netlist's gates in LVT placed at their
+loads (23 cells), the fill around them is placed again, and the setup repair sizes and buffers the
+patch's cells, swaps threshold voltages in place, gives 14 ingress queue registers their clock
+through one ``BUFx2`` (their hold at FF had 25 to 34 ps, the paths they launch 670 ps) and puts
+delay cells ahead of hold endpoints. Sign-off's ``frozen`` check keeps the base's placement, ports,
+pins, pin order and outline; the base layers are not kept, which ``signoff/pending`` lists.
+
+FINAL: patch table and timing
