@@ -157,7 +157,7 @@ if {[llength $added]} {
 
 # A spare whose inputs all left its tie keeps the tie cell with an open output, as any unused spare
 set report [open $build_dir/reports/15_1_patch.rpt w]
-puts $report "spares used: [llength $used]"
+puts $report "cells of the patch: [llength $used] ([llength $added] new, [expr {[llength $used] - [llength $added]}] spares)"
 foreach entry $used {
   puts $report "  $entry"
 }
