@@ -239,6 +239,7 @@ OWN_CASES := \
   "figures-bank FIGURES_CASE=tests/cases/figures_slvt_swap.tcl FIGURES_NAME=figures_slvt|SLVT share of cells .* FAIL$$" \
   "figures-top FIGURES_CASE=tests/cases/figures_slvt_swap.tcl FIGURES_NAME=figures_slvt|SLVT share of cells .* FAIL$$" \
   "figures-top FIGURES_CASE=tests/cases/figures_top_plain_spine.tcl FIGURES_NAME=figures_spine|plain channel u_bank0 to u_bank2 .* FAIL$$" \
+  "figures-top FIGURES_CASE=tests/cases/figures_spares_thinned.tcl FIGURES_NAME=figures_spares|register farthest from a spare cluster .* FAIL$$" \
   "clock-table-bank CLOCK_CASE=tests/cases/clock_sram_off_tree.tcl CLOCK_NAME=clock_case|sub-bank 0 SRAMs .* FAIL$$" \
   "clock-table-top CLOCK_CASE=tests/cases/clock_sram_off_tree.tcl CLOCK_NAME=clock_case|hierarchy clk, every sink .* FAIL$$" \
   "idle-power-ratio POWER_CASE=tests/cases/power_gates_open.sv POWER_WORK=$(OWN)/power_case|IDLE POWER RATIO: FAIL, [0-9.]*%" \

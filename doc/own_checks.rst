@@ -68,10 +68,11 @@ unconnected in the netlist.
 Layout figures
 --------------
 
-``scripts/layout_figures.tcl`` reads the newest database of a level. Taps, fill and decaps are
-physical only and count nowhere. The SLVT share is by cell count. Hold buffers are the cells that
-hold repair adds (named ``hold*``) and every delay cell (``HB*``), taken as a share of the
-standard-cell area. A database from before the post-tree repair has no hold buffers yet and fails.
+``scripts/layout_figures.tcl`` reads a level's final database (``14_eco`` of the bank,
+``15_3_timing`` of the top), or the newest one where the final stage has not run. Taps, fill and
+decaps are physical only and count nowhere. The SLVT share is by cell count. Hold buffers are the
+cells that hold repair adds (named ``hold*``) and every delay cell (``HB*``) except the spares,
+taken as a share of the standard-cell area. A database from before the post-tree repair has no hold buffers yet and fails.
 Utilization is reported for the core and, at the top, for the area outside the banks.
 
 For channels, every two banks that face each other across a gap, with no third bank between them,
@@ -79,6 +80,12 @@ make a gap. A gap that holds a macro, or whose cells cover 1% of it or more, is 
 top's own logic and is listed as a figure. Any other gap is a plain channel, which may be at most
 12 um wide. The 1% keeps the few buffers that repair leaves in an empty channel from turning it
 into logic.
+
+Spares (``flow/6_spares.tcl``, cells named ``spare_<cluster>_*``) are counted by type with their
+area and their leakage at TT, the mean of each cell's state-dependent figures in the kit's
+Liberty. The check fails unless the spares are at least 1% of the level's cells, every cluster
+holds every type of the level's ``spares(cluster)`` at its count, and every register of the level
+lies within 50 um of a cluster's middle. A spare whose output drives a net is listed as in use.
 
 Bad inputs: ``figures_slvt_swap.tcl`` swaps every second logic cell to its SLVT twin, and
 ``figures_top_plain_spine.tcl`` empties the spine between ``u_bank0`` and ``u_bank2``.
