@@ -399,3 +399,29 @@ fault of the egress streams (6.4). The state column names the commit that each r
        on ``26796b0`` (``runs/first_beat_contention.rst``) and on ``d2eda30``. The workload run
        holds 27 answers (``runs/command_backlog.rst``). The probe's figures read inside the
        design are not repeated
+   * - 6.6
+     - Neither level had spare cells, so a fault found after tape-out would need new base layers
+       at both levels, and no flow had shown a late fix reaching a finished layout. A patch of
+       the top on the spares alone, for the command bound's RTL, missed setup by 250.1 ps
+       (nearest spares), 257.2 ps (spares of one cluster) and 979.6 ps (turn condition from
+       registers), each proved equal to the synthesized netlist and routed without a violation
+       (``runs/eco_1_3.rst``).
+     - serious
+     - ``1151ee5``: 15 clusters of 18 spares in the bank and 22 at the top, every register
+       within 50 um. The flow rebuilds the base from its commit and patches it
+       (``flow/15_*.tcl``, ``scripts/eco_patch.py``); the shipped patch adds cells at their
+       loads and moves no base cell (``168e0ab``, ``6b2ba06``).
+     - ``make figures-bank figures-top`` (spare items, with ``figures_spares_thinned.tcl`` as
+       their bad input); the patch's equivalence check before routing, with
+       ``make test-eco-patch``; sign-off's ``frozen`` check against the base
+     - The metal-only patch stays open (``signoff/pending``); the patched top's figures are in
+       ``runs/eco_1_3.rst``
+   * - 6.7
+     - Three surviving mutants hold a root clock gate open or stop it being forced open, and
+       sign-off's equivalence step gave no verdict on them, so nothing showed that the root
+       gates are transparent to function.
+     - minor
+     - An own proof of each root gate: the unit with its gate as designed against the unit with
+       the gate forced open, at its outputs (``runs/root_gate_proofs.rst``).
+     - the root-gate proofs, with their planted gates as bad inputs
+     - see ``runs/root_gate_proofs.rst``

@@ -51,6 +51,18 @@ release pass             sbm_top  85b1030  sign-off          +39.4   0      +6.8
 1.2 clean pass           sbm_bank c96b512   sign-off          +46.0   0      +11.8 -        0     -           ``top_release_1_2.rst``
 1.2 clean pass           sbm_top  c96b512   sign-off          +44.2   0      +8.5  -        0     116,233     ``top_release_1_2.rst``
 command backlog case     sbm_top  05bc767   RTL bench         -       -      -     -        -     -           ``command_backlog.rst``
+1.3 base record pass     sbm_bank 1151ee5   sign-off          +46.9   0      +11.6 -        0     -           ``eco_1_3.rst``
+1.3 base record pass     sbm_top  1151ee5   sign-off          +54.5   0      +10.9 -        0     -           ``eco_1_3.rst``
+1.3 patch 1, spares      sbm_top  26796b0   GDS               -250.1  -      +11.3 -        0     -           ``eco_1_3.rst``
+                                  + patch
+1.3 patch 2, spares by   sbm_top  26796b0   GDS               -257.2  -      +11.3 -        0     -           ``eco_1_3.rst``
+cluster                           + patch
+1.3 patch 3, spares,     sbm_top  26796b0   GDS               -979.6  -      +11.5 -        0     -           ``eco_1_3.rst``
+turn from registers               + patch
+1.3 patch, new cells     sbm_top  168e0ab   GDS               +5.4    0      +11.3 -        0     -           ``eco_1_3.rst``
+and a later clock
+1.3 record, later clock  sbm_top  f0a3cf4   sign-off          +16.5   0      +10.6 -        0     -           ``eco_1_3.rst``
+1.3 patch, Vt in place   sbm_top  6b2ba06   GDS               +4.9    0      +11.3 -        0     -           ``eco_1_3.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
 The trial global route of the top was run by hand on the placed database, outside the flow,
