@@ -152,6 +152,7 @@ $(TOP)/stamps/base.$(sbm_top_base_key): $(BASE)/stamps/layout.$(BASE_COMMIT).$(T
 	rm -f $(TOP)/stamps/base.* && mkdir -p $(TOP)/stamps $(TOP)/base
 	cp $(BASE)/build/sbm_top/14_eco.odb $(TOP)/base.odb
 	cp $(BASE)/build/sbm_top/final/sbm_top.def $(TOP)/base/sbm_top.def
+	mkdir -p $(TOP)/reports && cp $(BASE)/build/sbm_top/reports/scan_*.rpt $(TOP)/reports/
 	touch $@
 
 # The patch's inputs: the base's netlist and the place of every cell. The bank's layout must be the
