@@ -147,7 +147,7 @@ $(BASE)/stamps/layout.$(BASE_COMMIT).$(THREADS): $(BASE)/stamps/source.$(BASE_CO
 	  { tail -20 $(BASE)/layout.log; echo "the base layout of $(BASE_COMMIT) failed (see $(BASE)/layout.log)"; exit 1; }
 	touch $@
 
-sbm_top_base_key := $(call key,flow/kit.tcl,base $(BASE_COMMIT) $(THREADS))
+sbm_top_base_key := $(call key,flow/kit.tcl,base database and scan reports $(BASE_COMMIT) $(THREADS))
 $(TOP)/stamps/base.$(sbm_top_base_key): $(BASE)/stamps/layout.$(BASE_COMMIT).$(THREADS)
 	rm -f $(TOP)/stamps/base.* && mkdir -p $(TOP)/stamps $(TOP)/base
 	cp $(BASE)/build/sbm_top/14_eco.odb $(TOP)/base.odb
