@@ -410,7 +410,8 @@ fault of the egress streams (6.4). The state column names the commit that each r
      - ``1151ee5``: 15 clusters of 18 spares in the bank and 22 at the top, every register
        within 50 um. The flow rebuilds the base from its commit and patches it
        (``flow/15_*.tcl``, ``scripts/eco_patch.py``); the shipped patch adds cells at their
-       loads and moves no base cell (``168e0ab``, ``6b2ba06``).
+       loads and moves no base cell (``168e0ab``, ``6b2ba06``). The patched top's chain
+       ``scan_in[3]`` fails the own shift check (open).
      - ``make figures-bank figures-top`` (spare items, with ``figures_spares_thinned.tcl`` as
        their bad input); the patch's equivalence check before routing, with
        ``make test-eco-patch``; sign-off's ``frozen`` check against the base
@@ -421,7 +422,7 @@ fault of the egress streams (6.4). The state column names the commit that each r
        sign-off's equivalence step gave no verdict on them, so nothing showed that the root
        gates are transparent to function.
      - minor
-     - An own proof of each root gate: the unit with its gate as designed against the unit with
-       the gate forced open, at its outputs (``runs/root_gate_proofs.rst``).
-     - the root-gate proofs, with their planted gates as bad inputs
-     - see ``runs/root_gate_proofs.rst``
+     - Planned: an own proof of each root gate, the unit with its gate as designed against the unit
+       with the gate forced open, at its outputs. Not landed in release 1.3.
+     - none yet
+     - open

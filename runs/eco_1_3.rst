@@ -165,4 +165,40 @@ through one ``BUFx2`` (their hold at FF had 25 to 34 ps, the paths they launch 6
 delay cells ahead of hold endpoints. Sign-off's ``frozen`` check keeps the base's placement, ports,
 pins, pin order and outline; the base layers are not kept, which ``signoff/pending`` lists.
 
-FINAL: patch table and timing
+The shipped patch (``make eco-top``, rounds in ``build/sbm_top/eco/patch.log``): 597 changed
+endpoints mended in six rounds by 23 new cells (7 inverters, AO21, AO221, AO331, OA331, AND2 to
+AND4, OR2, NOR2, AO32, all LVT), 6 base nets replaced and 27 loads moved, proved equal to the
+synthesized netlist on the second attempt (the first found a difference at the ingress root
+gate's enable, which random patterns had not shown). The stage's own timing: setup -56.9 ps
+before the repair and +4.9 ps after, hold +11.3 ps at FF against the 9.0 ps target; the repair
+sized 2 of the patch's cells, swapped 5 cells' threshold voltage and then 15 cells on the 14
+failing paths, flip-flops among them, in place. A first repair that clocked 14 ingress queue
+registers one buffer later (``168e0ab``) met setup too, but broke the clock table's 80 ps skew
+(87 ps) and was replaced.
+
+Record run
+----------
+
+``make signoff SIGNOFF_RECORD=--record`` as one command in a clean clone of ``5a2ab93`` with an
+empty build folder (55 minutes; threads as the Makefile sets them, 4), records committed as
+``708d23b``. The base rebuilt there at 4 threads equalled the 8-thread base, and the final top
+equalled the one built in the working copy.
+
+====================================  ==========================================================
+Check                                 Result
+====================================  ==========================================================
+``sbm_bank``                          SIGNOFF PASS, 28 passed; setup +46.9 ps, hold +11.6 ps
+``sbm_top``                           SIGNOFF OPEN: 29 passed, open: mutants (24 of 30, 17 of 20)
+``frozen``                            PASS, 5 of 5 (placement, ports, pins, pin order, outline)
+top slack                             setup +18.8 ps (SS), hold +11.0 ps (FF)
+top cells, cell area                  35,402, 5,166.5 um2; hold buffers 4.70%
+flat timing                           SS setup +4.9 ps, FF hold +6.1 ps; 22 bank budgets held
+clock table                           insertion at most 516 ps; top skew 56 ps, hierarchy 88
+idle over load power                  9.2% (7.52 over 81.52 mW)
+IR drop                               2.41% at 286.6 mW
+scan shift                            bank 5 chains pass; top FAIL, chain ``scan_in[3]`` (open)
+====================================  ==========================================================
+
+Not run: ``make handoff check-handoff`` and ``signoff run --release`` on the 1.3 layouts, and a
+second, plain ``make signoff`` in a clean clone of the records commit; the session's time ran out
+first. The root-gate proofs of the mutant row were not landed.
