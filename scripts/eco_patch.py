@@ -561,6 +561,19 @@ def fanout_cone(model, net):
     return seen
 
 
+def patch_loads(model, net):
+    """Loads that a patch may move off a base net: not aliases, and no scan flop's scan pins. The
+    patch is searched with the scan enable held low, where a scan flop's SI and SE don't count, so a
+    moved SI would pass every check of function and break the scan chain through that flop."""
+    return [load for load in model.loads.get(net, []) if load[0] != 'alias' and not scan_pin(model, load)]
+
+
+def scan_pin(model, load):
+    instance, pin = load
+    cell_name = model.netlist.instances[instance][0]
+    return pin in ('SI', 'SE') and SCAN_FLOPS.match(cell_name) is not None
+
+
 def load_reach(model, load):
     """Nets that one load pin's cell reaches."""
     instance, pin = load
@@ -1005,7 +1018,7 @@ def search(args, cells, constants, forced, say):
             ranked.sort()
             for distance, candidate, inverted in ranked[:3]:
                 target_value = value ^ (mask if inverted else 0)
-                all_loads = [load for load in base.loads.get(candidate, []) if load[0] != 'alias']
+                all_loads = patch_loads(base, candidate)
                 variants = [None]
                 # Only the loads that lead to changed endpoints, where the net also feeds others
                 failing_nets = {item for name in failing for item in base.endpoint_nets(name)}
@@ -1050,7 +1063,7 @@ def search(args, cells, constants, forced, say):
         for gain, candidate, op, gate_input, gate_inverted, replaced in screened[:40]:
             if (repr(('gate', candidate, op, gate_input, gate_inverted)), candidate) in excluded:
                 continue
-            all_loads = [load for load in base.loads.get(candidate, []) if load[0] != 'alias']
+            all_loads = patch_loads(base, candidate)
             variants = [None]
             subset = [load for load in all_loads if load_reach(base, load) & failing_nets]
             if subset and len(subset) < len(all_loads):
@@ -1082,7 +1095,7 @@ def search(args, cells, constants, forced, say):
 
         # Loads of the replaced net, and the patch's place: the middle of those loads
         loads = chosen_loads if chosen_loads is not None else \
-            [load for load in base.loads.get(candidate, []) if load[0] != 'alias']
+            patch_loads(base, candidate)
         points = [places[load[0]] for load in loads if load[0] in places]
         if not points:
             raise SystemExit(f'no placed load on {candidate}')
@@ -1273,6 +1286,9 @@ def main():
             else:
                 handle.write(f'spare {{{spare}}} {master} {{{pins}}} {output_pin} {{{output_net}}}\n')
         for old_net, new_net, loads in rewires:
+            moved_scan = [f'{instance}/{pin}' for instance, pin in loads if scan_pin(base, (instance, pin))]
+            if moved_scan:
+                raise SystemExit(f'the patch would move scan pins off {old_net}: {" ".join(moved_scan)}')
             pins = ' '.join(f'{{{{{instance}}} {pin}}}' for instance, pin in loads)
             handle.write(f'move {{{old_net}}} {{{new_net}}} {{{pins}}}\n')
     say(f'patch: {len(patch_cells)} spare cells, {len(rewires)} nets replaced, '
