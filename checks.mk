@@ -20,7 +20,7 @@ verdict = if [ $(2) -ne 0 ]; then echo "$(1): FAIL, the simulator ended with sta
 
 .PHONY: scan-shift-bank scan-shift-top reset-x-check reset-x-check-netlist figures-bank figures-top clock-table-bank \
   buffer-classes-bank buffer-classes-top power-classes-top \
-  clock-table-top idle-power-ratio test-own-checks
+  clock-table-top idle-power-ratio test-own-checks root-gate-proofs root-gate-proofs-open test-root-gate-proofs
 
 # Scan shift through every chain of the newest stitched netlists. The top runs with the bank's
 # netlist in each bank, so that its run also shifts the banks' chains through the top's wiring.
@@ -226,6 +226,44 @@ idle-power-ratio:
 	    { grep -E '^(Error|\[ERROR)' $(POWER_WORK)/$$level.log; echo "IDLE POWER RATIO: FAIL, no power of $$level"; exit 1; }; \
 	done
 	@tclsh scripts/idle_power_ratio.tcl $(POWER_WORK)/sbm_top.rows $(POWER_WORK)/sbm_bank.rows
+
+# Root clock gates: each unit behind a root gate equals the same unit with its gate held open, and
+# the neighbours keep the contracts that those proofs assume. The egress ports are undecided and
+# the banks rest on a contract that is undecided (doc/own_checks.rst), so they run apart and fail.
+ROOT_GATE_PROOFS ?= reference_unit spine ingress contract_reset contract_lookups contract_links \
+  contract_credits contract_ingress_wake contract_egress0_wake contract_egress1_wake
+ROOT_GATE_OPEN_PROOFS ?= egress0 egress1 bank contract_bank_wake contract_bank_writes contract_bank_reads
+ROOT_GATE_LIMIT ?= 900
+ROOT_GATE_JOBS ?= 1
+
+root-gate-proofs:
+	@python3 formal/root_gates/run.py --build $(OWN)/root_gates --limit $(ROOT_GATE_LIMIT) \
+	  --jobs $(ROOT_GATE_JOBS) $(ROOT_GATE_PROOFS)
+
+root-gate-proofs-open:
+	@python3 formal/root_gates/run.py --build $(OWN)/root_gates --limit $(ROOT_GATE_LIMIT) \
+	  --jobs $(ROOT_GATE_JOBS) $(ROOT_GATE_OPEN_PROOFS)
+
+# A gate whose enable comes a cycle late and a gate held shut must each give a counterexample
+ROOT_GATE_CASES := tests/cases/root_gate_late.sv tests/cases/root_gate_shut.sv
+ROOT_GATE_CASE_PROOFS ?= reference_unit ingress spine
+
+test-root-gate-proofs:
+	@failed=0; \
+	for case in $(ROOT_GATE_CASES); do \
+	  for proof in $(ROOT_GATE_CASE_PROOFS); do \
+	    log=$(OWN)/root_gates/case_$${proof}_$$(basename $$case .sv).log; mkdir -p $(OWN)/root_gates; \
+	    if python3 formal/root_gates/run.py --build $(OWN)/root_gates --limit $(ROOT_GATE_LIMIT) \
+	        --case $$case $$proof > $$log 2>&1; then \
+	      echo "$$case on $$proof: PASSED a bad gate"; failed=1; \
+	    elif grep -q "^ROOT GATE PROOF $$proof: FAIL, counterexample in cycle" $$log; then \
+	      echo "$$case on $$proof: failed as it should: $$(grep -m 1 '^ROOT GATE PROOF' $$log)"; \
+	    else \
+	      echo "$$case on $$proof: failed without a counterexample (see $$log)"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
 
 # Each own check must fail on its bad input, for the fault that the input plants. A case is run as
 # CHECK VARIABLES | EXPECTED LINE, and its output is kept in build/own_checks/cases.
