@@ -20,7 +20,7 @@ verdict = if [ $(2) -ne 0 ]; then echo "$(1): FAIL, the simulator ended with sta
 
 .PHONY: scan-shift-bank scan-shift-top reset-x-check reset-x-check-netlist figures-bank figures-top clock-table-bank \
   buffer-classes-bank buffer-classes-top power-classes-top \
-  clock-table-top idle-power-ratio test-own-checks root-gate-proofs root-gate-proofs-open test-root-gate-proofs
+  clock-table-top idle-power-ratio test-own-checks root-gate-proofs test-root-gate-proofs
 
 # Scan shift through every chain of the newest stitched netlists. The top runs with the bank's
 # netlist in each bank, so that its run also shifts the banks' chains through the top's wiring.
@@ -228,25 +228,22 @@ idle-power-ratio:
 	@tclsh scripts/idle_power_ratio.tcl $(POWER_WORK)/sbm_top.rows $(POWER_WORK)/sbm_bank.rows
 
 # Root clock gates: each unit behind a root gate equals the same unit with its gate held open, and
-# the neighbours keep the contracts that those proofs assume. The egress ports are undecided and
-# the banks rest on a contract that is undecided (doc/own_checks.rst), so they run apart and fail.
-ROOT_GATE_PROOFS ?= reference_unit spine ingress contract_reset contract_lookups contract_links \
-  contract_credits contract_ingress_wake contract_egress0_wake contract_egress1_wake
-ROOT_GATE_OPEN_PROOFS ?= egress0 egress1 bank contract_bank_wake contract_bank_writes contract_bank_reads
+# the neighbours keep the contracts that those proofs assume (doc/own_checks.rst). Each proof runs
+# in one thread, ROOT_GATE_JOBS of them at once.
+ROOT_GATE_PROOFS ?= reference_unit spine ingress egress0 egress1 bank contract_reset contract_lookups \
+  contract_links contract_credits contract_ingress_wake invariants_egress0 invariants_egress1 \
+  invariants_egress0_open invariants_egress1_open contract_bank_wake contract_bank_writes \
+  contract_bank_reads
 ROOT_GATE_LIMIT ?= 900
-ROOT_GATE_JOBS ?= 1
+ROOT_GATE_JOBS ?= 4
 
 root-gate-proofs:
 	@python3 formal/root_gates/run.py --build $(OWN)/root_gates --limit $(ROOT_GATE_LIMIT) \
 	  --jobs $(ROOT_GATE_JOBS) $(ROOT_GATE_PROOFS)
 
-root-gate-proofs-open:
-	@python3 formal/root_gates/run.py --build $(OWN)/root_gates --limit $(ROOT_GATE_LIMIT) \
-	  --jobs $(ROOT_GATE_JOBS) $(ROOT_GATE_OPEN_PROOFS)
-
 # A gate whose enable comes a cycle late and a gate held shut must each give a counterexample
 ROOT_GATE_CASES := tests/cases/root_gate_late.sv tests/cases/root_gate_shut.sv
-ROOT_GATE_CASE_PROOFS ?= reference_unit ingress spine
+ROOT_GATE_CASE_PROOFS ?= reference_unit ingress egress0 spine
 
 test-root-gate-proofs:
 	@failed=0; \

@@ -138,3 +138,38 @@ module pop_contract (
   assign holds = !pop || (valid && !popped);
 
 endmodule
+
+// A return FIFO shows a valid head only while a read of its bank is out. A pop takes effect in
+// the bank two edges after the port shows it, so it is counted two cycles late.
+module return_contract (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [3:0] read,
+  input  logic [3:0] pop,
+  input  logic [3:0] valid,
+  output logic       holds
+);
+
+  logic [3:0][3:0] out = '0;
+  logic [1:0][3:0] popped = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out <= '0;
+      popped <= '0;
+    end else begin
+      popped <= {popped[0], pop};
+      for (int b = 0; b < 4; b++) begin
+        out[b] <= out[b] + 4'(read[b]) - 4'(popped[1][b]);
+      end
+    end
+  end
+
+  always_comb begin
+    holds = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      holds = holds && (!rst_n || !valid[b] || out[b] != 4'd0);
+    end
+  end
+
+endmodule

@@ -36,6 +36,8 @@ module root_gate_egress
   logic link_holds;
   logic read_wake_holds;
   logic pop_wake_holds;
+  logic returns_holds;
+  logic invariants;
   logic select_before;
 
   sbm_top u_top (
@@ -67,37 +69,57 @@ module root_gate_egress
     .holds (link_holds)
   );
 
+  // Returns of the banks, through the spine
+  return_contract u_returns (
+    .clk   (clk),
+    .rst_n (u_top.core_rst_n),
+    .read  ({4{u_top.read_valid[PORT]}} & (4'd1 << u_top.read_bank[PORT])),
+    .pop   (u_top.pop[PORT]),
+    .valid (u_top.return_valid[PORT]),
+    .holds (returns_holds)
+  );
+
   always_comb begin
     assume (reset_holds);
     assume (lookup_holds);
     assume (link_holds);
+    assume (returns_holds);
   end
 
-  // Promised to the spine: reads a cycle after wake, pops two cycles after
-  wake_contract u_read_wake (
-    .clk            (clk),
-    .sender_rst_n   (u_top.core_rst_n),
-    .receiver_rst_n (1'b1),
-    .wake           (u_top.egress_wake[PORT]),
-    .request        (u_top.read_valid[PORT]),
-    .holds          (read_wake_holds)
-  );
-
-  wake_contract #(
-    .LEAD (2)
-  ) u_pop_wake (
-    .clk            (clk),
-    .sender_rst_n   (u_top.core_rst_n),
-    .receiver_rst_n (1'b1),
-    .wake           (u_top.egress_wake[PORT]),
-    .request        (|u_top.pop[PORT]),
-    .holds          (pop_wake_holds)
+  // Invariants of the port, proved on the port alone and assumed in the comparison
+  egress_invariants u_invariants (
+    .rst_n          (u_top.core_rst_n),
+    .busy           (u_top.g_egress[PORT].u_egress.busy),
+    .streaming      (u_top.g_egress[PORT].u_egress.streaming),
+    .start_pending  (u_top.g_egress[PORT].u_egress.start_pending),
+    .lookup_wait    (u_top.g_egress[PORT].u_egress.lookup_wait),
+    .out_valid      (u_top.g_egress[PORT].u_egress.out_valid_reg),
+    .out_error      (u_top.g_egress[PORT].u_egress.out_error),
+    .out_last       (u_top.g_egress[PORT].u_egress.out_last),
+    .hold_end       (u_top.g_egress[PORT].u_egress.hold_end),
+    .link_request   (u_top.g_egress[PORT].u_egress.link_request),
+    .next_valid     (u_top.g_egress[PORT].u_egress.next_valid),
+    .seen           (u_top.g_egress[PORT].u_egress.seen),
+    .arrival        (u_top.g_egress[PORT].u_egress.arrival),
+    .arrival_odd    (u_top.g_egress[PORT].u_egress.arrival_odd),
+    .skid_count     (u_top.g_egress[PORT].u_egress.skid_count),
+    .pop            (u_top.g_egress[PORT].u_egress.pop),
+    .issue_index    (u_top.g_egress[PORT].u_egress.issue_index),
+    .pop_index      (u_top.g_egress[PORT].u_egress.pop_index),
+    .load_index     (u_top.g_egress[PORT].u_egress.load_index),
+    .credit         (u_top.g_egress[PORT].u_egress.credit),
+    .lookup_granted (u_lookup.granted),
+    .link_granted   (u_link.granted),
+    .reads_out      (u_returns.out),
+    .popped         (u_returns.popped),
+    .holds          (invariants)
   );
 
   always_comb begin
     if (CHECK) begin
-      assert (read_wake_holds);
-      assert (pop_wake_holds);
+      assert (invariants);
+    end else begin
+      assume (invariants);
     end
   end
 

@@ -29,7 +29,7 @@ if {$case ne ""} {
 # The gates stay cells until the copies are made
 yosys read_slang --top $harness --top sbm_clock_gate --top open_clock_gate -j 1 -D SYNTHESIS \
   --ignore-timing --blackboxed-module sbm_clock_gate {*}$options {*}$rtl $here/cells.sv \
-  $here/macros.sv $here/contracts.sv $::env(PROOF_FILES)
+  $here/macros.sv $here/contracts.sv $here/invariants.sv $::env(PROOF_FILES)
 foreach module $::env(PROOF_CUT) {
   yosys delete $harness/t:$module
 }

@@ -61,17 +61,21 @@ PROOFS = {
                          top_cut('sbm_spine', 'sbm_bank') + ['sbm_bank_registers'], '', [], None),
     'contract_ingress_wake': ('designed', 'ingress.sv', 'root_gate_ingress', top_cut('sbm_ingress'),
                               'u_top.u_clock_reset.g_gate[0].u_gate', [], None),
-    'contract_egress0_wake': ('designed', 'egress.sv', 'root_gate_egress', top_cut('sbm_egress'),
+    'invariants_egress0': ('designed', 'egress.sv', 'root_gate_egress', top_cut('sbm_egress'),
                               'u_top.u_clock_reset.g_gate[1].u_gate', ['PORT=0'], None),
-    'contract_egress1_wake': ('designed', 'egress.sv', 'root_gate_egress', top_cut('sbm_egress'),
+    'invariants_egress1': ('designed', 'egress.sv', 'root_gate_egress', top_cut('sbm_egress'),
                               'u_top.u_clock_reset.g_gate[2].u_gate', ['PORT=1'], None),
+    'invariants_egress0_open': ('open', 'egress.sv', 'root_gate_egress', top_cut('sbm_egress'),
+                                'u_top.u_clock_reset.g_gate[1].u_gate', ['PORT=0'], None),
+    'invariants_egress1_open': ('open', 'egress.sv', 'root_gate_egress', top_cut('sbm_egress'),
+                                'u_top.u_clock_reset.g_gate[2].u_gate', ['PORT=1'], None),
     'contract_bank_wake': ('designed', 'spine.sv', 'root_gate_spine', top_cut('sbm_spine'),
                            'u_top.u_clock_reset.g_gate[3].u_gate', [], None),
     'contract_bank_writes': ('contract', 'write_side.sv', 'root_gate_write_side',
                              top_cut('sbm_ingress', 'sbm_spine'), '', [], None),
     'contract_bank_reads': ('contract', 'bank_side.sv', 'root_gate_bank_side',
-                            top_cut('sbm_ingress', 'sbm_egress', 'sbm_spine', 'sbm_bank')
-                            + ['sbm_bank_registers'], '', [], None),
+                            top_cut('sbm_egress', 'sbm_spine', 'sbm_bank') + ['sbm_bank_registers'],
+                            '', [], None),
 }
 
 # A comparison first merges, by signal correspondence, the registers that the two copies share.
