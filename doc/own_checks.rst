@@ -24,10 +24,12 @@ Target                     Reads                                        Limit
                                                                         partition
 ``clock-table-top``        newest databases of both levels with a tree  as the bank, and skew 100 ps across the hierarchy
 ``idle-power-ratio``       newest databases of both levels with a tree  idle at most 15% of load
+``root-gate-proofs``       RTL                                          each unit equal with its root gate held open
 =========================  ===========================================  =================================================
 
 ``make test-own-checks`` runs every check once on a bad input from ``tests/cases/`` and passes
-only when each one fails with the line that the planted fault should give.
+only when each one fails with the line that the planted fault should give. The root gate proofs
+have their own, ``make test-root-gate-proofs``, because they read only the RTL.
 
 Scan shift
 ----------
@@ -141,6 +143,172 @@ database taken from different builds. Writing the netlist from the copied databa
 Bad inputs: ``power_gates_open.sv`` forces the enables of the top's four root clock gates and of
 each bank's gate high, and ``power_net_renamed.sed`` renames the clock root's net in the simulated
 top netlist, so that the SAIF no longer names a net of the database.
+
+Root clock gates
+----------------
+
+The idle target is met by six kinds of root clock gate: the four in ``sbm_clock_reset`` (ingress,
+egress 0, egress 1, spine), ``u_reference_gate`` in the control unit, and ``u_clock.u_gate`` in
+each bank. A gate is correct when closing it never changes what its unit does, so
+``make root-gate-proofs`` proves, for each unit, that the unit with its gate as designed and the
+same unit with the gate held open give the same outputs in every cycle from reset. The outputs
+are compared in the cycles in which the interface makes them meaningful, and the unit's inputs
+follow the rules that its neighbours keep, which are proved on those neighbours in turn.
+
+The scripts are in ``formal/root_gates/``. Each unit has a harness that instantiates the module
+that holds the unit and its gate as written (``sbm_top``, ``sbm_control`` or ``sbm_bank``), so the
+gate's enable logic is the design's own. The other units of that module are cut, which leaves
+their outputs, and the module's inputs, free. ``proof.tcl`` reads the harness with Yosys
+(``read_slang``), makes two copies, puts a gate that passes the clock into the second, turns the
+clock gates into enables (``formalff -declockgate``), joins both copies into one miter that
+asserts equal outputs, and writes it as AIGER. ``run.py`` then has yosys-abc merge the registers
+that both copies share (``scorr`` under the assumptions) and prove what remains with ``pdr``, each
+in one thread. The ingress goes straight to ``pdr``, which was faster there, and so do the proofs
+of the rules. Only "Property proved" passes. A counterexample, a time-out (``ROOT_GATE_LIMIT``,
+900 s) or an undecided run fails. A counterexample is found again on the unreduced model, and
+its cycles are written to ``trace.txt`` beside the model, with the outputs that differ.
+
+Both copies start with every register at 0, and a reset of at least four cycles comes first, as
+the interface requires. Resets may come again at any later cycle. SRAMs and register files are
+replaced by models that record every access (enable, write, address, data) and take their read
+data from a free input that both copies share. The records are compared in every cycle, so both
+copies see the same memory contents.
+
+Compared outputs
+~~~~~~~~~~~~~~~~
+
+A data output is compared while its qualifier is high and is forced to 0 in both copies
+otherwise. Valids, readies and the other control outputs are compared in every cycle. The tables
+are the harnesses' ``always_comb`` blocks, and ``run.py`` fails a proof whose harness leaves out
+an output of the unit. ``clock_enable`` of each unit is left out, because it drives only the
+unit's own gate, which the second copy ignores.
+
+=============== ===================================== ================================= ===============================
+Unit            Output                                Compared                          From
+=============== ===================================== ================================= ===============================
+reference unit  ``link_grant``, ``link_done``,         every cycle
+                ``walk_pop``, ``freed_valid``,
+                ``walk_done``
+reference unit  ``link_next[i]``                      with ``link_done[i]``             ports of ``sbm_reference_unit``
+reference unit  ``freed_slot``, ``freed_stage``       with ``freed_valid``              same
+reference unit  ``walk_count``                        with ``walk_done``                same
+spine           ``write_credit``, ``return_valid``,   every cycle
+                ``bank_wake``, ``bank_wr_valid``,
+                ``bank_rd_valid``, ``bank_ret_pop``
+spine           ``bank_wr_*`` of bank ``b``           with ``bank_wr_valid[b]``         interface, bank ports
+spine           ``bank_rd_*`` of port ``p``, bank     with ``bank_rd_valid[p][b]``      same
+                ``b``
+spine           ``return_even_data[p]``,              the cycle after port ``p`` pops   ``sbm_spine`` and
+                ``return_odd_data[p]``                bank 0 or 2, or bank 1 or 3       ``sbm_egress`` comments
+ingress         ``ig_ready_reg``, ``lookup_valid``,   every cycle
+                ``link_valid``, ``complete_valid``,
+                ``hold_end``, ``write_valid``,
+                ``accepted_old``, ``retired``,
+                drop counters, ``wake``
+ingress         ``lookup_ctx``, ``lookup_plane``,     with ``lookup_valid``             ``sbm_ingress`` ports
+                ``lookup_xor``
+ingress         ``flags_ctx``, ``flags_plane``        while a beat leaves the source    ``sbm_ingress`` comments
+                                                      (``take_source``, itself
+                                                      compared every cycle)
+ingress         ``link_slot``                         with ``link_valid``               same
+ingress         ``complete_ctx``, ``complete_plane``  with ``complete_valid``           same
+ingress         ``write_bank``, ``write_xor``,        with ``write_valid``              same
+                ``write_slot``, ``write_sub``,
+                ``write_data``
+egress          ``req_ready_reg``, ``out_valid_reg``, every cycle
+                ``lookup_valid``, ``link_valid``,
+                ``hold_end``, ``read_valid``,
+                ``pop``, ``accepted``, ``busy``,
+                ``error_beats``, ``wake``
+egress          ``out_data``, ``out_beat``,           with ``out_valid_reg``            interface, egress ports
+                ``out_last``, ``out_error``
+egress          ``lookup_ctx``, ``lookup_plane``;     with ``lookup_valid``;            ``sbm_egress`` ports
+                ``link_slot``; ``read_bank``,         ``link_valid``; ``read_valid``
+                ``read_slot``, ``read_sub``
+egress          ``pop_select``                        in the cycle before a pop, one    ``sbm_spine`` and
+                                                      cycle late                        ``sbm_egress`` comments
+bank            ``wr_credit``, ``ret0_valid``,        every cycle
+                ``ret1_valid``
+bank            ``ret0_data``, ``ret1_data``          with ``retN_valid``               interface, bank ports
+bank            ``read0_grant``, ``read1_grant``,     every cycle, because the cut
+                ``write_grant``, ``xor_grant``,       ring node counts them
+                ``conflict``
+=============== ===================================== ================================= ===============================
+
+The flag address has no valid of its own. The control unit answers it in the same cycle, and the
+ingress takes the answer only as a beat leaves its source, so the address is compared then, and
+``take_source`` is compared in every cycle. The bank's ring outputs come from the cut ring node,
+and its scan outputs are tied to 0 until scan stitching, so neither is compared.
+
+Contracts
+~~~~~~~~~
+
+``formal/root_gates/contracts.sv`` states each rule between units as a small monitor with one
+``holds`` flag. A unit's harness assumes the rules of its inputs. The same monitor is asserted in
+the proof of the unit that drives the signals, with that unit's own inputs free or under rules
+already proved there, so no proof rests on itself. A harness with ``CHECK`` set asserts the rules
+that its unit promises, on the unit with its gate as designed.
+
+========================= ================= ========================= ================================================
+Proved by                 Assumed by        Driving units             Rule
+========================= ================= ========================= ================================================
+none                      every top harness test environment          ``rst_n`` of ``sbm_top`` is low for four cycles
+                                                                      at power-up and at each reset (interface, Resets)
+``contract_reset``        reference unit,   ``sbm_clock_reset``       the control unit's and the banks' resets are
+                          bank                                        held as long
+``contract_lookups``      ingress, egress   context table             a lookup is granted only while it is asked for,
+                                                                      and answered only in the cycle after a grant
+                                                                      out of reset
+``contract_links``        ingress, egress   reference unit and gate   the same for link reads
+``contract_credits``      ingress           spine and four banks      a write credit returns only while one is out
+``contract_ingress_wake`` spine             ingress                   a write comes a cycle after the ingress's wake,
+                                                                      out of reset
+``invariants_egress0``    spine             egress 0                  a read comes a cycle after the port's wake, and
+                                                                      a pop two cycles after
+``invariants_egress1``    spine             egress 1                  the same for egress 1
+``contract_bank_wake``    bank              spine                     a bank request or pop comes a cycle after the
+                                                                      bank's wake
+``contract_bank_writes``  bank              ingress and spine         a bank write goes only with a write credit
+``contract_bank_reads``   bank, egress      egress ports, spine and   a bank read goes only with a read credit, and a
+                                            banks together            pop takes only a valid head and never comes on
+                                                                      two edges in a row (interface, bank ports). A
+                                                                      bank's return FIFO shows a valid head only while
+                                                                      a read of that bank is out
+========================= ================= ========================= ================================================
+
+The bank's read credits and pops depend on the banks' returns, and the returns depend on the
+pops, so these rules are proved on both egress ports, the spine and the four banks together
+(``bank_side.sv``, with the ingress cut).
+
+Invariants
+~~~~~~~~~~
+
+The egress port needs more than its inputs' rules. When the port goes idle its gate closes, and
+the comparison holds only if nothing is still in flight then: no pop, arrival, skid entry or
+link request. That follows from counting, which the property checker did not find alone (runs of up
+to 28 minutes gave no answer). ``invariants.sv`` therefore states it:
+``egress_invariants`` holds the port's gated registers to its busy flag, counts every popped
+beat in the pop, arrival, skid or output register, and ties each bank's read credits and the
+return rule's count to the read and pop indexes, because a stream reads and pops in beat order.
+``invariants_egress0`` and ``invariants_egress1`` prove them on each port with its gate as
+designed, ``invariants_egress0_open`` and ``invariants_egress1_open`` with the gate held open,
+and the comparison assumes them for both copies. The joint proof of the bank rules asserts the
+same invariants for both ports, with ``bank_reads_held``, which counts each port's reads in each
+bank (port register, read queue, return stage and return FIFO).
+
+A bank's comparison needs no invariant: under its rules, signal correspondence matches all of
+its 11,644 registers at once.
+
+Proof results
+~~~~~~~~~~~~~
+
+Every root gate is proved. ``make root-gate-proofs`` runs the 18 proofs, four at a time, each in
+one thread. The figures are in ``runs/root_gate_proofs.rst``.
+
+``make test-root-gate-proofs`` runs the reference unit, the ingress, egress 0 and the spine with
+two bad gates from ``tests/cases/``: ``root_gate_late.sv``, whose enable comes one cycle late, and
+``root_gate_shut.sv``, which is held shut outside scan. Each of the eight runs must end with a
+counterexample, which also shows that the assumptions of those proofs leave room for a fault.
 
 Results
 -------

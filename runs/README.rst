@@ -63,8 +63,11 @@ turn from registers               + patch
 and a later clock
 1.3 record, later clock  sbm_top  f0a3cf4   sign-off          +16.5   0      +10.6 -        0     -           ``eco_1_3.rst``
 1.3 patch, Vt in place   sbm_top  6b2ba06   GDS               +4.9    0      +11.3 -        0     -           ``eco_1_3.rst``
+root gate proofs         sbm_top  5b01e91   RTL proofs        -       -      -     -        -     -           ``root_gate_proofs.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
+The root gate proofs run on the RTL alone, so their row has no timing, routing or area. They
+show that holding any root clock gate open changes none of its unit's outputs.
 The trial global route of the top was run by hand on the placed database, outside the flow,
 to judge the placement before a clock tree exists. The first pass of the top first ran from the
 working tree at ``e59b666``, whose layout scripts were then committed as ``544ffdd``, and a clean
