@@ -414,7 +414,7 @@ SIGNOFF_CORES ?= 8
 # after a change that moves them
 SIGNOFF_RECORD ?=
 OWN_CHECKS := flat-timing flat-budgets scan-shift-bank scan-shift-top reset-x-check reset-x-check-netlist \
-  figures-bank figures-top clock-table-top idle-power-ratio
+  figures-bank figures-top clock-table-top idle-power-ratio root-gate-proofs
 
 .PHONY: signoff
 signoff: gds-bank views-bank spef-bank gds-top spef-top

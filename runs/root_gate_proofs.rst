@@ -5,8 +5,11 @@ The idle-power target rests on the root clock gates, and three surviving mutants
 25 and 27) only hold a root gate open, which sign-off's equivalence analysis could not settle on
 this design size. ``make root-gate-proofs`` now proves, for every root gate, that its unit with
 the gate as designed gives the same outputs in every cycle from reset as the same unit with the
-gate held open. The method is in ``doc/own_checks.rst`` (Root clock gates). All runs below are
-on the RTL of ``c6b89b6`` with the scripts of ``5b01e91``, on Yosys 0.69 and its yosys-abc.
+gate held open. The method is in ``doc/own_checks.rst`` (Root clock gates). The proofs were
+written and first run on the RTL of ``c6b89b6`` (release 1.2) with the scripts of ``5b01e91``, on
+Yosys 0.69 and its yosys-abc. They were run again, unchanged, on release 1.3's RTL (``7851f84``,
+with the command turn, the walk turn and the ingress's yield to egress link reads), where all 18
+proved and every planted gate failed again (last two sections).
 
 First pass
 ----------
@@ -89,6 +92,17 @@ property checker saw. For a comparison that is both copies, and "all registers m
 that signal correspondence merged every register of one copy with its twin, so no property check
 was needed.
 
+On release 1.3's RTL, ``make root-gate-proofs`` (four at a time, beside a layout run of eight
+threads) proved all 18 in 697 s. The comparisons took 1 s (reference unit), 43 s (spine), 236 s
+(ingress), 10 and 11 s (egress ports) and 156 s (bank), and ``contract_bank_reads`` again took
+longest, 534 s. Every register of the reference unit, the egress ports and the bank matched its
+twin, as on 1.2's RTL::
+
+    ROOT GATE PROOF reference_unit: PASS, proved in 1 s (340 latches, all matched)
+    ROOT GATE PROOF ingress: PASS, proved in 236 s (2773 latches)
+    ROOT GATE PROOF contract_bank_reads: PASS, proved in 534 s (1497 latches)
+    ROOT GATE PROOFS: PASS, 18 of 18 proved
+
 Planted failures
 ----------------
 
@@ -119,6 +133,11 @@ closed enable, so the write never reaches the spine's bank registers (``trace.tx
     cycle 9: ...
         differs: bank_wr_sub designed 00000000 open 00000100
         differs: bank_wr_valid designed 0000 open 0010
+
+On release 1.3's RTL, ``make test-root-gate-proofs`` failed every planted gate again with a
+counterexample, in the same first cycles. Only the reference unit's late gate shows other
+outputs, since the walk turn changed which link request comes first: ``link_done`` designed 000,
+open 110, and ``link_next`` and ``walk_pop`` differ too (cycle 7).
 
 What the proofs leave out
 -------------------------
