@@ -8,12 +8,14 @@ def = "build/sbm_top/final/sbm_top.def"
 gds = "build/sbm_top/final/sbm_top.gds"
 
 # Release 1.3's RTL fix reaches the layout as a patch of the base layout (Makefile, BASE_COMMIT): no
-# cell of the base moves or goes. A patch on the spares alone, which would keep the base layers too,
-# missed setup by 250 ps (runs/eco_1_3.rst), so the patch adds cells at their loads.
+# cell of the base moves or goes. Patches on the spares alone, which would keep the base layers too,
+# missed setup by 250 to 980 ps (runs/eco_1_3.rst), so the patch adds cells at their loads and swaps
+# threshold voltages in place. base_layers is kept so that the check shows those changes; its miss
+# stands in signoff/pending.
 [frozen]
 start = "build/sbm_top/base/sbm_top.def"
-keep = ["placement", "ports", "pins", "pin_order", "outline"]
-reason = "the patch adds cells at their loads and repairs setup by threshold-voltage swaps and buffers, and moves or removes no cell of the base"
+keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a late RTL fix reaches a taped-out top as a patch of its base layout: no base cell may move or go, and no base layer should change"
 
 [[mode]]
 name = "func"
