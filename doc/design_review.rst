@@ -410,19 +410,31 @@ fault of the egress streams (6.4). The state column names the commit that each r
      - ``1151ee5``: 15 clusters of 18 spares in the bank and 22 at the top, every register
        within 50 um. The flow rebuilds the base from its commit and patches it
        (``flow/15_*.tcl``, ``scripts/eco_patch.py``); the shipped patch adds cells at their
-       loads and moves no base cell (``168e0ab``, ``6b2ba06``). The patched top's chain
-       ``scan_in[3]`` fails the own shift check (open).
+       loads and moves no base cell (``168e0ab``, ``6b2ba06``), and keeps scan pins on their
+       base nets (6.8).
      - ``make figures-bank figures-top`` (spare items, with ``figures_spares_thinned.tcl`` as
        their bad input); the patch's equivalence check before routing, with
-       ``make test-eco-patch``; sign-off's ``frozen`` check against the base
-     - The metal-only patch stays open (``signoff/pending``); the patched top's figures are in
-       ``runs/eco_1_3.rst``
+       ``make test-eco-patch``; sign-off's ``frozen`` check against the base, which keeps
+       ``base_layers`` too
+     - The metal-only patch stays open (``sbm_top:frozen:base_layers`` in ``signoff/pending``);
+       the patched top's figures are in ``runs/eco_1_3.rst``
    * - 6.7
      - Three surviving mutants hold a root clock gate open or stop it being forced open, and
        sign-off's equivalence step gave no verdict on them, so nothing showed that the root
        gates are transparent to function.
      - minor
-     - Planned: an own proof of each root gate, the unit with its gate as designed against the unit
-       with the gate forced open, at its outputs. Not landed in release 1.3.
-     - none yet
-     - open
+     - None in the RTL. Each unit behind a root gate is proved equal, at its outputs, to the same
+       unit with the gate held open, under input rules that are proved on the neighbours.
+     - ``make root-gate-proofs`` (18 proofs) in ``make signoff``; ``make
+       test-root-gate-proofs``, where a late gate and a shut gate fail on four units
+     - all 18 proved and all eight planted gates failed on ``7851f84``
+       (``runs/root_gate_proofs.rst``)
+   * - 6.8
+     - The patched top's chain ``scan_in[3]`` failed the own shift check (250 of 512 bits out
+       wrong, record runs of ``f0a3cf4`` and ``5a2ab93``). The patch search holds ``scan_en``
+       low, where a scan flip-flop's ``SI`` does not count, and it had moved the ``SI`` of
+       ``u_ingress.link_discard`` with the other loads of the net that it replaced.
+     - serious
+     - The patch search moves no ``SI`` or ``SE`` pin and stops if a patch would (``8d22cd3``).
+     - ``make scan-shift-top`` on the patched top, in ``make signoff``
+     - 25 chains shift on ``8d22cd3``; the check failed on the earlier patch as shown

@@ -104,7 +104,10 @@ functions from base nets, prove the patched netlist equal to the synthesized one
 route the touched nets and repair timing; ``runs/eco_1_3.rst`` records the patch. A patch from
 the spares alone missed setup by 250 ps on the context table's lookup grant, so the shipped
 patch adds cells at their loads and moves no base cell; sign-off's ``frozen`` check compares the
-final top with the base. ``ECO_CELLS=spares`` builds the patch from the spares alone, for a
+final top with the base, and lists the added cells and the threshold-voltage swaps as changes of
+the base layers. The patch search holds ``scan_en`` low, so it never moves a scan flip-flop's
+``SI`` or ``SE`` pin, which would pass the equivalence check and break a chain, and a new patch
+must still pass ``make scan-shift-top``. ``ECO_CELLS=spares`` builds the patch from the spares alone, for a
 change whose logic is off the critical paths; the setup repair after it still adds cells where it
 needs them.
 

@@ -63,6 +63,8 @@ turn from registers               + patch
 and a later clock
 1.3 record, later clock  sbm_top  f0a3cf4   sign-off          +16.5   0      +10.6 -        0     -           ``eco_1_3.rst``
 1.3 patch, Vt in place   sbm_top  6b2ba06   GDS               +4.9    0      +11.3 -        0     -           ``eco_1_3.rst``
+1.3 record pass          sbm_bank f10fbd2   sign-off          +46.9   0      +11.6 -        0     -           ``eco_1_3.rst``
+1.3 record pass          sbm_top  f10fbd2   sign-off          +19.0   0      +11.0 -        0     -           ``eco_1_3.rst``
 root gate proofs, 1.2   sbm_top  5b01e91   RTL proofs        -       -      -     -        -     -           ``root_gate_proofs.rst``
 root gate proofs, 1.3   sbm_top  7851f84   RTL proofs        -       -      -     -        -     -           ``root_gate_proofs.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================

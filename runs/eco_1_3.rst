@@ -163,11 +163,13 @@ loads (23 cells), the fill around them is placed again, and the setup repair siz
 patch's cells, swaps threshold voltages in place, gives 14 ingress queue registers their clock
 through one ``BUFx2`` (their hold at FF had 25 to 34 ps, the paths they launch 670 ps) and puts
 delay cells ahead of hold endpoints. Sign-off's ``frozen`` check keeps the base's placement, ports,
-pins, pin order and outline; the base layers are not kept, which ``signoff/pending`` lists.
+pins, pin order and outline, which pass, and the base layers, which fail on the 23 added cells, the
+fill that they replace and the 20 cells swapped in place (``sbm_top:frozen:base_layers`` in
+``signoff/pending``).
 
 The shipped patch (``make eco-top``, rounds in ``build/sbm_top/eco/patch.log``): 597 changed
 endpoints mended in six rounds by 23 new cells (7 inverters, AO21, AO221, AO331, OA331, AND2 to
-AND4, OR2, NOR2, AO32, all LVT), 6 base nets replaced and 27 loads moved, proved equal to the
+AND4, OR2, NOR2, AO32, all LVT), 6 base nets replaced and 26 loads moved, proved equal to the
 synthesized netlist on the second attempt (the first found a difference at the ingress root
 gate's enable, which random patterns had not shown). The stage's own timing: setup -56.9 ps
 before the repair and +4.9 ps after, hold +11.3 ps at FF against the 9.0 ps target; the repair
@@ -176,8 +178,21 @@ failing paths, flip-flops among them, in place. A first repair that clocked 14 i
 registers one buffer later (``168e0ab``) met setup too, but broke the clock table's 80 ps skew
 (87 ps) and was replaced.
 
-Record run
-----------
+The scan chain
+--------------
+
+In the first record runs of the patched top (``f0a3cf4``, and ``5a2ab93`` below) chain
+``scan_in[3]`` failed the own shift check, 250 of 512 bits out wrong, while the base's chains
+shifted. The patch search holds ``scan_en`` low, where a scan flip-flop's ``SI`` does not count,
+and the round that replaced ``net7618`` had moved all its loads, the ``SI`` of
+``u_ingress.link_discard`` among them, so in shift mode that flip-flop took the patched function
+in place of its neighbour's output. The equivalence check could not see it for the same reason.
+Since ``8d22cd3`` the search moves no ``SI`` or ``SE`` pin and stops if a patch would. The same
+six rounds then move 26 loads in place of 27, and ``make scan-shift-top`` passes on all 25 chains
+(26,648 flip-flops). The stage's timing on that patch: setup +5.7 ps at SS, hold +11.3 ps at FF.
+
+First record run
+----------------
 
 ``make signoff SIGNOFF_RECORD=--record`` as one command in a clean clone of ``5a2ab93`` with an
 empty build folder (55 minutes; threads as the Makefile sets them, 4), records committed as
@@ -196,9 +211,41 @@ flat timing                           SS setup +4.9 ps, FF hold +6.1 ps; 22 bank
 clock table                           insertion at most 516 ps; top skew 56 ps, hierarchy 88
 idle over load power                  9.2% (7.52 over 81.52 mW)
 IR drop                               2.41% at 286.6 mW
-scan shift                            bank 5 chains pass; top FAIL, chain ``scan_in[3]`` (open)
+scan shift                            bank 5 chains pass; top FAIL, chain ``scan_in[3]`` (fixed
+                                      since, above)
 ====================================  ==========================================================
 
-Not run: ``make handoff check-handoff`` and ``signoff run --release`` on the 1.3 layouts, and a
-second, plain ``make signoff`` in a clean clone of the records commit; the session's time ran out
-first. The root-gate proofs of the mutant row were not landed.
+Record run of the final candidate
+---------------------------------
+
+``make signoff SIGNOFF_RECORD=--record THREADS=8`` on ``f10fbd2`` in the working copy's build
+folder, where only the top's SPEF was rebuilt (67 minutes, 18 of them the root gate proofs). The
+top's layout is the one that ``8d22cd3`` wrote. Both verdicts, from the runs' last lines::
+
+    SIGNOFF PASS sbm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN sbm_top (not signed off): 28 passed; open: mutants, frozen; not applicable: antenna, rebuilt, faults, record
+    OPEN  frozen       5 of 6 items passed, 187 s
+    OPEN  mutants      1 of 2 items passed, 1502 s
+
+====================================  ==========================================================
+Check                                 Result
+====================================  ==========================================================
+``sbm_bank``                          SIGNOFF PASS, 28 passed; setup +46.9 ps, hold +11.6 ps
+``sbm_top``                           SIGNOFF OPEN: 28 passed, open: mutants (24 of 30, 17 of
+                                      20) and ``frozen`` (base layers)
+``frozen``                            5 of 6: placement, ports, pins, pin order and outline
+                                      pass; base layers fail on 161 changes (23 cells added, 20
+                                      resized in place, and the fill they replace); 109 nets
+                                      rerouted, no cell moved or removed
+top slack                             setup +19.0 ps (SS), hold +11.0 ps (FF)
+top cells, cell area                  35,402, 5,166.5 um2; hold buffers 4.70%
+flat timing                           SS setup +5.7 ps, FF hold +6.1 ps; 22 bank budgets held
+clock table                           insertion at most 516 ps; top skew 56 ps, hierarchy 88
+idle over load power                  9.2% (7.52 over 81.52 mW)
+IR drop                               2.41% at 286.6 mW
+scan shift                            bank 5 chains, top 25 chains (26,648 flip-flops) pass
+root gate proofs                      18 of 18 proved
+====================================  ==========================================================
+
+Sign-off's equivalence step on survivors 9, 25 and 27 again left an empty log under its 20-second
+CPU limit, so that part of the mutant row stays ``tool:``.

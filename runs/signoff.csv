@@ -30,11 +30,11 @@ sbm_top,core_area_um2,224192
 sbm_top,die_area_um2,226279
 sbm_top,excepted_endpoints,377
 sbm_top,exceptions,12
-sbm_top,hold_slack_ns,0.010991
+sbm_top,hold_slack_ns,0.010992
 sbm_top,max_delays_ns,0.943
 sbm_top,period_ns,0.943
 sbm_top,power_mw,286.627
-sbm_top,setup_slack_ns,0.018775
+sbm_top,setup_slack_ns,0.019025
 sbm_top,synth_cells,23197
 sbm_top,timed_endpoints,23057
-sbm_top,wire_length_um,701445
+sbm_top,wire_length_um,701443

@@ -9,7 +9,7 @@ level, `sbm_top`, and four copies of a hardened bank partition, `sbm_bank`.
 
 ![Top level after routing](doc/images/sbm_top_routed.png)
 
-The picture shows the routed top of release 1.3 (layout of `5a2ab93`): the four banks around the
+The picture shows the routed top of release 1.3 (layout of `f10fbd2`): the four banks around the
 horizontal spine, ingress pins on the west end of the spine and egress pins on its east end, the
 command, ring and clock pins on the north edge of the middle column, the context SRAM north of the
 spine and the reference unit's two register files south of it. The top's spare clusters, each
@@ -23,22 +23,22 @@ The top's placed registers, by unit (the base's placement, which the late fix ke
 
 ## Status
 
-Release 1.3 is **not released**: its figures below come from `make signoff SIGNOFF_RECORD=--record`
-run as one command in a clean clone of `5a2ab93` with an empty build folder, whose records are
-commit `708d23b`; the README and records stand at the commit that carries this text. The design is
-**not signed off**. `sbm_bank` gives SIGNOFF PASS; `sbm_top` gives SIGNOFF OPEN with nothing failed
-but its mutant score (24 of 30 against 26), and one own check fails: the patched top's scan chain
-`scan_in[3]` does not shift in `make scan-shift-top` (cause not found). The late fix is not
-metal-only (see open items). Not run for 1.3: `make handoff check-handoff`, `signoff run --release`
-and a second plain `make signoff` on the records commit. The 1.3 base is commit `2cfc6da` (spared
-layouts, release 1.2's RTL). Release 1.2 is `56e50d8`, 1.1 `2795a6b`, 1.0 `e0a5ac9`; each builds
-from its own commit.
+Release 1.3 is being released: its figures below come from `make signoff SIGNOFF_RECORD=--record`
+on `f10fbd2` (the patch that keeps scan pins, `8d22cd3`, and the root gate proofs), whose records
+are the commit after it; the README and records stand at the commit that carries this text. The
+design is **not signed off**. `sbm_bank` gives SIGNOFF PASS; `sbm_top` gives SIGNOFF OPEN with
+nothing failed but its mutant score (24 of 30 against 26) and the base layers of its `frozen`
+check, since the late fix is not metal-only (see open items). Every own check passed, the patched
+top's 25 scan chains and the 18 root gate proofs included. Release 1.2 is `56e50d8`, 1.1
+`2795a6b`, 1.0 `e0a5ac9`; each builds from its own commit. The 1.3 base is commit `2cfc6da`
+(spared layouts, release 1.2's RTL).
 
 | Run | Commit | Verdict |
 |---|---|---|
 | 1.2, clean clone plain `make signoff` | `c96b512` | bank PASS; top OPEN on mutants (24 of 30) |
 | 1.3 base, `make signoff SIGNOFF_RECORD=--record` | `1151ee5` (records `2cfc6da`) | bank PASS; top OPEN on mutants (24 of 30); every own check passed |
-| 1.3, clean clone `make signoff SIGNOFF_RECORD=--record` | `5a2ab93` (records `708d23b`) | bank PASS; top OPEN on mutants (24 of 30, 17 of 20); own checks: `scan-shift-top` FAIL, the rest pass |
+| 1.3 first candidate, clean clone `make signoff SIGNOFF_RECORD=--record` | `5a2ab93` (records `708d23b`) | bank PASS; top OPEN on mutants (24 of 30, 17 of 20); own checks: `scan-shift-top` FAIL |
+| 1.3, `make signoff SIGNOFF_RECORD=--record` | `f10fbd2` | bank PASS; top OPEN on mutants (24 of 30, 17 of 20) and `frozen` base layers; every own check passed |
 
 What 1.3 changed, in short:
 
@@ -61,17 +61,21 @@ What 1.3 changed, in short:
   30-cycle gap (`case_egress_gap_behind_beat0_stores`, 8 of 14 streams).
 - The late fix: the flow rebuilds the base from `2cfc6da`'s own files (`BASE_COMMIT`), compares
   its netlist with the netlist of the current RTL at every register, clock-gate enable, macro pin
-  and output, builds the changed functions from base nets (23 cells, 6 nets replaced, 27 loads
-  moved), proves the patched netlist against the synthesized one before routing, routes the
-  touched nets and repairs setup by threshold-voltage swaps in place. Sign-off's `frozen` check
-  keeps the base's placement, ports, pins, pin order and outline (`runs/eco_1_3.rst`).
+  and output, builds the changed functions from base nets (23 cells, 6 nets replaced, 26 loads
+  moved, no scan pin among them), proves the patched netlist against the synthesized one before
+  routing, routes the touched nets and repairs setup by threshold-voltage swaps in place.
+  Sign-off's `frozen` check keeps the base's placement, ports, pins, pin order and outline, which
+  pass, and its base layers, which the added cells change (`runs/eco_1_3.rst`).
+- Root clock gates: `make root-gate-proofs` proves every unit behind a root clock gate equal, at
+  its outputs, to the same unit with the gate held open (18 proofs, `runs/root_gate_proofs.rst`),
+  and `make test-root-gate-proofs` fails a late and a shut gate on four units.
 - Records: `make bench-first-beat` repeats the first-beat probe (91,488 requests, worst 28 cycles
   against 34); every top run prints the answers it holds to the 10-cycle first-beat check, and
   the workload run fails on none.
 
 ### Targets of release 1.3
 
-| Target | Limit | 1.3 base (`2cfc6da`) | 1.3 (run on `5a2ab93`) | State |
+| Target | Limit | 1.3 base (`2cfc6da`) | 1.3 (run on `f10fbd2`) | State |
 |---|---|---|---|---|
 | Spares | at least 1% of cells, every type in every cluster, every register within 50 um | bank 270 (1.22%), 35.4 um; top 396 (1.12%), 38.3 um | the same (none in use) | closed |
 | Command bound | stated per kind, checked on every response | none (193 and 393 cycles in the case) | stated; `command_backlog_cycles` 29 at 200 and 400 beats 0 | closed |
@@ -80,20 +84,20 @@ What 1.3 changed, in short:
 | Mutants, top | at least 24 of 30, 16 of 20 | 24, 16 | 24, 17 | closed (bar 26 open) |
 | Coverage | top 99.8% / 99.3%, bank 100% / 100% | passed | passed | closed |
 | Idle to load power | at most 15% | 9.2% | 9.2% | closed |
-| Root clock gates | own proof standing in | - | not landed | open |
+| Root clock gates | own proof standing in | - | 18 of 18 proved, planted gates fail | closed |
 
 ### Results of release 1.2 at the 1.3 base and at 1.3
 
-| Result | Limit | 1.2 (`2ce3426`) | 1.3 base | 1.3 |
+| Result | Limit | 1.2 (`2ce3426`) | 1.3 base (`1151ee5`) | 1.3 (`f10fbd2`) |
 |---|---|---|---|---|
-| Top setup SS / hold FF (sign-off) | no negative slack | +44.2 / +8.5 ps | +54.5 / +10.9 ps | +18.8 / +11.0 ps |
+| Top setup SS / hold FF (sign-off) | no negative slack | +44.2 / +8.5 ps | +54.5 / +10.9 ps | +19.0 / +11.0 ps |
 | Bank setup / hold | no negative slack | +46.0 / +11.8 ps | +46.9 / +11.6 ps | the same |
 | Top hold buffers | at most 5.0% | 3.07% | 4.71% | 4.70% |
-| Flat timing SS setup / FF hold | no negative slack | +29.9 / +11.2 ps | +40.5 / +6.1 ps | +4.9 / +6.1 ps |
+| Flat timing SS setup / FF hold | no negative slack | +29.9 / +11.2 ps | +40.5 / +6.1 ps | +5.7 / +6.1 ps |
 | Bank port budgets | all held | 22 | 22 | 22 |
 | Clock table | 600 ps, skew 80 / 100 | 493, 45 / 70 | 516, 56 / 88 | 516, 56 / 88 |
 | IR drop, top | 2.5% | 2.40% | 2.41% | 2.41% |
-| Scan | every chain shifts | 25 | 25 | 24 of 25 (`scan_in[3]` fails) |
+| Scan | every chain shifts | 25 | 25 | 25 |
 | Top cells, cell area | - | 34,280, 5,051.6 um2 | 35,379, 5,164.3 um2 | 35,402, 5,166.5 um2 |
 
 ### Open items
@@ -101,15 +105,16 @@ What 1.3 changed, in short:
 In `signoff/pending`:
 
 - `sbm_top:mutants:all`: 24 of 30 (bar 26), 17 of 20 in control. The part on survivors 9, 25 and
-  27 starts with `tool:`: sign-off's prover gave no verdict within its 20-second limit; the own
-  proof of the root gates that should stand in was not landed.
-- `sbm_top:scan_shift`: chain `scan_in[3]` of the patched top fails the own shift check.
-- `sbm_top:metal_only`: the late fix adds 23 cells and swaps threshold voltages in place, because
-  three patches on the spares alone missed setup by 250 to 980 ps (`runs/eco_1_3.rst`).
+  27 starts with `tool:`: sign-off's prover gave no verdict within its 20-second limit, and
+  `make root-gate-proofs` stands in for it. The other survivors are explained from the RTL only.
+- `sbm_top:frozen:base_layers`: the late fix adds 23 cells and swaps the threshold voltage of 20
+  cells in place, because three patches on the spares alone missed setup by 250 to 980 ps
+  (`runs/eco_1_3.rst`). No base cell moves or goes.
 
-Weaknesses: the patched top's setup margin is small (+18.8 ps at sign-off, +4.9 ps flat); the
+Weaknesses: the patched top's setup margin is small (+19.0 ps at sign-off, +5.7 ps flat); the
 154-cycle deferred-release bound is not exercised by the bench; the patch search rests on random
-patterns until the equivalence checker proves the result.
+patterns until the equivalence checker proves the result; the root gate proofs start from reset
+and take the ring domain as free inputs.
 
 ## Using the repository
 
@@ -135,7 +140,8 @@ top's synthesis against the placed bank's views with its early sign-off. Other t
 | `make test-handoff` | the hand-off check on its bad inputs |
 | `make flat-timing` | flat timing of the top with each bank's netlist and parasitics, and the boundary slack of each bank |
 | `make flat-budgets` | the top's side of each bank port budget, from the flat sessions' files |
-| `make scan-shift-top`, `make reset-x-check`, `make figures-top`, `make clock-table-top`, `make idle-power-ratio` | the own checks (`doc/own_checks.rst`) |
+| `make scan-shift-top`, `make reset-x-check`, `make figures-top`, `make clock-table-top`, `make idle-power-ratio`, `make root-gate-proofs` | the own checks (`doc/own_checks.rst`) |
+| `make test-root-gate-proofs` | the root gate proofs on a late and a shut gate, each of which must give a counterexample |
 | `make buffer-classes-bank`, `make buffer-classes-top` | hold and repair buffers of a level's newest database (or `CLASSES_STAGE`) by the path they sit on |
 | `make power-classes-top` | the standard-cell power of the top's hold and repair buffers by class, in the windows of the last `make idle-power-ratio` |
 | `make picture-top`, `make picture-routed-top`, `make picture-registers-top` | the placed and routed pictures of the top and a picture of its placed registers by unit (`doc/images/`), and the same for the bank |
