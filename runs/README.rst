@@ -65,6 +65,8 @@ and a later clock
 1.3 patch, Vt in place   sbm_top  6b2ba06   GDS               +4.9    0      +11.3 -        0     -           ``eco_1_3.rst``
 1.3 record pass          sbm_bank f10fbd2   sign-off          +46.9   0      +11.6 -        0     -           ``eco_1_3.rst``
 1.3 record pass          sbm_top  f10fbd2   sign-off          +19.0   0      +11.0 -        0     -           ``eco_1_3.rst``
+1.3 clean pass           sbm_bank 6736a98   sign-off          +46.9   0      +11.6 -        0     -           ``eco_1_3.rst``
+1.3 clean pass           sbm_top  6736a98   sign-off          +19.0   0      +11.0 -        0     -           ``eco_1_3.rst``
 root gate proofs, 1.2   sbm_top  5b01e91   RTL proofs        -       -      -     -        -     -           ``root_gate_proofs.rst``
 root gate proofs, 1.3   sbm_top  7851f84   RTL proofs        -       -      -     -        -     -           ``root_gate_proofs.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================

@@ -249,3 +249,46 @@ root gate proofs                      18 of 18 proved
 
 Sign-off's equivalence step on survivors 9, 25 and 27 again left an empty log under its 20-second
 CPU limit, so that part of the mutant row stays ``tool:``.
+
+Release runs
+------------
+
+On ``6736a98``, the records commit, in a clean clone with an empty build folder and no network,
+one after another:
+
+========================================== ======= ==============================================
+Run                                        Time    Verdict
+========================================== ======= ==============================================
+``make signoff``                           85 min  ``SIGNOFF PASS sbm_bank: 29 passed`` (record
+                                                   included, 16 of 16 figures met); ``SIGNOFF OPEN
+                                                   sbm_top (not signed off): 29 passed; open:
+                                                   mutants, frozen`` (record included, 23 of 23
+                                                   figures met); every own check passed, the 18
+                                                   root gate proofs among them; ``make signoff:
+                                                   both sign-off runs ended without a failure
+                                                   outside the pending list, and every own check
+                                                   passed``
+``make handoff check-handoff``              1 min   ``HANDOFF SDC ... PASS, within 1 ps at SS setup
+                                                   and FF hold`` for both levels and both modes
+``signoff run signoff/sbm_bank.toml        13 min  ``SIGNOFF PASS sbm_bank: 29 passed``
+--release``
+``signoff run signoff/sbm_top.toml         38 min  ``SIGNOFF FAIL sbm_top (not signed off): 29
+--release``                                        passed; failed: mutants, frozen``, since the
+                                                   release bar allows nothing open
+========================================== ======= ==============================================
+
+The clean run rebuilt the bank, the base from ``2cfc6da``'s files and the patched top with the
+default four threads. Its patch and final top DEF equalled those of the record run byte for byte,
+and it met every figure that the record run wrote. The release run of the bank overlapped the
+clean run's root gate proofs by ten minutes.
+
+Not run or left open
+--------------------
+
+* The late fix is not metal-only (``sbm_top:frozen:base_layers``), and the top's mutant score is
+  24 of 30 against the bar of 26.
+* Sign-off's equivalence step on survivors 9, 25 and 27 gives no verdict; the root gate proofs
+  stand in, from reset only and with the ring domain as free inputs.
+* The guard in ``scripts/eco_patch.py`` that stops a patch moving a scan pin has no bad input of
+  its own, since the search no longer offers such a move; ``make scan-shift-top`` is the check
+  that failed on the earlier patch.

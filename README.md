@@ -23,15 +23,16 @@ The top's placed registers, by unit (the base's placement, which the late fix ke
 
 ## Status
 
-Release 1.3 is being released: its figures below come from `make signoff SIGNOFF_RECORD=--record`
-on `f10fbd2` (the patch that keeps scan pins, `8d22cd3`, and the root gate proofs), whose records
-are the commit after it; the README and records stand at the commit that carries this text. The
-design is **not signed off**. `sbm_bank` gives SIGNOFF PASS; `sbm_top` gives SIGNOFF OPEN with
-nothing failed but its mutant score (24 of 30 against 26) and the base layers of its `frozen`
-check, since the late fix is not metal-only (see open items). Every own check passed, the patched
-top's 25 scan chains and the 18 root gate proofs included. Release 1.2 is `56e50d8`, 1.1
-`2795a6b`, 1.0 `e0a5ac9`; each builds from its own commit. The 1.3 base is commit `2cfc6da`
-(spared layouts, release 1.2's RTL).
+This commit is **release 1.3**. Its figures come from `make signoff SIGNOFF_RECORD=--record` on
+`f10fbd2`, whose records are `6736a98`, and plain `make signoff` in a clean clone of `6736a98`
+with an empty build folder met every recorded figure. The design is **not signed off**.
+`sbm_bank` gives SIGNOFF PASS, in the release run too; `sbm_top` gives SIGNOFF OPEN with nothing
+failed but its mutant score (24 of 30 against 26) and the base layers of its `frozen` check,
+since the late fix is not metal-only (see open items), and its release run fails on those two.
+Every own check passed, the patched top's 25 scan chains and the 18 root gate proofs included,
+and so did `make handoff check-handoff`. The 1.3 base is commit `2cfc6da` (spared layouts,
+release 1.2's RTL), which the flow rebuilds from that commit's own files. Release 1.2 is
+`56e50d8`, 1.1 `2795a6b`, 1.0 `e0a5ac9`; each builds from its own commit.
 
 | Run | Commit | Verdict |
 |---|---|---|
@@ -39,6 +40,9 @@ top's 25 scan chains and the 18 root gate proofs included. Release 1.2 is `56e50
 | 1.3 base, `make signoff SIGNOFF_RECORD=--record` | `1151ee5` (records `2cfc6da`) | bank PASS; top OPEN on mutants (24 of 30); every own check passed |
 | 1.3 first candidate, clean clone `make signoff SIGNOFF_RECORD=--record` | `5a2ab93` (records `708d23b`) | bank PASS; top OPEN on mutants (24 of 30, 17 of 20); own checks: `scan-shift-top` FAIL |
 | 1.3, `make signoff SIGNOFF_RECORD=--record` | `f10fbd2` | bank PASS; top OPEN on mutants (24 of 30, 17 of 20) and `frozen` base layers; every own check passed |
+| 1.3, clean clone plain `make signoff` | `6736a98` | bank PASS; top OPEN on mutants and `frozen` base layers; record met at both levels; every own check passed |
+| 1.3, `make handoff check-handoff` | `6736a98` | PASS, both levels and modes |
+| 1.3, `signoff run --release` | `6736a98` | bank PASS; top FAIL on mutants and `frozen` base layers |
 
 What 1.3 changed, in short:
 
