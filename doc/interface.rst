@@ -132,8 +132,8 @@ the status, and a command that fails changes nothing.
 Opcode    Value  Action
 ========= ====== =================================================================================
 NOP       0      Nothing. Status OK
-OPEN      1      ctx open: CTX_OPEN. ctx has release work pending (see Holds): CTX_BUSY.
-                 Otherwise the context opens with no plane allocated
+OPEN      1      ctx open: CTX_OPEN. ctx released with the decrements of its held planes not yet
+                 queued (see Holds): CTX_BUSY. Otherwise the context opens with no plane allocated
 EXTEND    2      ctx closed: CTX_CLOSED. plane allocated: PLANE_IN_USE. Quota fails: NO_SLOTS.
                  Otherwise nine free slots are allocated at ``stage`` and linked into the plane's
                  chain, each with a reference count of 1. The plane is allocated and not complete
@@ -160,7 +160,7 @@ Value  Name             Meaning
 4      PLANE_IN_USE     EXTEND or SHARE into an allocated plane
 5      NO_SLOTS         the quota rule refuses the allocation
 6      SOURCE_INVALID   SHARE from a closed context, or an unallocated or incomplete plane
-7      CTX_BUSY         OPEN of a context whose released planes are still held
+7      CTX_BUSY         OPEN of a released context whose held planes' decrements are not yet queued
 8      COUNT_LIMIT      SHARE of a chain that already has 63 references
 ====== ================ ===========================================================
 
@@ -252,8 +252,9 @@ can cost a beat 0 that comes one or two cycles after another beat 0 (behind a pa
 beats, or a dropped beat 0) up to two cycles. A command that waits for the context memory costs
 the ingress at most one cycle for each of its accesses (see Command response time). It goes ahead
 of a beat 0 only in a cycle that follows the grant of another lookup, of the ingress or of an
-egress port, and in which no egress lookup is valid. ``ig_ready`` is low for at most three cycles
-in a row in these cases, and a pass takes up to 148 cycles.
+egress port, and in which no egress lookup is valid. In the lookup and command cases ``ig_ready``
+is low for at most three cycles in a row, and a pass takes up to 148 cycles. Behind XOR work it
+can stay low longer while the bank write queues drain.
 
 Egress
 ------
@@ -296,7 +297,7 @@ beat. At the ports this means that a gap before beat ``b`` needs a write or XOR 
 the stream's chain, through any context that shares it, accepted on the ingress port at least 13
 cycles before the decoder takes beat ``b``. It must also have been accepted no more than 34 cycles
 before the stream's read of beat ``b`` can reach its bank, which is 3 cycles after the request for
-beats 0 to 19 and the edge at which the decoder took beat ``b − 20`` for later beats.
+beats 0 to 22 and the edge at which the decoder took beat ``b − 23`` for later beats.
 
 When both ports stream and their reads meet at one bank sub-bank, the stream whose request was
 accepted first (egress 0 if both were accepted in one cycle) keeps its rate. The other stream's
@@ -310,8 +311,9 @@ A ``RELEASE`` closes its context at once, but a plane that an egress port holds 
 until the last holder ends. The plane's references are then dropped exactly once, whether one or
 two ports held it, at most 154 cycles after the last holder's last beat is transferred. Until
 then its slots are not free, so an EXTEND in between can be refused NO_SLOTS, and the
-COUNT_LIMIT check of a SHARE counts the references that are still to be dropped. The released context number stays busy while any of its planes is still held:
-``OPEN`` of it answers CTX_BUSY, and the other commands proceed as usual. A stream of a released
+COUNT_LIMIT check of a SHARE counts the references that are still to be dropped. The released
+context number stays busy until the decrements of its held planes are queued, which is before they
+are made: ``OPEN`` of it answers CTX_BUSY, and the other commands proceed as usual. A stream of a released
 plane runs to its end with the stored data.
 
 Command response time
@@ -368,8 +370,15 @@ egress request and RELEASE of its context, accepted        either a full stream 
 within 3 cycles of each other                              error beat
 egress request accepted 4 or more cycles after RELEASE     error beat
 RELEASE while a port holds the plane                       plane returned once, after the last holder
-OPEN of a context whose released planes are still held     CTX_BUSY
+RELEASE, and the end of the last hold on one of its        the plane is returned at the RELEASE or after
+planes, between the RELEASE's transfer and its response    the hold, once either way
+OPEN of a released context before the decrements of its    CTX_BUSY
+held planes are queued
 SHARE of a plane of a released context                     SOURCE_INVALID
+SHARE accepted 5 or more cycles after beat 143 of a write  finds the source complete; an earlier SHARE may
+pass of its source was accepted                            get either answer
+SHARE, and the drop of a reference to its source chain,    the dropped reference may or may not count
+between the SHARE's transfer and its response              toward 63
 EXTEND when free equals exactly the quota                  OK (the rule is ≥)
 EXTEND when free is one below the quota                    NO_SLOTS
 both egress ports request the same plane                   both stream it in full
@@ -406,7 +415,8 @@ Address Name          Access Reset   Use
 ======= ============= ====== ======= ==============================================================
 0       ID            RO     0x51    fixed
 1       CONTROL       RW     0x00    bit 0: hold the drop and error counters at 0. bit 1: keep
-                                     every root clock gate open
+                                     every root clock gate open. Bits 7:2 are stored and read
+                                     back, and do nothing
 2       RESERVE1      RW     18      reserve of stage 1, in slots
 3       RESERVE2      RW     18      reserve of stage 2
 4       RESERVE3      RW     18      reserve of stage 3
@@ -426,7 +436,8 @@ Address Name          Access Reset   Use
 ======= ============= ====== ======= ==============================================================
 0       ID            RO     0xB0+n  0xB0 plus the bank number
 1       CONTROL       RW     0x01    bit 0: count accesses. bit 1: keep the bank's root clock gate
-                                     open. bit 2: hold the counters at 0
+                                     open. bit 2: hold the counters at 0. Bits 7:3 are stored and
+                                     read back, and do nothing
 2       READS         RO     0       stream reads served, modulo 256
 3       WRITES        RO     0       plain writes done, modulo 256
 4       XORS          RO     0       XOR writes done, modulo 256
@@ -439,8 +450,8 @@ Configuration (the RW registers) crosses to the core as held values with a reque
 acknowledge handshake. A write takes effect in the core at most 24 ring cycles after its packet
 leaves ``ring_out_``, and two writes to one register in quick succession leave the core with the
 second value. Status (the RO counters, FREE_LOW and STATUS) crosses back the same way and is
-refreshed continuously, so a read returns a value that the core held at most 24 ring cycles
-before the read packet entered the ring.
+refreshed continuously, so a read returns a value that the core held at some time from 24 ring
+cycles before the read packet entered the ring until the packet leaves at ``ring_out_``.
 
 Resets
 ------
