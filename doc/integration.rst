@@ -40,13 +40,14 @@ reaches the top and sign-off without a further step.
 
 The stage extracts the layout with the kit's rules and times setup and hold in both modes at SS
 and FF, each mode with its own constraints. A setup endpoint fails below zero and a hold endpoint
-below 5 ps, the hold target, because sign-off's extraction has read the top's hold up to 2 ps
+below the level's hold target, 5 ps in the bank and 9 ps at the top (``repair(eco_hold_target)``
+in ``flow/sbm_bank.tcl`` and ``flow/sbm_top.tcl``), because sign-off's extraction reads hold
 below the stage's own. When no endpoint fails, it writes the layout as it stands and its report
 says ``NO CHANGE``. Otherwise it removes the fill and repairs setup by resizing cells and
 inserting buffers, aiming 5 ps past zero. Hold gets one delay cell (``HB1xp67``) ahead of each
-endpoint under 7 ps, and another in each of up to three more rounds where it is still short, on
-endpoints whose setup slack can take the cell (60 ps). The resizer's own hold repair is not used
-here: for one top endpoint 0.03 ps under the target it added 1,156 buffers and took the top's hold
+endpoint under the target plus 2 ps, and another in each of up to three more rounds where it is
+still short, on endpoints whose setup slack can take the cell (60 ps). The resizer's own hold
+repair is not used here: for one top endpoint 0.03 ps under the target it added 1,156 buffers and took the top's hold
 buffers to 10.51% of its cell area, over the 10% limit. The clock tree is left as built. Cells that were neither added nor resized are locked while the others are
 legalized, and only the nets whose pins changed or whose cells moved lose their wires and are
 routed again incrementally. Fill is then placed again, and the layout is extracted and timed
@@ -57,21 +58,28 @@ cells, added buffers, removed cells and rerouted nets, and for each mode and cor
 slack, total negative slack and failing endpoints of setup and hold before and after.
 ``14_eco_changes.rpt`` lists the cells and nets by name.
 
-==========  ==========  ========  ========  ========  ========  ==========
-Level       Verdict     SS setup  SS hold   FF setup  FF hold   Changes
-==========  ==========  ========  ========  ========  ========  ==========
-sbm_bank    no change   +211.2    +46.6     +466.5    +13.9     none
-sbm_top     no change   +28.7     +21.2     +239.9    +3.4      none
-==========  ==========  ========  ========  ========  ========  ==========
+=================  ===========  ==========  ========  ========  ========  ========  ======================
+Layout             Stage        Verdict     SS setup  SS hold   FF setup  FF hold   Changes
+=================  ===========  ==========  ========  ========  ========  ========  ======================
+``sbm_bank``       ``14_eco``   no change   +44.8     +33.7     +152.7    +12.9     none
+``sbm_top``, base  ``14_eco``   repaired    +55.5     +32.8     +246.6    +11.3     7 delay cells, 14
+                                                                                    nets rerouted
+``sbm_top``        patch,       met         +5.7      +32.8     +237.1    +11.3     22 cells swapped or
+                   ``15_3``                                                         added
+=================  ===========  ==========  ========  ========  ========  ========  ======================
 
-The table gives the worst slack in ps over both modes, from the ECO stage at commit ``a51a75b``
-(stamps ``14_eco.f9026a5`` of the bank and ``14_eco.a09bdbb`` of the top). The final DEF and
-netlists of both levels equal those that ``13_fill`` wrote at ``fb4b82c``. Sign-off's slack check
-on the same layouts gives setup +214.7 and hold +13.2 ps for the bank and +48.8 and +6.1 ps for
-the top. At the top the stage's own extraction is the more pessimistic, by 20 ps on the worst
-setup path (``u_spine.pair_rd_sub[6]``, mostly in the capture clock's latency) and by 3 ps on
-hold. At the bank the two agree within 4 ps, but the stage reads hold 0.7 ps better than
-sign-off, which the 5 ps repair margin covers.
+The table gives the worst slack in ps over both modes after each stage, for the layouts of release
+1.3 as rebuilt from the release commit (``89f8494``) in a clean clone with an empty build folder
+(``make gds-bank gds-top THREADS=6``), from the stages' reports (``14_eco.rpt``,
+``15_3_timing.rpt``). The bank ships its base layout: the bank's final DEF that the clone built
+equals the one that it built for the base byte for byte. The top's base had 5 hold endpoints at
+FF under its 9 ps target, the worst at -0.2 ps, and the stage mended them. The patch of the late
+fix had setup at SS at -56.7 ps before its repair, whose stage keeps the same targets
+(``runs/eco_1_3.rst``). Sign-off's slack check on the release's layouts gives setup +46.9
+and hold +11.6 ps for the bank and +19.0 and +11.0 ps for the top (record run on ``f10fbd2``):
+at the top the stage's own extraction is the more pessimistic on setup, and sign-off reads hold
+0.3 ps below the stage, inside the top's 9 ps target. At the bank sign-off reads hold 1.3 ps
+below the stage, inside its 5 ps target.
 
 ``make test-eco`` runs the stage on a copy of the filled bank in ``build/eco_test/``, with
 ``tests/cases/eco_ring_uncertainty.tcl`` added to both modes. The case raises the ring clock's
@@ -145,9 +153,11 @@ both run at 10 ns in shift mode. The chip's tree must drive each clock pin direc
 leaves the block.
 
 The block's own trees add insertion delay that the chip must allow for. A rising edge at ``clk``
-reaches the block's registers and SRAMs 438 to 507 ps later at SS and 268 to 312 ps later at FF
-(late arrivals with the 5% derate), and at ``ring_clk`` 314 to 331 ps and 195 to 205 ps. The
-full clock table, by partition, bank instance and SRAM group, is in ``doc/plan.rst`` under the clocks.
+reaches the block's registers and SRAMs 428 to 516 ps later at SS and 253 to 311 ps later at FF
+(late arrivals with the 5% derate), and at ``ring_clk`` 313 to 325 ps and 195 to 199 ps
+(``make clock-table-top`` on release 1.3's layouts rebuilt from ``89f8494``). The clock table, by
+partition, bank instance and SRAM group, and how it is made are in ``doc/plan.rst`` under the
+clocks.
 The port budgets below count from the mean arrival at the block's registers, midway between early
 and late. On the layouts of commit ``85b701f``, timed flat as in ``doc/flat_timing.rst``, that mean is
 455 ps at SS and 282 ps at FF for ``clk``, and 295 ps and 184 ps for ``ring_clk``, over the
@@ -246,7 +256,8 @@ Boundary slack in the four placements
 
 Flat timing (``doc/flat_timing.rst``) times the top with each bank's routed netlist and extracted
 parasitics at its instance. The table gives the worst slack of the paths into each bank and out of
-it, setup at SS and hold at FF, from the release's clean pass (``runs/closure_pass.rst``).
+it, setup at SS and hold at FF, from ``make flat-timing`` on release 1.3's layouts rebuilt from
+``89f8494`` in a clean clone (setup +5.7 ps at SS and hold +6.1 ps at FF over the whole top).
 ``u_bank0`` and ``u_bank1`` are placed as built, and ``u_bank2`` and ``u_bank3`` are mirrored
 about the x-axis.
 
@@ -255,22 +266,23 @@ about the x-axis.
    ========  ===============  ==============  ===============  =============  ==============
    Instance  Direction        Setup, SS func  Setup, SS shift  Hold, FF func  Hold, FF shift
    ========  ===============  ==============  ===============  =============  ==============
-   u_bank0   into the bank    +251.8          +361.5           +84.7          +84.7
-   u_bank0   out of the bank  +216.7          +7117.8          +62.8          +62.8
-   u_bank1   into the bank    +143.6          +503.1           +136.8         +136.8
-   u_bank1   out of the bank  +247.9          +7172.7          +77.4          +77.4
-   u_bank2   into the bank    +254.8          +356.8           +77.0          +77.0
-   u_bank2   out of the bank  +215.1          +7125.5          +57.1          +57.1
-   u_bank3   into the bank    +144.4          +496.1           +147.5         +147.5
-   u_bank3   out of the bank  +224.0          +7174.0          +72.1          +72.1
+   u_bank0   into the bank    +277.2          +348.0           +61.4          +61.4
+   u_bank0   out of the bank  +159.5          +7088.3          +68.2          +68.2
+   u_bank1   into the bank    +176.1          +489.2           +134.5         +127.9
+   u_bank1   out of the bank  +227.2          +7192.9          +71.6          +71.6
+   u_bank2   into the bank    +279.0          +343.6           +61.2          +61.2
+   u_bank2   out of the bank  +100.2          +7152.9          +63.4          +63.4
+   u_bank3   into the bank    +174.6          +484.1           +117.0         +117.0
+   u_bank3   out of the bank  +223.1          +7184.4          +72.9          +72.9
    ========  ===============  ==============  ===============  =============  ==============
 
-Every boundary path closes in every placement, mirrored ones included, with at least 143.6 ps of
-setup slack and 57.1 ps of hold slack. The same run measures the top's side of each bank budget at
+Every boundary path closes in every placement, mirrored ones included, with at least 100.2 ps of
+setup slack and 61.2 ps of hold slack. The same run measures the top's side of each bank budget at
 every bank pin (``make flat-budgets``), and every budget holds in all four placements. The
-closest setup budgets are the control outputs (501.7 ps against 650) and the write data (535.0 ps
-against 620, on the east pair, whose write data one spine register drives for both banks). The
-full table is in ``doc/flat_timing.rst``.
+closest setup budgets are the control outputs (617.8 ps against 650, ``u_bank2/ret0_valid``) and
+the write data (527.8 ps against 620, on the east pair, whose write data one spine register drives
+for both banks). ``make flat-budgets`` writes the full table to ``build/flat_timing/budgets.rst``;
+``doc/flat_timing.rst`` explains the run and gives the tables of earlier layouts.
 
 Scan
 ----
@@ -302,15 +314,18 @@ apart on each rail, with pads of 16 um and the VSS bumps offset by half a pitch 
 (``signoff/sbm_top.bumps.toml`` lists the source points). The mesh runs on M8 and M9 and drops to
 the banks' supply pins, which are their M6 straps, through M7 straps every 5.4 um. The analysis
 assumes 0.7 V and takes power over the sustained-load window of the workload run. There sign-off
-puts the block at 287 mW, of which each bank draws 63.0 mW (48.3 mW in its eight SRAMs), with the
-SRAM powers that their Liberty and the specification's figures give (the release's clean pass).
+puts the block at 286.6 mW, of which each bank draws 63.3 mW (48.3 mW in its eight SRAMs), with the
+SRAM powers that their Liberty and the specification's figures give.
 
 The specification limits static drop to 3% per rail, shared between the levels because their
-drops add. The top gets 2.5% and a bank 0.5%. In the release's clean pass sign-off's IR
-check measured 2.40% on VSS and 1.98% on VDD at the top, from the bumps, and 0.26% in the bank, so
-the block's worst drop is 2.66% on VSS and 2.24% on VDD. The chip may spend the rest of the 3%
-between its supply and the block's bumps: 0.34% (2.4 mV) on VSS and 0.76% (5.3 mV) on VDD. These
-figures rest on the SRAM models and on sign-off's power estimate, so they are estimates.
+drops add. The top gets 2.5% and a bank 0.5%. Sign-off's IR check measured 2.41% on VSS and 1.99%
+on VDD at the top, from the bumps, and 0.22% on each rail in the bank, so the block's worst drop
+is 2.63% on VSS and 2.21% on VDD. The chip may spend the rest of the 3% between its supply and
+the block's bumps: 0.37% (2.6 mV) on VSS and 0.79% (5.5 mV) on VDD. These figures rest on the
+SRAM models and on sign-off's power estimate, so they are estimates. They come from release
+1.3's layouts rebuilt from ``89f8494`` in a clean clone: the bank's whole sign-off run (SIGNOFF
+PASS, record met), then the top's power and IR checks alone (``signoff run ... --only
+power,ir``).
 
 SRAM models
 -----------
@@ -402,16 +417,13 @@ chooses, as sign-off's does. This comparison was run once by hand and is not par
 Open items
 ----------
 
-* The top's mutant score is under the bar: its testbench catches 23 of 30 mutants against 26,
-  and 16 of 20 in control logic against 14. The survivors and the reason for each stand in
-  ``signoff/pending``.
-* The top's IR drop is within its share with little to spare: 2.40% on VSS against 2.5%, with
-  each bank at its sustained-load power of 63.0 mW.
-* Hold margins are small at the top's own ports: +6.8 ps at FF in sign-off on ``ring_in_data[2]``
-  into the ring port register, and +5.2 ps flat on ``ig_data[246]`` into the ingress capture
-  register. Hold buffers take 9.23% of the top's cell area, against the limit of 10%.
-* Under a write backlog on one beat, a stream's first beat can come later than its bound without
-  contention. The wait is bounded (``doc/interface.rst``, Egress and the bank's read order), and
-  the bench holds it to 30 cycles in its burst case, but the specification gives no figure.
+The release's open items and weaknesses stand in the README (Status, Open items), with the figures
+of its record run. Three more concern integration alone:
+
+* The top's IR drop is within its share with little to spare: 2.41% on VSS against 2.5% (Power,
+  above).
+* Hold margins are small at the top's own ring port: +6.1 ps flat at FF on ``ring_in_data[6]``
+  into the ring port register (``make flat-timing``, above), and +11.0 ps in sign-off (record run
+  on ``f10fbd2``). Hold buffers take 4.70% of the top's cell area.
 * The ring runs from bank to bank, and each bank's ring budget counts to the next node. Only flat
   timing covers a whole bank-to-bank hop.

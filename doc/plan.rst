@@ -1025,8 +1025,8 @@ registers next to it are balanced to within about 30 ps.
 Measured insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables come from ``make clock-table-top`` on the final layouts of the release's clean pass
-(``runs/closure_pass.rst``). Arrivals are the late ones with the 5% OCV derate, from the clock
+The tables come from ``make clock-table-top`` on release 1.3's layouts, rebuilt from ``89f8494`` in
+a clean clone. Arrivals are the late ones with the 5% OCV derate, from the clock
 port to each sink. A bank instance's rows add the bank's own arrivals, timed on the bank alone, to
 the arrival at the instance's clock pin. The SRAMs have typical-only timing views, which are read
 at SS and FF, so every figure here is an estimate.
@@ -1037,13 +1037,13 @@ at SS and FF, so every figure here is an estimate.
    ================================  =====  =============  ========  =============  ========  ============  ======
    Group                             Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits        Result
    ================================  =====  =============  ========  =============  ========  ============  ======
-   sbm_bank clk registers            5012   267 to 289     22        161 to 172     11        600, skew 80  PASS
-   sbm_bank clk registers and SRAMs  5020   223 to 289     65        137 to 172     35        600, skew 80  PASS
-   sub-bank 0 SRAMs                  2      223 to 224     1         137 to 138     0         600, skew 80  PASS
-   sub-bank 1 SRAMs                  2      230 to 230     1         140 to 140     0         600, skew 80  PASS
-   sub-bank 2 SRAMs                  2      228 to 229     1         139 to 139     1         600, skew 80  PASS
-   sub-bank 3 SRAMs                  2      226 to 226     1         138 to 139     0         600, skew 80  PASS
-   sbm_bank ring_clk registers       80     65 to 66       1         37 to 38       1         600, skew 80  PASS
+   sbm_bank clk registers            5042   273 to 295     22        162 to 172     10        600, skew 80  PASS
+   sbm_bank clk registers and SRAMs  5050   225 to 295     70        137 to 172     35        600, skew 80  PASS
+   sub-bank 0 SRAMs                  2      225 to 225     1         137 to 138     0         600, skew 80  PASS
+   sub-bank 1 SRAMs                  2      231 to 232     1         140 to 141     0         600, skew 80  PASS
+   sub-bank 2 SRAMs                  2      230 to 231     1         139 to 140     1         600, skew 80  PASS
+   sub-bank 3 SRAMs                  2      227 to 227     1         139 to 139     0         600, skew 80  PASS
+   sbm_bank ring_clk registers       80     68 to 69       1         38 to 40       2         600, skew 80  PASS
    ================================  =====  =============  ========  =============  ========  ============  ======
 
 .. table:: Clock insertion delay and skew of sbm_top in ps, from the clock port to each sink,
@@ -1052,27 +1052,27 @@ at SS and FF, so every figure here is an estimate.
    ===============================  =====  =============  ========  =============  ========  =============  ======
    Group                            Sinks  Insertion, SS  Skew, SS  Insertion, FF  Skew, FF  Limits         Result
    ===============================  =====  =============  ========  =============  ========  =============  ======
-   sbm_top clk registers            6179   503 to 536     32        299 to 327     28        600, skew 80   PASS
-   sbm_top clk registers and SRAMs  6184   493 to 536     43        294 to 327     34        600, skew 80   PASS
-   fakeram_32x46 SRAMs              1      493 to 493     0         294 to 294     0         600, skew 80   PASS
-   fakeregfile_128x64 SRAMs         4      509 to 515     6         321 to 327     5         600, skew 80   PASS
-   u_bank0 clk                      5020   466 to 531     65        289 to 323     35        600, skew 80   PASS
-   u_bank1 clk                      5020   463 to 528     65        286 to 321     35        600, skew 80   PASS
-   u_bank2 clk                      5020   466 to 531     65        289 to 324     35        600, skew 80   PASS
-   u_bank3 clk                      5020   463 to 529     65        287 to 321     35        600, skew 80   PASS
-   hierarchy clk, every sink        26264  463 to 536     73        286 to 327     41        600, skew 100  PASS
-   sbm_top ring_clk registers       159    332 to 337     5         209 to 212     3         600, skew 80   PASS
-   u_bank0 ring_clk                 80     342 to 343     1         214 to 215     1         600, skew 80   PASS
-   u_bank1 ring_clk                 80     344 to 345     1         215 to 216     1         600, skew 80   PASS
-   u_bank2 ring_clk                 80     341 to 343     1         214 to 215     1         600, skew 80   PASS
-   u_bank3 ring_clk                 80     344 to 345     1         215 to 216     1         600, skew 80   PASS
-   hierarchy ring_clk, every sink   479    332 to 345     13        209 to 216     7         600, skew 100  PASS
+   sbm_top clk registers            6225   451 to 485     33        270 to 300     29        600, skew 80   PASS
+   sbm_top clk registers and SRAMs  6230   428 to 485     56        253 to 300     47        600, skew 80   PASS
+   fakeram_32x46 SRAMs              1      443 to 443     0         268 to 268     0         600, skew 80   PASS
+   fakeregfile_128x64 SRAMs         4      428 to 429     0         253 to 253     0         600, skew 80   PASS
+   u_bank0 clk                      5050   446 to 516     70        277 to 311     35        600, skew 80   PASS
+   u_bank1 clk                      5050   443 to 513     70        277 to 311     35        600, skew 80   PASS
+   u_bank2 clk                      5050   446 to 516     70        277 to 311     35        600, skew 80   PASS
+   u_bank3 clk                      5050   443 to 513     70        277 to 311     35        600, skew 80   PASS
+   hierarchy clk, every sink        26430  428 to 516     88        253 to 311     59        600, skew 100  PASS
+   sbm_top ring_clk registers       159    313 to 318     5         195 to 198     3         600, skew 80   PASS
+   u_bank0 ring_clk                 80     320 to 322     1         197 to 199     2         600, skew 80   PASS
+   u_bank1 ring_clk                 80     324 to 325     1         197 to 199     2         600, skew 80   PASS
+   u_bank2 ring_clk                 80     321 to 322     1         198 to 199     2         600, skew 80   PASS
+   u_bank3 ring_clk                 80     324 to 325     1         197 to 199     2         600, skew 80   PASS
+   hierarchy ring_clk, every sink   479    313 to 325     12        195 to 199     5         600, skew 100  PASS
    ===============================  =====  =============  ========  =============  ========  =============  ======
 
-The largest insertion delay is 536 ps (the top's own registers at SS), 64 ps inside the limit. The
-widest skew in a partition is the bank's 65 ps, where the SRAM groups lead the registers by design,
-and the whole hierarchy spans 73 ps at SS. The four bank instances agree within 3 ps, mirrored or
-not.
+The largest insertion delay is 516 ps (the registers of ``u_bank0`` and ``u_bank2`` at SS), 84 ps
+inside the limit. The widest skew in a partition is the bank's 70 ps, where the SRAM groups lead
+the registers by design, and the whole hierarchy spans 88 ps at SS. The four bank instances agree
+within 3 ps, mirrored or not.
 
 Hold
 ----
