@@ -34,8 +34,8 @@ clean pass               sbm_top  09382e7   sign-off          +29.5   0      +9.
 top, M7 every 5.4 um     sbm_top  2f4cdbd   GDS               +34.8   0      +3.9  -        0     116,008     ``sbm_top_grid.rst``
 clean pass, M7 grid      sbm_top  d147d34   sign-off          +38.6   0      +2.3  -        0     116,008     ``sbm_top_grid.rst``
 top, budgets held        sbm_top  afa93c8   GDS               +24.1   0      +2.4  -        0     -           ``plan.rst``, port budgets
-release pass             sbm_bank 85b1030  sign-off          +43.2   0      +12.3 -        0     15,033      ``closure_pass.rst``
-release pass             sbm_top  85b1030  sign-off          +39.4   0      +6.8  -        0     116,006     ``closure_pass.rst``
+release pass             sbm_bank 85b1030   sign-off          +43.2   0      +12.3 -        0     15,033      ``closure_pass.rst``
+release pass             sbm_top  85b1030   sign-off          +39.4   0      +6.8  -        0     116,006     ``closure_pass.rst``
 1.1 candidate            sbm_top  b19615f   GDS               +46.2   0      +15.7 -        0     116,331     ``top_release_1_1.rst``
 1.1 record pass          sbm_bank f3cd087   sign-off          +46.0   0      +11.8 -        0     -           ``top_release_1_1.rst``
 1.1 record pass          sbm_top  f3cd087   sign-off          +44.1   0      +13.5 -        0     116,331     ``top_release_1_1.rst``
@@ -67,8 +67,10 @@ and a later clock
 1.3 record pass          sbm_top  f10fbd2   sign-off          +19.0   0      +11.0 -        0     -           ``eco_1_3.rst``
 1.3 clean pass           sbm_bank 6736a98   sign-off          +46.9   0      +11.6 -        0     -           ``eco_1_3.rst``
 1.3 clean pass           sbm_top  6736a98   sign-off          +19.0   0      +11.0 -        0     -           ``eco_1_3.rst``
-root gate proofs, 1.2   sbm_top  5b01e91   RTL proofs        -       -      -     -        -     -           ``root_gate_proofs.rst``
-root gate proofs, 1.3   sbm_top  7851f84   RTL proofs        -       -      -     -        -     -           ``root_gate_proofs.rst``
+root gate proofs, 1.2    sbm_top  5b01e91   RTL proofs        -       -      -     -        -     -           ``root_gate_proofs.rst``
+root gate proofs, 1.3    sbm_top  7851f84   RTL proofs        -       -      -     -        -     -           ``root_gate_proofs.rst``
+1.3 rebuild              sbm_bank 89f8494   sign-off          +46.9   0      +11.6 -        0     -           ``doc/integration.rst``
+1.3 rebuild              sbm_top  89f8494   GDS, power, IR    +5.7    0      +11.3 -        0     -           ``doc/integration.rst``
 ======================== ======== ========= ================= ======= ====== ===== ======== ===== =========== ============================
 
 The root gate proofs run on the RTL alone, so their row has no timing, routing or area. They
@@ -80,8 +82,11 @@ rebuild on ``544ffdd`` gave the same figures. GDS rows give the routed, extracte
 and sign-off rows sign-off's own slack.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures of the last whole
-sign-off run of each level, both from release 1.2's record pass on ``2ce3426`` (release 1.1's came
-from its record pass on ``f3cd087``, and release 1.0's from the release pass of ``85b1030``). The 1.1 candidate's area is the design area after global
+sign-off run of each level, both from release 1.3's record pass on ``f10fbd2`` (release 1.2's came
+from its record pass on ``2ce3426``, 1.1's from its record pass on ``f3cd087``, and 1.0's from the
+release pass of ``85b1030``). The 1.3 rebuild is release 1.3's commit rebuilt in a clean clone
+for the integration notes: the bank's whole sign-off (record met) and, at the top, the patch
+stage's own timing, sign-off's power and IR checks and the own flat timing and clock table. The 1.1 candidate's area is the design area after global
 routing. The clean pass of
 ``d147d34`` was the first whole sign-off on the top's M7 grid: the bank passed, and the top's only
 open item was its mutant score, with the IR check passed, but its hold slack was +2.3 ps, which

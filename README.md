@@ -23,9 +23,15 @@ The top's placed registers, by unit (the base's placement, which the late fix ke
 
 ## Status
 
-This commit is **release 1.3**. Its figures come from `make signoff SIGNOFF_RECORD=--record` on
+Release 1.3 is `89f8494`. Its figures come from `make signoff SIGNOFF_RECORD=--record` on
 `f10fbd2`, whose records are `6736a98`, and plain `make signoff` in a clean clone of `6736a98`
-with an empty build folder met every recorded figure. The design is **not signed off**.
+with an empty build folder met every recorded figure. The commits since change documents,
+comments and the mutant row of `signoff/pending` alone (no RTL, constraint, flow, script or
+bench logic), so the release's figures stand for this commit: the interface specification
+corrects the gap rule's read-ahead (23 beats, not 20) and settles six rules that it left open,
+and the integration notes and the plan's clock tables give the release's own figures (ECO stages,
+IR drop, boundary slack, bank budgets, clock insertion), from the release commit rebuilt in a
+clean clone. The design is **not signed off**.
 `sbm_bank` gives SIGNOFF PASS, in the release run too; `sbm_top` gives SIGNOFF OPEN with nothing
 failed but its mutant score (24 of 30 against 26) and the base layers of its `frozen` check,
 since the late fix is not metal-only (see open items), and its release run fails on those two.
@@ -43,6 +49,8 @@ release 1.2's RTL), which the flow rebuilds from that commit's own files. Releas
 | 1.3, clean clone plain `make signoff` | `6736a98` | bank PASS; top OPEN on mutants and `frozen` base layers; record met at both levels; every own check passed |
 | 1.3, `make handoff check-handoff` | `6736a98` | PASS, both levels and modes |
 | 1.3, `signoff run --release` | `6736a98` | bank PASS; top FAIL on mutants and `frozen` base layers |
+| 1.3 rebuilt in a clean clone: `make gds-bank gds-top flat-timing flat-budgets clock-table-top`, the bank's whole sign-off, the top's `--only power,ir` | `89f8494` | bank PASS (29 passed, record met); top power 286.6 mW and IR 2.41% pass; flat +5.7 / +6.1 ps; figures in `doc/integration.rst` |
+| sign-off 1.6d `--only mutants`, with `patience = 4` set in a scratch copy | `89f8494` | 24 of 30, 17 of 20; 9, 25 and 27 again without a verdict |
 
 What 1.3 changed, in short:
 
@@ -109,7 +117,8 @@ What 1.3 changed, in short:
 In `signoff/pending`:
 
 - `sbm_top:mutants:all`: 24 of 30 (bar 26), 17 of 20 in control. The part on survivors 9, 25 and
-  27 starts with `tool:`: sign-off's prover gave no verdict within its 20-second limit, and
+  27 starts with `tool:`: sign-off's prover gave no verdict within its 20-second limit, again with
+  sign-off 1.6d and `patience = 4`, which does not raise that limit, and
   `make root-gate-proofs` stands in for it. The other survivors are explained from the RTL only.
 - `sbm_top:frozen:base_layers`: the late fix adds 23 cells and swaps the threshold voltage of 20
   cells in place, because three patches on the spares alone missed setup by 250 to 980 ps
